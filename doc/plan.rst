@@ -1,0 +1,322 @@
+====================================
+Monoceros-RAST design specification
+====================================
+
+1. Function
+===========
+
+Monoceros-RAST is the coverage rasterizer of the moving-map display
+processor. It takes the flattened outlines of a map frame as line segments and
+returns antialiased spans, computed by exact accumulation of signed area and
+cover in a cell per pixel. The block is one flat level, ``monoceros_rast``, in
+IHP SG13G2, clocked at 118.8 MHz, with 12 SRAM macros and about 33,000
+standard cells.
+
+A frame is cut into bands of 20 rows, each 512 pixels wide. The geometry
+engine sends the edges of one band after the other. The edge setup stores a
+band in one of two edge SRAMs while the other band is read out. Five row lanes
+share each band, and lane ``k`` owns the rows ``r`` of the band with
+``r mod 5 = k``. A band is rasterized in four passes, and in pass ``p`` lane
+``k`` builds row ``5p + k``. The setup broadcasts every stored edge of the
+band to every lane once per pass. A lane walks each edge that crosses its row
+through the row's pixel cells and adds area and cover into one of its two
+cell SRAMs, while the other cell SRAM holds its previous row, which is swept
+into spans and cleared. The span merger takes the rows in order and sends two
+spans per beat to the compositor.
+
+The ports, streams, registers and reset behaviour are given in the interface
+specification. This document gives the arithmetic, the units and their
+pipelines, the internal links, clocking and resets, floorplan and power grid.
+
+The number of lanes is the parameter ``LANES``. It is fixed at 5 by trial
+synthesis, and the band height is ``4 * LANES`` rows.
+
+2. Fixed-point formats
+======================
+
+The table below gives every quantity that crosses a unit boundary. All
+coordinates are integers in sub-pixel units (1/16 pixel), and ``BT`` is the
+band's top sub-row, ``16 * top``.
+
+==============  ======  =========  ============================================
+Quantity        Bits    Unit       Meaning
+==============  ======  =========  ============================================
+x, y            16      1/16 px    Q12.4 edge coordinate, signed
+``yt``, ``yb``  9       1/16 px    edge's clipped top and bottom, from ``BT``
+``S``           29      2^-12      dx/dy, signed, truncated towards zero
+``T``           21      2^-16      abs(dy/dx), capped at 16.0
+``XT``          29      2^-12 sp   x at ``yt``, signed
+cell area       16      1/512 px2  signed, wraps modulo 2^16
+cell cover      16      1/16 px    signed
+running cover   16      1/16 px    signed, never wraps
+coverage        8       1/255      output coverage, 255 is full
+==============  ======  =========  ============================================
+
+An area unit is half a square sub-pixel, so a full pixel is 512 units, and one
+sub-row of cover adds 32 units to every pixel to its right.
+
+Winding range
+-------------
+
+Each edge adds at most 16 to the cover of one row, and a band holds at most
+512 edges, so the running cover stays within +-8192 and never wraps. One edge
+adds at most 512 area units to one cell. The 16-bit cell area is therefore
+exact while no more than 63 edges pass through one cell of a row (63 x 512 =
+32,256). Beyond that the area wraps modulo 2^16, the result of that pixel is
+still defined by section 3, and it no longer equals the geometric coverage.
+The winding number of a pixel is exact up to +-512, which covers the nonzero
+rule for every outline that the band can hold.
+
+3. Rasterization arithmetic
+===========================
+
+This section defines the output exactly. The model implements it, and the RTL
+must give the same spans for every input.
+
+3.1 Edge set-up
+---------------
+
+An edge ``(x0, y0, x1, y1)`` with ``y0 = y1`` is horizontal and dropped. The
+edge is oriented downwards:
+
+- if ``y0 < y1``: ``(xa, ya, xb, yb) = (x0, y0, x1, y1)`` and ``dir = +1``
+- otherwise: ``(xa, ya, xb, yb) = (x1, y1, x0, y0)`` and ``dir = -1``
+
+It is kept for the band if ``max(ya, BT) < min(yb, BT + 320)``. With
+``dx = xb - xa`` and ``dy = yb - ya``:
+
+- ``S = sign(dx) * floor(abs(dx) * 4096 / dy)``
+- ``T = min(floor(dy * 65536 / abs(dx)), 1048576)``, and ``T = 1048576`` for
+  ``dx = 0``
+- ``yt = max(ya, BT) - BT`` and ``yb' = min(yb, BT + 320) - BT``
+- ``XT = 4096 * xa + (max(ya, BT) - ya) * S``
+
+3.2 Row clip
+------------
+
+Row ``r`` (0 to 19) of the band holds the sub-rows ``16r`` to ``16r + 15``
+relative to ``BT``. An edge touches the row if ``yt < 16r + 16`` and
+``yb' > 16r``. It then enters and leaves the row at
+
+- ``ys = max(yt, 16r)`` and ``ye = min(yb', 16r + 16)``
+- ``Xs = XT + (ys - yt) * S`` and ``Xe = XT + (ye - yt) * S``
+- ``xs = floor((Xs + 2048) / 4096)`` and ``xe = floor((Xe + 2048) / 4096)``
+- ``us = ys - 16r`` and ``ue = ye - 16r``
+
+so the part of the edge in the row runs from ``(xs, us)`` to ``(xe, ue)`` in
+sub-pixels, with ``0 <= us < ue <= 16``.
+
+3.3 Cell walk
+-------------
+
+The part crosses the vertical pixel boundaries ``x = 16X`` for the integers
+``X`` from 0 to 512 with ``min(xs, xe) < 16X < max(xs, xe)``. It crosses
+boundary ``X`` at
+
+- ``uX = min(us + floor((abs(16X - xs) * T + 32768) / 65536), ue)``
+
+The start point, the crossings in order of distance from ``xs``, and the end
+point cut the part into pieces. A piece from ``(xp, up)`` to ``(xq, uq)`` lies
+in the cell ``c = floor(min(xp, xq) / 16)`` and has ``du = uq - up``, which is
+never negative. It adds to the cell of its row:
+
+- for ``0 <= c <= 511``: ``cover += dir * du`` and
+  ``area += dir * du * (xp + xq - 32c)``
+- for ``c < 0``: ``cover += dir * du`` in cell 0, and nothing to its area
+- for ``c >= 512``: nothing
+
+A vertical part (``xs = xe``) is one piece. The parts of an edge left of
+``x = 0`` therefore add their cover to cell 0, and parts at or right of
+``x = 512`` are dropped. Every cell holds the sum over all edges of the band,
+each field taken modulo 2^16. The order of the additions is free.
+
+3.4 Sweep
+---------
+
+Each row is swept from cell 0 to cell 511 with a running cover ``W``, which
+starts at 0. At cell ``c`` with area ``A`` and cover ``C``:
+
+- ``W = W + C``
+- ``acc = 32 * W - A``, and ``m = abs(acc)``
+- nonzero rule: ``a = min(m, 512)``
+- even-odd rule: ``t = m mod 1024``, and ``a = t`` if ``t <= 512``, else
+  ``1024 - t``
+- ``coverage = min(floor(a / 2), 255)``
+
+A span is a maximal run of neighbouring pixels of one row with equal nonzero
+coverage. The rule is the ``FILL_RULE`` taken with the band's header.
+
+4. Units and pipeline
+=====================
+
+The units and their rates are given below. Each is built from one module per
+file.
+
+===============  ========================================  ============================
+Unit             Modules                                   Rate
+===============  ========================================  ============================
+Edge setup       ``rast_setup`` and its parts              one record in, one edge
+                                                           broadcast per cycle
+Row lane (x5)    ``rast_lane`` and its parts               one cell record accumulated
+                                                           and one cell swept per cycle
+Span merger      ``rast_merge`` and its parts              one span in, one beat out per
+                                                           cycle
+APB slave        ``rast_apb`` and its parts                one APB access per two
+                                                           ``pclk`` cycles to APB
+                                                           registers
+===============  ========================================  ============================
+
+4.1 Edge setup
+--------------
+
+The input side registers each record in a skid buffer, tracks the band
+(waiting for a header, inside a band), drops horizontal and out-of-band edges
+and writes the raw 64-bit record of each kept edge into the band's edge SRAM.
+With the header it takes a snapshot of ``FILL_RULE``. A band whose last
+record has been taken is handed to the reader.
+
+The reader runs the band's four passes. Each pass sends a ``PASS_START``
+item, every stored edge in order, and a ``PASS_END`` item. For each edge it
+computes the values of section 3.1 in a pipeline: SRAM read into a register,
+orientation, the two slope dividers and the multiplier for ``XT``. The
+broadcast is registered at the setup's output and at each lane's input.
+
+Before the first broadcast after a core reset the reader waits until every
+lane reports its cell SRAMs cleared.
+
+4.2 Row lane
+------------
+
+A lane filters the broadcast for edges that touch its row of the pass,
+computes ``xs``, ``xe``, ``us`` and ``ue`` (section 3.2) and puts them in its
+edge FIFO. The walker takes one edge at a time and sends one cell record per
+cycle to the accumulator. Zero records may be skipped, and pieces of one edge
+in one cell may be merged.
+
+The accumulator reads the cell word on port A of the accumulating SRAM,
+registers the read data, adds the record, and writes the sum on port B a few
+cycles later. A record whose cell still has a sum in flight, including a write
+issued in the same cycle, takes the newest in-flight sum instead of the SRAM
+data. The read data of a cycle that reads and writes one address is never
+used. The add and its forwarding form a loop of one cycle.
+
+The sweep reads the other SRAM on port A from cell 0 to 511, keeps the running
+cover, and writes zero on port B behind itself. The span builder merges equal
+neighbouring coverages into spans and pushes them into the span FIFO, followed
+by an end-of-row item. The sweep stops while the span FIFO is full.
+
+The lane swaps the roles of its SRAMs when the walker has taken ``PASS_END``
+and is idle, the last accumulator write has landed, and the sweep has written
+its last zero. The row number and fill rule of the pass travel with the SRAM
+to its sweep.
+
+After a core reset the lane writes zero to all 512 words of both SRAMs through
+port B and then reports ready.
+
+4.3 Span merger
+---------------
+
+The merger keeps one span queue per lane. Its sequencer takes rows in order,
+row ``r`` of a band from lane ``r mod 5``, until that row's end-of-row item.
+The packer puts two spans into a beat, closes the band with the ``span_last``
+beat of section 2.2 of the interface, and never lets two bands share a beat.
+The row field of each span is computed by the merger from the band's top row,
+which the setup sends when the band's first pass starts.
+
+4.4 APB slave
+-------------
+
+The APB side answers ``ID`` and ``STATUS`` itself. For a core register it
+holds the address and write data in registers that ``presetn`` does not
+clear, raises a request, and waits for the acknowledge. Both cross through
+two-flop synchronizers. The core side performs the access in one ``clk``
+cycle, holds the read data in a register that ``rst_n`` does not clear, and
+raises the acknowledge. The request is raised only while the synchronized
+acknowledge is low, so a handshake cut by either reset always settles before
+the next one starts.
+
+4.5 Internal links
+------------------
+
+Every link between units is registered at both ends. The broadcast and the
+span links use credits, so the sender sends only what the receiver's queue
+has room for, and no queue can overflow.
+
+The broadcast carries one item per cycle.
+
+==========  ==========================================================
+Item        Payload (``bcast_data`` bits)
+==========  ==========================================================
+EDGE        ``yt`` [8:0], ``yb'`` [17:9], ``dir`` positive [18],
+            ``dx`` negative [19], ``XT`` [48:20], ``S`` [77:49],
+            ``T`` [98:78]
+PASS_START  band top row [11:0], pass [13:12], fill rule [14]
+PASS_END    none
+==========  ==========================================================
+
+``bcast_kind`` is 0 for EDGE, 1 for PASS_START and 2 for PASS_END. Each lane
+holds the credits for eight items beyond its input register and returns one
+credit (``bcast_credit``) for each item that leaves its edge FIFO or is
+dropped by its filter.
+
+A lane sends span items to the merger, one per cycle: a span (``x``,
+``length``, ``coverage``) or an end-of-row item. The merger holds eight items
+per lane and returns a credit (``span_item_credit``) for each item it takes
+from a lane's queue. The setup sends the merger the top row of each band
+(``band_start_valid``, ``band_start_top``) and may have four bands started and
+not yet closed, the merger returning ``band_done`` with each ``span_last``
+beat taken.
+
+4.6 Rate
+--------
+
+The block must deliver at least one pixel per 1.2 core cycles (834 pixels per
+1,000 cycles) on the dense city-center band of the sustained bench run, with
+``span_ready`` held high. The figure counts ``20 x 512 = 10,240`` pixels over
+the cycles from the ``span_last`` beat of the band before to the band's own
+``span_last`` beat, so a band must take at most 12,278 cycles. A pass lasts
+one cycle per stored edge and two more, so 512 edges take 2,056 cycles of
+broadcast. A lane's row takes at least 512 cycles of sweep and one cycle per
+cell record of walk, which overlap. The merger drains one row at a time, so in
+dense rows the other lanes stall on their span FIFOs, and the span buffering
+of each lane covers the credit round trip so that a change of row costs no
+cycle.
+
+5. Clocks, resets and modes
+===========================
+
+The block has two clocks and two modes, given in the table below.
+
+=========  ==========  ===================  ==============  ===================
+Clock      Port        ``func`` period      ``shift``       Units
+=========  ==========  ===================  ==============  ===================
+Core       ``clk``     8.417 ns (118.8 MHz)  40 ns          all but the APB side
+APB        ``pclk``    20 ns                 40 ns          APB side
+=========  ==========  ===================  ==============  ===================
+
+The core clock is 1.2 times the 99.0 MHz pixel clock of the cockpit panel.
+Uncertainty is 0.25 ns for setup and 0.05 ns for hold on every clock in both
+modes, with 5% OCV derates. The ``func`` mode holds ``scan_en`` and
+``scan_mode`` at 0, and the ``shift`` mode holds both at 1.
+
+Each domain has its own reset synchronizer, asserted asynchronously and
+released two edges of its clock after the reset pin rises. The APB side also
+synchronizes ``rst_n`` into ``pclk`` for ``STATUS`` bit 0 and to fail accesses
+to core registers. ``scan_mode`` passes the reset pins straight to the flops.
+
+The minimum reset length is three ``pclk`` periods (60 ns in ``func``). It is
+set by the slowest path that a reset must clear: the APB side's synchronizer
+of ``rst_n`` asserts at once, but the APB state machine sees it at its next
+``pclk`` edge and drops a pending request there. One more edge covers a
+metastable first stage of the synchronizer, and the third lets the cut
+handshake settle on the core side, whose own synchronizers need two ``clk``
+edges (16.8 ns) within it.
+
+6. Verification
+===============
+
+The reference model (``model/``) implements sections 3 and 4.6 of this
+document and section 2 of the interface. Its scene generator writes the test
+inputs and expected beats into ``tests/cases/``. The testbench holds the RTL's
+beats to the model's, checks the registers, the resets and the rate, and runs
+the directed cases of the design review.
