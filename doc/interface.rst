@@ -3,7 +3,7 @@ Monoceros-RAST interface specification
 ==========================================
 
 Monoceros-RAST (top level ``monoceros_rast``) takes the line segments of map
-outlines from the geometry engine, one band of 20 rows at a time, and returns
+outlines from the geometry engine, one band of 16 rows at a time, and returns
 antialiased spans to the compositor. This document gives what is seen at the
 ports and registers. The arithmetic that turns edges into coverage is defined
 in section 3 of the plan, and the model in ``model/`` implements it.
@@ -112,7 +112,7 @@ Bits         Field                  Meaning
 In a header record the band's top row is ``floor(y0 / 16)`` (``y0 >> 4``,
 arithmetic), so a fraction of ``y0`` is ignored. The other fields of a header are ignored, and the
 geometry engine sends ``y1 = y0`` and ``x0 = x1 = 0``. The band covers the rows
-``top`` to ``top + 19``, and a pixel row ``y`` covers the sub-rows ``16y`` to
+``top`` to ``top + 15``, and a pixel row ``y`` covers the sub-rows ``16y`` to
 ``16y + 15``.
 
 4. Span
@@ -132,7 +132,7 @@ Bits         Field                  Meaning
 63           ``valid``              slot holds a span
 ===========  =====================  ==========================================
 
-The row field is ``top + r`` modulo 4096 for row ``r`` (0 to 19) of the band.
+The row field is ``top + r`` modulo 4096 for row ``r`` (0 to 15) of the band.
 
 5. Registers
 ============

@@ -9,15 +9,15 @@ Monoceros-RAST is the coverage rasterizer of the moving-map display
 processor. It takes the flattened outlines of a map frame as line segments and
 returns antialiased spans, computed by exact accumulation of signed area and
 cover in a cell per pixel. The block is one flat level, ``monoceros_rast``, in
-IHP SG13G2, clocked at 118.8 MHz, with 12 SRAM macros and about 33,000
-standard cells.
+IHP SG13G2, clocked at 118.8 MHz, with 10 SRAM macros and, as synthesized,
+about 59,000 standard cells (section 7).
 
-A frame is cut into bands of 20 rows, each 512 pixels wide. The geometry
+A frame is cut into bands of 16 rows, each 512 pixels wide. The geometry
 engine sends the edges of one band after the other. The edge setup stores a
-band in one of two edge SRAMs while the other band is read out. Five row lanes
+band in one of two edge SRAMs while the other band is read out. Four row lanes
 share each band, and lane ``k`` owns the rows ``r`` of the band with
-``r mod 5 = k``. A band is rasterized in four passes, and in pass ``p`` lane
-``k`` builds row ``5p + k``. The setup broadcasts every stored edge of the
+``r mod 4 = k``. A band is rasterized in four passes, and in pass ``p`` lane
+``k`` builds row ``4p + k``. The setup broadcasts every stored edge of the
 band to every lane once per pass. A lane walks each edge that crosses its row
 through the row's pixel cells and adds area and cover into one of its two
 cell SRAMs, while the other cell SRAM holds its previous row, which is swept
@@ -28,8 +28,8 @@ The ports, streams, registers and reset behaviour are given in the interface
 specification. This document gives the arithmetic, the units and their
 pipelines, the internal links, clocking and resets, floorplan and power grid.
 
-The number of lanes is the parameter ``LANES``. It is fixed at 5 by trial
-synthesis, and the band height is ``4 * LANES`` rows.
+The number of lanes is the parameter ``LANES``. It is fixed at 4 by trial
+synthesis (section 7), and the band height is ``4 * LANES`` rows.
 
 2. Fixed-point formats
 ======================
@@ -82,19 +82,19 @@ edge is oriented downwards:
 - if ``y0 < y1``: ``(xa, ya, xb, yb) = (x0, y0, x1, y1)`` and ``dir = +1``
 - otherwise: ``(xa, ya, xb, yb) = (x1, y1, x0, y0)`` and ``dir = -1``
 
-It is kept for the band if ``max(ya, BT) < min(yb, BT + 320)``. With
+It is kept for the band if ``max(ya, BT) < min(yb, BT + 256)``. With
 ``dx = xb - xa`` and ``dy = yb - ya``:
 
 - ``S = sign(dx) * floor(abs(dx) * 4096 / dy)``
 - ``T = min(floor(dy * 65536 / abs(dx)), 1048576)``, and ``T = 1048576`` for
   ``dx = 0``
-- ``yt = max(ya, BT) - BT`` and ``yb' = min(yb, BT + 320) - BT``
+- ``yt = max(ya, BT) - BT`` and ``yb' = min(yb, BT + 256) - BT``
 - ``XT = 4096 * xa + (max(ya, BT) - ya) * S``
 
 3.2 Row clip
 ------------
 
-Row ``r`` (0 to 19) of the band holds the sub-rows ``16r`` to ``16r + 15``
+Row ``r`` (0 to 15) of the band holds the sub-rows ``16r`` to ``16r + 15``
 relative to ``BT``. An edge touches the row if ``yt < 16r + 16`` and
 ``yb' > 16r``. It then enters and leaves the row at
 
@@ -157,10 +157,10 @@ Unit             Modules                                   Rate
 ===============  ========================================  ============================
 Edge setup       ``rast_setup`` and its parts              one record in, one edge
                                                            broadcast per cycle
-Row lane (x5)    ``rast_lane`` and its parts               one cell record accumulated
+Row lane (x4)    ``rast_lane`` and its parts               one cell record accumulated
                                                            and one cell swept per cycle
-Span merger      ``rast_merge`` and its parts              one span in, one beat out per
-                                                           cycle
+Span merger      ``rast_merge`` and its parts              one span in per cycle, two
+                                                           spans per beat
 APB slave        ``rast_apb`` and its parts                one APB access per two
                                                            ``pclk`` cycles to APB
                                                            registers
@@ -217,7 +217,7 @@ port B and then reports ready.
 ---------------
 
 The merger keeps one span queue per lane. Its sequencer takes rows in order,
-row ``r`` of a band from lane ``r mod 5``, until that row's end-of-row item.
+row ``r`` of a band from lane ``r mod 4``, until that row's end-of-row item.
 The packer puts two spans into a beat, closes the band with the ``span_last``
 beat of section 2.2 of the interface, and never lets two bands share a beat.
 The row field of each span is computed by the merger from the band's top row,
@@ -272,9 +272,9 @@ beat taken.
 
 The block must deliver at least one pixel per 1.2 core cycles (834 pixels per
 1,000 cycles) on the dense city-center band of the sustained bench run, with
-``span_ready`` held high. The figure counts ``20 x 512 = 10,240`` pixels over
+``span_ready`` held high. The figure counts ``16 x 512 = 8,192`` pixels over
 the cycles from the ``span_last`` beat of the band before to the band's own
-``span_last`` beat, so a band must take at most 12,278 cycles. A pass lasts
+``span_last`` beat, so a band must take at most 9,822 cycles. A pass lasts
 one cycle per stored edge and two more, so 512 edges take 2,056 cycles of
 broadcast. A lane's row takes at least 512 cycles of sweep and one cycle per
 cell record of walk, which overlap. The merger drains one row at a time, so in

@@ -9,13 +9,18 @@ import random
 import sys
 from fractions import Fraction
 
-LANES = 5
-BAND_ROWS = 4 * LANES
+LANES = 4
+PASSES = 4
+BAND_ROWS = PASSES * LANES
 BAND_SUBROWS = 16 * BAND_ROWS
 ROW_CELLS = 512
 EDGE_CAPACITY = 512
 S_LIMIT = 1 << 28
-T_CAP = 1 << 20
+T_CAP = 16 << 16
+
+RATE_PIXELS = 834
+RATE_WINDOW = 1000
+BAND_CYCLE_LIMIT = BAND_ROWS * ROW_CELLS * RATE_WINDOW // RATE_PIXELS
 
 NONZERO = 0
 EVEN_ODD = 1
@@ -228,12 +233,14 @@ class BandResult:
         self.row_records = [0] * BAND_ROWS
         self.row_pieces = [0] * BAND_ROWS
         self.row_final_cover = [0] * BAND_ROWS
+        self.edges = []
         self.beats = []
 
 
 def rasterize_band(band, raw_edges):
     band_top_subrow = 16 * band.top
     edges = [set_up_edge(*raw, band_top_subrow) for raw in raw_edges]
+    band.edges = list(raw_edges)
 
     for row in range(BAND_ROWS):
         area = [0] * ROW_CELLS
@@ -263,6 +270,33 @@ def rasterize_band(band, raw_edges):
         high = words[index + 1] if index + 1 < len(words) else 0
         closing = 1 if index + 2 >= len(words) else 0
         band.beats.append((closing, high << 64 | low))
+
+
+# -----------------------------------------------------------------------------
+# Band timing
+# -----------------------------------------------------------------------------
+
+def pass_rows(pass_index):
+    return range(LANES * pass_index, LANES * (pass_index + 1))
+
+
+def lane_pieces(band, lane):
+    return sum(band.row_pieces[lane::LANES])
+
+
+def estimated_cycles(band):
+    """Cycles of a band between two span_last beats, span_ready held high."""
+    total = 0
+    drain = ROW_CELLS
+    for pass_index in range(PASSES):
+        rows = pass_rows(pass_index)
+        walk = max(band.row_pieces[row] for row in rows)
+        total += max(band.edges_stored + 2, walk, drain)
+
+        # Lanes sweep in parallel, but the merger drains their rows one by one
+        merge = sum(band.row_spans[row] + 1 for row in rows)
+        drain = max(ROW_CELLS, merge)
+    return total + drain
 
 
 # -----------------------------------------------------------------------------
@@ -381,7 +415,7 @@ def exact_pixel_area(polygon, px, py):
 
 def convex_polygon(rng, top):
     centre_x = rng.randint(-40 * 16, 540 * 16)
-    centre_y = 16 * top + rng.randint(-40, 360)
+    centre_y = 16 * top + rng.randint(-40, BAND_SUBROWS + 40)
     radius = rng.randint(16, 60 * 16)
     count = rng.randint(3, 9)
     angles = sorted(rng.random() for _ in range(count))
@@ -409,8 +443,8 @@ def check_parts(rng, count):
         if rng.random() < 0.5:
             x0 = rng.randint(-64, 8300)
             x1 = x0 + rng.randint(-400, 400)
-        y0 = band_top_subrow + rng.randint(-40, 360)
-        y1 = band_top_subrow + rng.randint(-40, 360)
+        y0 = band_top_subrow + rng.randint(-40, BAND_SUBROWS + 40)
+        y1 = band_top_subrow + rng.randint(-40, BAND_SUBROWS + 40)
         x0, x1, y0, y1 = (max(-32768, min(32767, v)) for v in (x0, x1, y0, y1))
         if not is_kept(x0, y0, x1, y1, band_top_subrow):
             continue

@@ -1,0 +1,198 @@
+// =============================================================================
+// rast_apb.sv    APB slave and clock-crossing register access
+// =============================================================================
+
+module rast_apb (
+    input  logic        pclk,
+    input  logic        apb_rst_n,
+    input  logic        clk,
+    input  logic        core_rst_n,
+    input  logic        rst_n,
+    input  logic        scan_mode,
+
+    input  logic        apb_psel,
+    input  logic        apb_penable,
+    input  logic        apb_pwrite,
+    input  logic [11:0] apb_paddr,
+    input  logic [31:0] apb_pwdata,
+    output logic [31:0] apb_prdata,
+    output logic        apb_pready,
+    output logic        apb_pslverr,
+
+    input  logic        band_in_pulse,
+    input  logic        edge_stored_pulse,
+    input  logic        edge_dropped_pulse,
+    input  logic        record_skipped_pulse,
+    input  logic        band_out_pulse,
+    input  logic [1:0]  span_count,
+
+    output logic        fill_rule
+);
+
+    localparam logic [31:0] BLOCK_ID = 32'h4D52_0100;
+
+    typedef enum logic [1:0] {
+        APB_IDLE,
+        APB_WAIT,
+        APB_REQUEST
+    } apb_state_t;
+
+    // -------------------------------------------------------------------------
+    // Crossings
+    // -------------------------------------------------------------------------
+
+    logic        core_running;
+    logic        request;
+    logic        request_core;
+    logic        acknowledge;
+    logic        acknowledge_synced;
+    logic [3:0]  request_index;
+    logic        request_write;
+    logic        request_data;
+    logic [31:0] read_data;
+
+    // Asserts with rst_n at once and releases two pclk edges after it
+    rast_reset_sync u_core_state_sync (
+        .clk         (pclk),
+        .rst_async_n (rst_n),
+        .scan_mode   (scan_mode),
+        .rst_sync_n  (core_running)
+    );
+
+    rast_sync u_request_sync (
+        .clk   (clk),
+        .rst_n (core_rst_n),
+        .d     (request),
+        .q     (request_core)
+    );
+
+    rast_sync u_acknowledge_sync (
+        .clk   (pclk),
+        .rst_n (apb_rst_n),
+        .d     (acknowledge),
+        .q     (acknowledge_synced)
+    );
+
+    rast_regs u_regs (
+        .clk                  (clk),
+        .rst_n                (core_rst_n),
+        .request              (request_core),
+        .request_index        (request_index),
+        .request_write        (request_write),
+        .request_data         (request_data),
+        .acknowledge          (acknowledge),
+        .read_data            (read_data),
+        .band_in_pulse        (band_in_pulse),
+        .edge_stored_pulse    (edge_stored_pulse),
+        .edge_dropped_pulse   (edge_dropped_pulse),
+        .record_skipped_pulse (record_skipped_pulse),
+        .band_out_pulse       (band_out_pulse),
+        .span_count           (span_count),
+        .fill_rule            (fill_rule)
+    );
+
+    // -------------------------------------------------------------------------
+    // Address decode
+    // -------------------------------------------------------------------------
+
+    logic [9:0]  index;
+    logic        transfer_start;
+    logic        core_register;
+    logic        access_error;
+    logic [31:0] local_data;
+
+    // A transfer whose setup phase fell into the APB reset starts in its
+    // access phase, one wait state late
+    assign index          = apb_paddr[11:2];
+    assign transfer_start = apb_psel && !apb_pready;
+    assign core_register  = index >= 10'd2 && index <= 10'd9;
+    assign access_error   = index > 10'd9 ||
+                            (apb_pwrite && index != 10'd2 && index != 10'd3) ||
+                            (!apb_pwrite && index == 10'd3) ||
+                            (core_register && !core_running);
+    assign local_data     = index[0] ? {31'd0, !core_running} : BLOCK_ID;
+
+    // -------------------------------------------------------------------------
+    // Transfer control
+    // -------------------------------------------------------------------------
+
+    // A new request waits for the acknowledge of the last one to fall, so a
+    // handshake cut by either reset settles before the held index changes
+    apb_state_t state;
+    logic       start_request;
+
+    always_comb begin
+        start_request = 1'b0;
+        case (state)
+            APB_IDLE: start_request = transfer_start && !access_error && core_register &&
+                                      !acknowledge_synced;
+            APB_WAIT: start_request = core_running && !acknowledge_synced;
+            default:  start_request = 1'b0;
+        endcase
+    end
+
+    always_ff @(posedge pclk or negedge apb_rst_n) begin
+        if (!apb_rst_n) begin
+            state       <= APB_IDLE;
+            request     <= 1'b0;
+            apb_pready  <= 1'b0;
+            apb_pslverr <= 1'b0;
+            apb_prdata  <= 32'd0;
+        end else begin
+            apb_pready  <= 1'b0;
+            apb_pslverr <= 1'b0;
+            if (start_request) begin
+                request <= 1'b1;
+                state   <= APB_REQUEST;
+            end
+            case (state)
+                APB_IDLE: begin
+                    if (transfer_start) begin
+                        if (access_error) begin
+                            apb_pready  <= 1'b1;
+                            apb_pslverr <= 1'b1;
+                            apb_prdata  <= 32'd0;
+                        end else if (!core_register) begin
+                            apb_pready  <= 1'b1;
+                            apb_prdata  <= local_data;
+                        end else if (acknowledge_synced) begin
+                            state <= APB_WAIT;
+                        end
+                    end
+                end
+                APB_WAIT: begin
+                    if (!core_running) begin
+                        apb_pready  <= 1'b1;
+                        apb_pslverr <= 1'b1;
+                        apb_prdata  <= 32'd0;
+                        state       <= APB_IDLE;
+                    end
+                end
+                default: begin
+                    if (!core_running) begin
+                        apb_pready  <= 1'b1;
+                        apb_pslverr <= 1'b1;
+                        apb_prdata  <= 32'd0;
+                        request     <= 1'b0;
+                        state       <= APB_IDLE;
+                    end else if (acknowledge_synced) begin
+                        apb_pready  <= 1'b1;
+                        apb_prdata  <= request_write ? 32'd0 : read_data;
+                        request     <= 1'b0;
+                        state       <= APB_IDLE;
+                    end
+                end
+            endcase
+        end
+    end
+
+    // Request payload, not cleared by presetn, changes only while idle
+    always_ff @(posedge pclk) begin
+        if (start_request) begin
+            request_index <= apb_paddr[5:2];
+            request_write <= apb_pwrite;
+            request_data  <= apb_pwdata[0];
+        end
+    end
+
+endmodule

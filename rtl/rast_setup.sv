@@ -1,0 +1,166 @@
+// =============================================================================
+// rast_setup.sv    Edge setup, edge store and broadcast
+// =============================================================================
+
+module rast_setup #(
+    parameter int LANES = 4
+) (
+    input  logic             clk,
+    input  logic             rst_n,
+    input  logic             scan_en,
+
+    input  logic             edge_valid,
+    output logic             edge_ready,
+    input  logic             edge_first,
+    input  logic             edge_last,
+    input  logic [63:0]      edge_data,
+
+    input  logic             fill_rule,
+
+    output logic             bcast_valid,
+    output logic [1:0]       bcast_kind,
+    output logic [98:0]      bcast_data,
+    input  logic [LANES-1:0] bcast_credit,
+    input  logic [LANES-1:0] lane_ready,
+
+    output logic             band_start_valid,
+    output logic [11:0]      band_start_top,
+    input  logic             band_done,
+
+    output logic             band_in_pulse,
+    output logic             edge_stored_pulse,
+    output logic             edge_dropped_pulse,
+    output logic             record_skipped_pulse
+);
+
+    logic [1:0]       buffer_release;
+    logic [1:0]       buffer_full;
+    logic [1:0][11:0] buffer_top;
+    logic [1:0]       buffer_fill;
+    logic [1:0][9:0]  buffer_count;
+    logic [1:0]       write_owner;
+    logic [1:0]       write_enable;
+    logic [8:0]       write_address;
+    logic [63:0]      write_data;
+    logic             issue_valid;
+    logic [1:0]       issue_kind;
+    logic [1:0]       issue_pass;
+    logic             issue_bank;
+    logic [1:0]       read_enable;
+    logic [8:0]       read_address;
+    logic [63:0]      read_data0;
+    logic [63:0]      read_data1;
+
+    // -------------------------------------------------------------------------
+    // Input side
+    // -------------------------------------------------------------------------
+
+    rast_setup_input #(
+        .LANES (LANES)
+    ) u_input (
+        .clk                  (clk),
+        .rst_n                (rst_n),
+        .edge_valid           (edge_valid),
+        .edge_ready           (edge_ready),
+        .edge_first           (edge_first),
+        .edge_last            (edge_last),
+        .edge_data            (edge_data),
+        .fill_rule            (fill_rule),
+        .buffer_release       (buffer_release),
+        .buffer_full          (buffer_full),
+        .buffer_top           (buffer_top),
+        .buffer_fill          (buffer_fill),
+        .buffer_count         (buffer_count),
+        .write_owner          (write_owner),
+        .write_enable         (write_enable),
+        .write_address        (write_address),
+        .write_data           (write_data),
+        .band_in_pulse        (band_in_pulse),
+        .edge_stored_pulse    (edge_stored_pulse),
+        .edge_dropped_pulse   (edge_dropped_pulse),
+        .record_skipped_pulse (record_skipped_pulse)
+    );
+
+    // -------------------------------------------------------------------------
+    // Edge store, one buffer per band
+    // -------------------------------------------------------------------------
+
+    rast_sram_edge u_edge_sram0 (
+        .clk          (clk),
+        .scan_en      (scan_en),
+        .enable       (write_enable[0] || read_enable[0]),
+        .write_enable (write_enable[0]),
+        .address      (write_owner[0] ? write_address : read_address),
+        .write_data   (write_data),
+        .read_data    (read_data0)
+    );
+
+    rast_sram_edge u_edge_sram1 (
+        .clk          (clk),
+        .scan_en      (scan_en),
+        .enable       (write_enable[1] || read_enable[1]),
+        .write_enable (write_enable[1]),
+        .address      (write_owner[1] ? write_address : read_address),
+        .write_data   (write_data),
+        .read_data    (read_data1)
+    );
+
+    // -------------------------------------------------------------------------
+    // Reader
+    // -------------------------------------------------------------------------
+
+    rast_setup_reader #(
+        .LANES (LANES)
+    ) u_reader (
+        .clk              (clk),
+        .rst_n            (rst_n),
+        .buffer_full      (buffer_full),
+        .buffer_top       (buffer_top),
+        .buffer_count     (buffer_count),
+        .lane_ready       (lane_ready),
+        .bcast_credit     (bcast_credit),
+        .band_done        (band_done),
+        .band_start_valid (band_start_valid),
+        .band_start_top   (band_start_top),
+        .issue_valid      (issue_valid),
+        .issue_kind       (issue_kind),
+        .issue_pass       (issue_pass),
+        .issue_bank       (issue_bank),
+        .read_enable      (read_enable),
+        .read_address     (read_address)
+    );
+
+    rast_setup_slope #(
+        .LANES (LANES)
+    ) u_slope (
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .scan_en        (scan_en),
+        .issue_valid    (issue_valid),
+        .issue_kind     (issue_kind),
+        .issue_pass     (issue_pass),
+        .issue_bank     (issue_bank),
+        .read_data0     (read_data0),
+        .read_data1     (read_data1),
+        .buffer_top     (buffer_top),
+        .buffer_fill    (buffer_fill),
+        .buffer_release (buffer_release),
+        .bcast_valid    (bcast_valid),
+        .bcast_kind     (bcast_kind),
+        .bcast_data     (bcast_data)
+    );
+
+    // -------------------------------------------------------------------------
+    // Assertions
+    // -------------------------------------------------------------------------
+
+    always_ff @(posedge clk) begin
+        if (rst_n) begin
+            assert (!(write_enable[0] && read_enable[0]) && !(write_enable[1] && read_enable[1]))
+                else $error("edge buffer written and read in one cycle");
+            assert (!(write_owner[0] && read_enable[0]) && !(write_owner[1] && read_enable[1]))
+                else $error("edge buffer read while it is being filled");
+        end
+    end
+
+endmodule
