@@ -63,7 +63,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 25,
+    "seconds": 15,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=sustained",

@@ -170,7 +170,9 @@ reset. The read data of a failed access is 0.
 
 The configuration is taken by the band at its header. A write to
 ``CONFIG`` that completes before a header is taken applies to that band, and
-one that starts after a header is taken applies from the next band on. A band
+one that starts after a header is taken applies from the next band on. A write
+in progress while a header is taken applies to that band or to the next one,
+and the order is free. A band
 is swept with its own setting, however far its sweep trails the edge stream.
 
 6. Where requests meet
@@ -218,7 +220,8 @@ unfinished bands are lost. After the reset each lane writes zero to both of
 its cell SRAMs, which takes 512 cycles, and the block then rasterizes the
 first band taken after the reset. During the core reset, ``edge_ready`` and
 ``span_valid`` are 0, ``STATUS`` bit 0 is 1, and an access to a core register
-completes with ``apb_pslverr``. An access to a core register that is waiting
+completes with ``apb_pslverr``. ``STATUS`` bit 0 falls within three ``pclk``
+cycles after ``rst_n`` rises. An access to a core register that is waiting
 for the core when ``rst_n`` falls completes with ``apb_pslverr`` within four
 ``pclk`` cycles.
 

@@ -163,8 +163,14 @@ module monoceros_rast_tb;
   // ===========================================================================
   // Failure
   // ===========================================================================
+  // The caller runs on to its next wait after $finish, so only the first
+  // failure is reported.
+  bit failed = 1'b0;
+
   function automatic void fail(string reason);
-    $display("BENCH FAIL %s at %0.3f ns", reason, $realtime);
+    if (!failed)
+      $display("BENCH FAIL %s at %0.3f ns", reason, $realtime);
+    failed = 1'b1;
     $finish;
   endfunction
 
@@ -203,13 +209,14 @@ module monoceros_rast_tb;
   real          band_prev_time  [MAX_BANDS];
   int           bands = 0;
 
-  initial begin
+  // Unloaded words read as all ones, so a short file is seen
+  function automatic void clear_pools();
     foreach (edge_pool[i]) edge_pool[i] = '1;
     foreach (beat_pool[i]) beat_pool[i] = '1;
     foreach (band_of_record[i]) band_of_record[i] = -1;
     foreach (ends_band[i]) ends_band[i] = 1'b0;
     foreach (band_done[i]) band_done[i] = 1'b0;
-  end
+  endfunction
 
   function automatic bit file_exists(string path);
     int fd;
@@ -386,6 +393,7 @@ module monoceros_rast_tb;
   int          ready_pct       = 100;
   bit          ready_low       = 1'b0;
   int          junk_pct        = 0;
+  bit          early_rules     = 1'b0;
   int          drop_band       = 0;
   int          drop_extra      = 0;
   int          drop_record     = 0;
@@ -445,11 +453,15 @@ module monoceros_rast_tb;
         open_stored = 0;
         band_open   = !record[64];
         push_band(open_band);
-        if (decoy_writes) begin
+
+        // The next band's rule is written as soon as this header is taken,
+        // so the edge stream need not wait for it. Decoy writes of the other
+        // rule first show that the band keeps the rule of its header.
+        if (decoy_writes)
           cfg_req_q.push_back(!record[66]);
-          if (open_band + 1 < bands && band_case[open_band + 1] == band_case[open_band])
+        if (early_rules && open_band + 1 < bands && band_case[open_band + 1] == band_case[open_band])
+          if (decoy_writes || edge_pool[band_header[open_band + 1]][66] != record[66])
             cfg_req_q.push_back(edge_pool[band_header[open_band + 1]][66]);
-        end
       end else begin
         track[RECORDS_SKIPPED]++;
         if (idx >= junk_first && idx < junk_first + JUNK_RECORDS)
@@ -861,8 +873,8 @@ module monoceros_rast_tb;
     repeat (count) @(posedge clk);
   endtask
 
-  // Records that are not headers, sent where no band is open. The block
-  // drops and counts them whatever they hold.
+  // Records that are not headers, for sending where no band is open. The
+  // block drops and counts them whatever they hold.
   function automatic void make_junk();
     junk_first = edge_used;
     for (int i = 0; i < JUNK_RECORDS; i++)
@@ -874,7 +886,6 @@ module monoceros_rast_tb;
       send_q.push_back(junk_first + $urandom_range(JUNK_RECORDS - 1));
   endfunction
 
-  // Kept edges beyond the 512th of a band, dropped without changing its spans
   function automatic int add_record(logic [67:0] record);
     if (edge_used == EDGE_POOL)
       fail("record pool full");
@@ -887,6 +898,8 @@ module monoceros_rast_tb;
       send_q.push_back(i);
       if (ends_band[i] && $urandom_range(99) < junk_pct)
         enqueue_junk($urandom_range(3, 1));
+
+      // Kept edges beyond the 512th of a band are dropped and leave its spans
       if (drop_extra > 0 && i == band_full_at[drop_band])
         for (int k = 0; k < drop_extra; k++)
           send_q.push_back(drop_record);
@@ -910,6 +923,7 @@ module monoceros_rast_tb;
     case_done[c]  = 0;
     last_progress = cycle;
     epoch         = core_epoch;
+    early_rules   = 1'b1;
     enqueue(case_first[c], case_first[c] + case_records[c] - 1);
     forever begin
       @(posedge clk);
@@ -924,8 +938,10 @@ module monoceros_rast_tb;
         end
         last_progress = cycle;
       end
-      if (case_done[c] == case_bands[c] && send_q.size() == 0 && !presenting)
+      if (case_done[c] == case_bands[c] && send_q.size() == 0 && !presenting) begin
+        early_rules = 1'b0;
         break;
+      end
       if (cycle - last_progress > STALL_LIMIT)
         fail($sformatf("no transfer for %0d cycles in case %s (%0d beats pending, %0d records to send)",
                        STALL_LIMIT, case_name[c], exp_beat.size(), send_q.size()));
@@ -943,7 +959,6 @@ module monoceros_rast_tb;
   endtask
 
   task automatic check_counters();
-    bit [31:0] rdata;
     for (int i = 0; i < 6; i++) begin
       pclk_drive_point();
       reg_expect(ADDR_COUNTERS + 12'(4 * i), track[i]);
@@ -1052,6 +1067,7 @@ module monoceros_rast_tb;
       end
     join_none
 
+    clear_pools();
     make_junk();
     power_up();
     case (test_name)
@@ -1075,7 +1091,8 @@ module monoceros_rast_tb;
     foreach (tally[name])
       $display("  %0d x %s", tally[name], name);
     $display("FIGURE cycles %0d", cycle);
-    $display("BENCH PASS");
+    if (!failed)
+      $display("BENCH PASS");
     $finish;
   end
 

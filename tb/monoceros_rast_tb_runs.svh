@@ -141,7 +141,7 @@
     case_list("random,empty,sustained", names);
     edge_gap_pct = 35;
     ready_pct    = 55;
-    junk_pct     = 30;
+    junk_pct     = 100;
     start_poller();
     foreach (names[i]) begin
       c = load_case(names[i]);
@@ -164,7 +164,7 @@
     int    c;
     case_list("rules,random", names);
     decoy_writes  = 1'b1;
-    junk_pct      = 20;
+    junk_pct      = 60;
     edge_gap_pct  = 0;
     ready_pct     = 80;
     bursts_enable = 1'b1;

@@ -20,8 +20,14 @@ module rast_tb_apb_check (
   bit          mid_valid     = 1'b0;
   logic [33:0] mid_outputs   = '0;
 
+  // The caller runs on to its next wait after $finish, so only the first
+  // failure is reported.
+  bit failed = 1'b0;
+
   function automatic void fail(string reason);
-    $display("BENCH FAIL %s at %0.3f ns", reason, $realtime);
+    if (!failed)
+      $display("BENCH FAIL %s at %0.3f ns", reason, $realtime);
+    failed = 1'b1;
     $finish;
   endfunction
 

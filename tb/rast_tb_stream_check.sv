@@ -25,8 +25,14 @@ module rast_tb_stream_check (
   logic [127:0] mid_data      = '0;
   bit           mid_valid     = 1'b0;
 
+  // The caller runs on to its next wait after $finish, so only the first
+  // failure is reported.
+  bit failed = 1'b0;
+
   function automatic void fail(string reason);
-    $display("BENCH FAIL %s at %0.3f ns", reason, $realtime);
+    if (!failed)
+      $display("BENCH FAIL %s at %0.3f ns", reason, $realtime);
+    failed = 1'b1;
     $finish;
   endfunction
 
@@ -70,7 +76,7 @@ module rast_tb_stream_check (
           fail("span beat changed while span_ready was low");
       end
 
-      // Registered outputs must not move between clock edges.
+      // Outputs must not move between clock edges
       if (mid_valid && !reset_moved) begin
         if (span_last !== mid_last || span_data !== mid_data)
           fail("span_data or span_last changed between clock edges");
