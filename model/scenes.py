@@ -752,6 +752,123 @@ def random_case():
     return stream
 
 
+# Slope dividers see dy and abs(dx) up to 65535 only on edges that run over
+# hundreds of pixels, so these edges are placed by the point where they cross
+# the middle of the band.
+Q_LOW = -32768
+Q_HIGH = 32767
+SLOPE_WINDOW = range(5462, 5467)
+START_KINDS = ((0, 1), (-1, 1), (0, -1), (-1, -1), (1, 1), (1, -1), (-16, 1), (-17, 1))
+
+
+def long_edge(top, dx, dy, centre, fraction):
+    """Edge of extent (dx, dy) through x = centre px at the band's middle."""
+    middle = 16 * top + model.BAND_SUBROWS // 2
+    x_middle = sub(centre)
+    reach = abs(dx)
+    if dx >= 0:
+        least, most = x_middle + dx - Q_HIGH, x_middle - Q_LOW
+    else:
+        least, most = Q_LOW - x_middle + reach, Q_HIGH - x_middle
+
+    # Sub-rows above the middle, moved where an end point would leave Q12.4
+    above = round(fraction * dy)
+    if reach:
+        above = min(max(above, -(-least * dy // reach)), most * dy // reach)
+    above = min(max(above, middle - Q_HIGH + dy), middle - Q_LOW)
+
+    ya = middle - above
+    xa = x_middle - round(dx * above / dy)
+    xa = min(max(xa, Q_LOW - min(dx, 0)), Q_HIGH - max(dx, 0))
+    return (xa, ya, xa + dx, ya + dy)
+
+
+def long_sliver(top, dx, dy, centre, fraction, upward):
+    """Long edge and its copy 2.5 px to the side, run the other way."""
+    xa, ya, xb, yb = long_edge(top, dx, dy, centre, fraction)
+    shift = sub(2.5) if max(xa, xb) + sub(2.5) <= Q_HIGH else -sub(2.5)
+    xc, xd = (min(max(x + shift, Q_LOW), Q_HIGH) for x in (xa, xb))
+    edge = (xa, ya, xb, yb)
+    back = (xd, yb, xc, ya)
+    if upward:
+        edge, back = (xb, yb, xa, ya), (xc, ya, xd, yb)
+    return [edge, back]
+
+
+def window_band(rng, top, sign):
+    # The first stage of the slope divider tries 3 dy against the top four
+    # bits of abs(dx). Only dy of 5462 to 5466 put 3 dy between 2^14 and
+    # 2^14 + 15, where bit 14 of 3 dy decides a digit.
+    edges = []
+    slot = 0
+    for dy in SLOPE_WINDOW:
+        digit = 3 * dy - (1 << 14)
+        for dx in (digit << 12, (digit << 12) + rng.randint(1, 4095), 65535):
+            centre = 20 + 32 * slot + rng.uniform(-6, 6)
+            edges += long_sliver(top, sign * dx, dy, centre, rng.uniform(0.05, 0.95), slot % 2)
+            slot += 1
+    return edges
+
+
+def tall_band(rng, top):
+    heights = (65535, 65534, 61440, 49151, 32768, 32767, 21846, 21845, 16385, 10923,
+               10922, 8191)
+    widths = (1, 15, 16, 255, 4096, 20000, 40000, 65535)
+    edges = []
+    for index, dy in enumerate(heights):
+        dx = rng.choice((-1, 1)) * rng.choice(widths)
+        edges += long_sliver(top, dx, dy, 16 + 40 * index + rng.uniform(0, 20),
+                             rng.uniform(0.0, 1.0), index % 2)
+    return edges
+
+
+def wide_band(rng, top):
+    # Single edges under the even-odd rule, each one a step of coverage
+    widths = (65535, 65534, 49152, 32768, 16384, 10923, 5462, 5463, 5464, 5465,
+              5466, 4097)
+    heights = (16, 40, 64, 256, 1024, 4096, 16383)
+    edges = []
+    for index, dx in enumerate(widths):
+        dy = rng.choice(heights)
+        edge = long_edge(top, rng.choice((-1, 1)) * dx, dy, 20 + 40 * index + rng.uniform(0, 20),
+                         rng.uniform(0.2, 0.8))
+        edges.append(edge if index % 2 else (edge[2], edge[3], edge[0], edge[1]))
+    return edges
+
+
+def start_band(top, kinds):
+    """Row parts that start at x = 0 or next to it, and shallow parts."""
+    rises = (1, 8, 16, 17, 24, 40, 100, 300, 900, 5000, 31, 15, 64, 200, 2000, 33)
+    edges = []
+    for row in range(BAND_ROWS):
+        start, direction = kinds[row // model.LANES]
+        upper = 16 * (top + row)
+        lower = upper + (16, 9, 16, 13)[row % 4]
+        end = start + direction * rises[row]
+        edges += polygon_edges([(start, upper), (end, lower), (sub(24), lower), (sub(24), upper)])
+
+        # Crossings past the row's end height, with more crossings behind
+        near, far = (sub(40), sub(500)) if row % 2 else (sub(500), sub(40))
+        offset = (0, 2, 0, 3)[row // 4]
+        edges += polygon_edges([(near, upper + offset), (far, upper + 16 - offset % 2),
+                                (far, upper + offset)])
+    return edges
+
+
+def long_case():
+    rng = random.Random(1111)
+    stream = Stream()
+    stream.band(300, EVEN_ODD, window_band(rng, 300, 1))
+    stream.band(-700, NONZERO, window_band(rng, -700, -1))
+    for index, top in enumerate((-2048, 1000, 2032)):
+        stream.band(top, (index + 1) % 2, tall_band(rng, top))
+    for top in (64, -300):
+        stream.band(top, EVEN_ODD, wide_band(rng, top))
+    stream.band(1200, NONZERO, start_band(1200, START_KINDS[:4]))
+    stream.band(-1500, NONZERO, start_band(-1500, START_KINDS[4:]))
+    return stream
+
+
 CASES = (
     ("sustained", sustained_case),
     ("reset", reset_case),
@@ -764,6 +881,7 @@ CASES = (
     ("overflow", overflow_case),
     ("extremes", extremes_case),
     ("random", random_case),
+    ("long", long_case),
 )
 
 
@@ -972,6 +1090,67 @@ def check_extremes(stream, result):
     return problems
 
 
+def row_parts(band):
+    """Row parts (row, edge, xs, xe) of every stored edge of a band."""
+    parts = []
+    for raw in band.edges:
+        edge = model.set_up_edge(*raw, 16 * band.top)
+        for row in range(model.BAND_ROWS):
+            part = model.row_part(edge, row)
+            if part is not None:
+                parts.append((row, edge) + part[:2])
+    return parts
+
+
+def passes_end_height(edge, xs, xe):
+    """A crossing at or past 16 sub-rows of progress, before another one."""
+    low, high = min(xs, xe), max(xs, xe)
+    boundaries = range(max(0, low // 16 + 1), min(model.ROW_CELLS, -(-high // 16) - 1) + 1)
+    heights = [(abs(16 * boundary - xs) * edge.step + 32768) >> 16 for boundary in boundaries]
+    if xe < xs:
+        heights.reverse()
+    return any(height >= 16 for height in heights[:-1])
+
+
+def check_long(stream, result):
+    problems = []
+    window = set()
+    tall = wide = 0
+    starts = set()
+    saturated = set()
+    for band in result.bands:
+        for row, edge, xs, xe in row_parts(band):
+            lane = row % model.LANES
+            if xs != xe:
+                starts.add((lane, xs, 1 if xe > xs else -1))
+            if passes_end_height(edge, xs, xe):
+                saturated.add(lane)
+        for raw in band.edges:
+            x0, y0, x1, y1 = raw
+            dx, dy = abs(x1 - x0), abs(y1 - y0)
+            tall += dy >= 32768
+            wide += dx >= 32768
+            edge = model.set_up_edge(*raw, 16 * band.top)
+            if (dy in SLOPE_WINDOW and dx >> 12 >= 3 * dy - (1 << 14)
+                    and any(model.cell_records(edge, row)[0] for row in range(model.BAND_ROWS))):
+                window.add((dy, (x1 - x0) * (y1 - y0) > 0))
+    for dy in SLOPE_WINDOW:
+        for rightward in (False, True):
+            if (dy, rightward) not in window:
+                problems.append(f"no visible edge of dy {dy} reaching 3 dy - 2^14, "
+                                f"{'right' if rightward else 'left'}ward")
+    if tall < 20 or wide < 20:
+        problems.append(f"only {tall} edges of dy and {wide} of abs(dx) at 32768 or more")
+    for lane in range(model.LANES):
+        for start, direction in START_KINDS[:4]:
+            if (lane, start, direction) not in starts:
+                problems.append(f"lane {lane} has no part from x = {start} sub-pixels "
+                                f"walking {'right' if direction > 0 else 'left'}")
+        if lane not in saturated:
+            problems.append(f"lane {lane} has no crossing past 16 sub-rows before another")
+    return problems
+
+
 CHECKS = {
     "sustained": check_sustained,
     "reset": check_reset,
@@ -982,6 +1161,7 @@ CHECKS = {
     "rules": check_rules,
     "overflow": check_overflow,
     "extremes": check_extremes,
+    "long": check_long,
 }
 
 

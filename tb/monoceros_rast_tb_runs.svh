@@ -726,12 +726,12 @@
   endtask
 
   // ===========================================================================
-  // directed: review cases, degenerate edges and random scenes
+  // directed: review cases, degenerate and long edges, random scenes
   // ===========================================================================
   task automatic run_directed();
     string names[$];
     int    c;
-    case_list("reset,hazard,fifo,frame,empty,rules,degenerate,overflow,extremes,random", names);
+    case_list("reset,hazard,fifo,frame,empty,rules,degenerate,overflow,extremes,random,long", names);
     edge_gap_pct = 5;
     ready_pct    = 95;
     foreach (names[i]) begin
