@@ -274,8 +274,11 @@ The block must deliver at least one pixel per 1.2 core cycles (834 pixels per
 1,000 cycles) on the dense city-center band of the sustained bench run, with
 ``span_ready`` held high. The figure counts ``16 x 512 = 8,192`` pixels over
 the cycles from the ``span_last`` beat of the band before to the band's own
-``span_last`` beat, so a band must take at most 9,822 cycles. A pass lasts
-one cycle per stored edge and two more, so 512 edges take 2,056 cycles of
+``span_last`` beat, so a band must take at most 9,822 cycles. A pass lasts at
+least one cycle per stored edge and two more. The eight credits of each lane
+must cover the round trip from the reader's SRAM read to the lane's credit
+return, which is longer than eight cycles, so the broadcast sustains about
+half an item per cycle, and a band of 512 edges takes about 4,100 cycles of
 broadcast. A lane's row takes at least 512 cycles of sweep and one cycle per
 cell record of walk, which overlap. The merger drains one row at a time, so in
 dense rows the other lanes stall on their span FIFOs, and the span buffering
@@ -312,8 +315,103 @@ metastable first stage of the synchronizer, and the third lets the cut
 handshake settle on the core side, whose own synchronizers need two ``clk``
 edges (16.8 ns) within it.
 
-6. Verification
-===============
+6. Test
+=======
+
+The design has full scan with mux-D flops with asynchronous reset
+(``sg13g2_sdfrbpq_1``). Synthesis maps every register to the plain flop of the
+same pins, and the flow swaps each one for its scan twin before the power
+grid is built, then stitches eight chains by location after global placement:
+seven on ``clk`` and one on ``pclk``, so that no chain crosses a clock domain,
+and none ends on the first stage of a synchronizer. ``scan_in`` and
+``scan_out`` are gated by ``scan_en``, so that neither has a timed path in
+``func`` mode. The clock gates are ``rast_clock_gate`` wrappers of
+``sg13g2_slgcp_1`` with ``scan_en`` on their test pin: one for each lane's
+accumulator and sweep, three in the setup's read pipeline and one in the
+merger. ``scan_mode`` passes the reset pins straight to the flops, and the
+SRAM enables are held off while ``scan_en`` is 1. The SRAMs are not on the
+chains, their BIST ports are tied off, and memory test is left to the chip.
+
+7. Size
+=======
+
+Trial synthesis fixed ``LANES`` (``runs/001_trial_synthesis.rst``). The table
+below gives the counts of the first full synthesis at each value tried.
+
+========  ========  ======  ===============
+LANES     Cells     Flops   Cell area (um2)
+========  ========  ======  ===============
+4         59,209    9,430   898,286
+5         70,045    11,260  1,066,456
+6         80,756    13,086  1,232,949
+========  ========  ======  ===============
+
+Four lanes come nearest the planned 33,000 cells, and the design is still
+about 1.8 times that estimate. A lane is about 9,400 cells and 1,590 flops,
+where the estimate was 4,700 cells and 1,070 flops. The end-point multipliers
+of the row clip, the eight-item edge FIFO and the walker's first-crossing
+product make up most of the difference. The two slope dividers of the setup
+took about 8,800 cells at trial synthesis and about 10,700 once pipelined for
+the placed timing.
+
+8. Floorplan
+============
+
+The die is a rectangle of aspect exactly 1.5 to 1, 2,895 x 1,930 um until
+RTL freeze. The keep-out for the chip's process and temperature monitor is
+the southwest corner, a fifth of the die's width by a quarter of its height
+(579 x 482.5 um), and is blocked on every layer, with no rows, cells, pins or
+metal. The core sits 45 um inside the die for the ring and is notched 60 um
+around the keep-out.
+
+The floorplan follows the data flow. Edges enter on the west edge beside the
+setup, whose two edge SRAMs sit R0 along the north edge. The lanes sit in two
+tiers below the setup, lanes 0 and 1 east of the keep-out and lanes 2 and 3
+above them. A lane is two cell SRAMs facing each other across a 300 um logic
+channel, the lower one MX with its pins facing up and the upper one R0 with
+its pins facing down, 80 um from its neighbour. The merger and the output
+registers take the east column beside the span pins, and the APB slave the
+north-east corner below its pins. Pins are on Metal2 and Metal3 only, and no
+signal crosses an SRAM except on Metal5.
+
+Utilization is the standard-cell area without fill plus the macro area, over
+the core area less the keep-out. The placed design of the first full
+synthesis gives 54.4% (1.169 mm2 of cells and 1.505 mm2 of SRAM over
+4.919 mm2).
+
+9. Power grid
+=============
+
+The grid is designed from the supply taps inward. Each rail (``VDD``,
+``VSS``) has five taps on TopMetal2, where the chip's straps enter the core
+ring: three on the north edge and two on the south edge east of the keep-out.
+The ring is 12 um wide on TopMetal1 (vertical sides) and TopMetal2
+(horizontal sides), and is notched around the keep-out with 23 um segments
+along its north and east edges, where the current to the nearest lanes
+detours. TopMetal1 straps (12 um at 50.4 um) and TopMetal2 straps (16 um at
+100 um) form the mesh, Metal1 rails join TopMetal1 through via stacks, and
+Metal5 straps of 3 um cross the Metal4 supply pins of each SRAM. Every
+TopMetal2 line wider than 5 um keeps 5 um to any neighbour it runs beside for
+over 50 um.
+
+The sizing below is an estimate at 1.25 times a peak power of 250 mW at the
+fast corner (1.32 V), which is 237 mA per rail. Static drop must stay within
+2% per rail at that current, so 1.6% (21 mV) at peak power, and DC current
+density under 70% of the technology LEF's limit in every strap and via.
+
+==========================================  ==========================
+Element                                     Estimate
+==========================================  ==========================
+Mesh, fed from north and south              3.5 mV over 1.93 mm
+West of the keep-out, fed from the north    7.8 mV over 1.45 mm
+Ring, 24 mA each way per tap                2.8 mV over 480 um
+Worst point                                 about 13 mV (1.0%)
+TopMetal2 tap, 20 um                        80 mA of 157 mA allowed
+Keep-out ring segment, 23 um                60 mA of 241 mA allowed
+==========================================  ==========================
+
+10. Verification
+================
 
 The reference model (``model/``) implements sections 3 and 4.6 of this
 document and section 2 of the interface. Its scene generator writes the test

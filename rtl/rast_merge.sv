@@ -38,9 +38,13 @@ module rast_merge #(
     // the gate in the cycle of the write
     logic             merge_clk;
     logic             merge_enable;
-    logic [LANES-1:0] queue_empty;
+    logic [LANES-1:0] head_valid;
+    logic [LANES-1:0] queue_stored;
+    logic             band_valid;
+    logic             band_stored;
 
-    assign merge_enable = |span_item_valid || band_start_valid || !(&queue_empty) || span_valid;
+    assign merge_enable = |span_item_valid || band_start_valid || |head_valid || |queue_stored ||
+                          (band_stored && !band_valid) || span_valid;
 
     rast_clock_gate u_merge_gate (
         .clk       (clk),
@@ -54,59 +58,80 @@ module rast_merge #(
     // -------------------------------------------------------------------------
 
     logic [LANES-1:0]       queue_pop;
-    logic [LANES-1:0][27:0] queue_head;
+    logic [LANES-1:0][27:0] head;
     logic                   band_pop;
-    logic                   band_queue_empty;
     logic [11:0]            band_top;
 
     for (genvar k = 0; k < LANES; k++) begin : gen_queue
         rast_merge_queue #(
-            .WIDTH         (28),
-            .ADDRESS_WIDTH (3)
+            .WIDTH (28),
+            .DEPTH (8)
         ) u_queue (
-            .clk       (merge_clk),
-            .rst_n     (rst_n),
-            .push      (span_item_valid[k]),
-            .push_data ({span_item_end[k], span_item_x[k], span_item_length[k],
-                         span_item_coverage[k]}),
-            .pop       (queue_pop[k]),
-            .empty     (queue_empty[k]),
-            .head      (queue_head[k])
+            .clk        (merge_clk),
+            .rst_n      (rst_n),
+            .push       (span_item_valid[k]),
+            .push_data  ({span_item_end[k], span_item_x[k], span_item_length[k],
+                          span_item_coverage[k]}),
+            .pop        (queue_pop[k]),
+            .head_valid (head_valid[k]),
+            .head       (head[k]),
+            .stored     (queue_stored[k])
         );
     end
 
     rast_merge_queue #(
-        .WIDTH         (12),
-        .ADDRESS_WIDTH (2)
+        .WIDTH (12),
+        .DEPTH (4)
     ) u_band_queue (
-        .clk       (merge_clk),
-        .rst_n     (rst_n),
-        .push      (band_start_valid),
-        .push_data (band_start_top),
-        .pop       (band_pop),
-        .empty     (band_queue_empty),
-        .head      (band_top)
+        .clk        (merge_clk),
+        .rst_n      (rst_n),
+        .push       (band_start_valid),
+        .push_data  (band_start_top),
+        .pop        (band_pop),
+        .head_valid (band_valid),
+        .head       (band_top),
+        .stored     (band_stored)
     );
 
     // -------------------------------------------------------------------------
     // Row sequencer
     // -------------------------------------------------------------------------
 
-    logic [4:0]  row;
-    logic [2:0]  lane;
-    logic [27:0] item;
-    logic        item_valid;
-    logic        item_end;
-    logic        last_row;
-    logic        band_end;
-    logic [1:0]  hold_valid;
-    logic        flush;
-    logic        take;
+    // The current lane is held in two copies, one for the take decision and
+    // one for the 28-bit head select, kept apart in synthesis
+    localparam int LANE_WIDTH = $clog2(LANES);
 
-    assign item       = queue_head[lane];
-    assign item_valid = !band_queue_empty && !queue_empty[lane];
-    assign item_end   = item[27];
-    assign last_row   = row == 5'(BAND_ROWS - 1);
+    logic [4:0]                 row;
+    logic                       last_row;
+    logic [1:0][LANE_WIDTH-1:0] lane;
+    logic [LANE_WIDTH-1:0]      next_lane;
+    logic [LANES-1:0]           lane_control;
+    logic [LANES-1:0]           lane_data;
+    logic [LANES-1:0]           head_end;
+    logic [27:0]                item;
+    logic                       item_valid;
+    logic                       item_end;
+    logic                       band_end;
+    logic [1:0]                 hold_valid;
+    logic                       flush;
+    logic                       take;
+
+    for (genvar k = 0; k < LANES; k++) begin : gen_lane_decode
+        assign lane_control[k] = lane[0] == LANE_WIDTH'(k);
+        assign lane_data[k]    = lane[1] == LANE_WIDTH'(k);
+        assign head_end[k]     = head[k][27];
+    end
+
+    always_comb begin
+        item = '0;
+        for (int k = 0; k < LANES; k++) begin
+            item = item | ({28{lane_data[k]}} & head[k]);
+        end
+    end
+
+    // The take decision reads only registers, the queue heads among them
+    assign item_valid = band_valid && |(head_valid & lane_control);
+    assign item_end   = |(head_end & lane_control);
     assign band_end   = item_end && last_row;
 
     // A full beat waits for the next span or the band's end, which decides
@@ -115,22 +140,31 @@ module rast_merge #(
     assign flush     = band_end || (!item_end && hold_valid[1]);
     assign take      = item_valid && !(flush && span_valid);
     assign band_pop  = take && band_end;
-
-    for (genvar k = 0; k < LANES; k++) begin : gen_pop
-        assign queue_pop[k] = take && lane == k;
-    end
+    assign queue_pop = {LANES{take}} & lane_control;
+    assign next_lane = last_row || lane[0] == LANE_WIDTH'(LANES - 1) ? '0 : lane[0] + 1'b1;
 
     always_ff @(posedge merge_clk or negedge rst_n) begin
         if (!rst_n) begin
-            row  <= 5'd0;
-            lane <= 3'd0;
+            row      <= 5'd0;
+            last_row <= 1'b0;
         end else if (take && item_end) begin
             if (last_row) begin
-                row  <= 5'd0;
-                lane <= 3'd0;
+                row      <= 5'd0;
+                last_row <= 1'b0;
             end else begin
-                row  <= row + 5'd1;
-                lane <= lane == 3'(LANES - 1) ? 3'd0 : lane + 3'd1;
+                row      <= row + 5'd1;
+                last_row <= row == 5'(BAND_ROWS - 2);
+            end
+        end
+    end
+
+    for (genvar c = 0; c < 2; c++) begin : gen_lane_copy
+        (* keep *)
+        always_ff @(posedge merge_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                lane[c] <= '0;
+            end else if (take && item_end) begin
+                lane[c] <= next_lane;
             end
         end
     end
@@ -173,9 +207,12 @@ module rast_merge #(
     // Output register
     // -------------------------------------------------------------------------
 
+    // take && flush, written without the stall term of take
+    logic        load;
     logic [63:0] slot0;
     logic [63:0] slot1;
 
+    assign load  = item_valid && flush && !span_valid;
     assign slot0 = hold_valid[0] ? {1'b1, 24'd0, hold_span0} : 64'd0;
     assign slot1 = hold_valid[1] ? {1'b1, 24'd0, hold_span1} : 64'd0;
 
@@ -184,7 +221,7 @@ module rast_merge #(
             span_valid <= 1'b0;
             span_last  <= 1'b0;
             span_data  <= '0;
-        end else if (take && flush) begin
+        end else if (load) begin
             span_valid <= 1'b1;
             span_last  <= band_end;
             span_data  <= {slot1, slot0};

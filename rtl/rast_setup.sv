@@ -39,14 +39,14 @@ module rast_setup #(
     logic [1:0]       buffer_fill;
     logic [1:0][9:0]  buffer_count;
     logic [1:0]       write_owner;
-    logic [1:0]       write_enable;
+    logic [1:0]       write_request;
     logic [8:0]       write_address;
     logic [63:0]      write_data;
     logic             issue_valid;
     logic [1:0]       issue_kind;
     logic [1:0]       issue_pass;
     logic             issue_bank;
-    logic [1:0]       read_enable;
+    logic [1:0]       read_request;
     logic [8:0]       read_address;
     logic [63:0]      read_data0;
     logic [63:0]      read_data1;
@@ -72,7 +72,7 @@ module rast_setup #(
         .buffer_fill          (buffer_fill),
         .buffer_count         (buffer_count),
         .write_owner          (write_owner),
-        .write_enable         (write_enable),
+        .write_request        (write_request),
         .write_address        (write_address),
         .write_data           (write_data),
         .band_in_pulse        (band_in_pulse),
@@ -85,23 +85,49 @@ module rast_setup #(
     // Edge store, one buffer per band
     // -------------------------------------------------------------------------
 
+    // The macro pins are driven straight from these registers. A write lands
+    // one cycle after its record is accepted, which is long before the
+    // reader can start on the band. A buffer that is being filled is never
+    // read, so its owner picks the address.
+    logic [1:0]      port_enable;
+    logic [1:0]      port_write;
+    logic [1:0][8:0] port_address;
+    logic [63:0]     port_data;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            port_enable <= 2'b00;
+            port_write  <= 2'b00;
+        end else begin
+            port_enable <= write_request | read_request;
+            port_write  <= write_request;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int k = 0; k < 2; k++) begin
+            port_address[k] <= write_owner[k] ? write_address : read_address;
+        end
+        port_data <= write_data;
+    end
+
     rast_sram_edge u_edge_sram0 (
         .clk          (clk),
         .scan_en      (scan_en),
-        .enable       (write_enable[0] || read_enable[0]),
-        .write_enable (write_enable[0]),
-        .address      (write_owner[0] ? write_address : read_address),
-        .write_data   (write_data),
+        .enable       (port_enable[0]),
+        .write_enable (port_write[0]),
+        .address      (port_address[0]),
+        .write_data   (port_data),
         .read_data    (read_data0)
     );
 
     rast_sram_edge u_edge_sram1 (
         .clk          (clk),
         .scan_en      (scan_en),
-        .enable       (write_enable[1] || read_enable[1]),
-        .write_enable (write_enable[1]),
-        .address      (write_owner[1] ? write_address : read_address),
-        .write_data   (write_data),
+        .enable       (port_enable[1]),
+        .write_enable (port_write[1]),
+        .address      (port_address[1]),
+        .write_data   (port_data),
         .read_data    (read_data1)
     );
 
@@ -126,7 +152,7 @@ module rast_setup #(
         .issue_kind       (issue_kind),
         .issue_pass       (issue_pass),
         .issue_bank       (issue_bank),
-        .read_enable      (read_enable),
+        .read_request     (read_request),
         .read_address     (read_address)
     );
 
@@ -156,9 +182,9 @@ module rast_setup #(
 
     always_ff @(posedge clk) begin
         if (rst_n) begin
-            assert (!(write_enable[0] && read_enable[0]) && !(write_enable[1] && read_enable[1]))
+            assert (!(write_request[0] && read_request[0]) && !(write_request[1] && read_request[1]))
                 else $error("edge buffer written and read in one cycle");
-            assert (!(write_owner[0] && read_enable[0]) && !(write_owner[1] && read_enable[1]))
+            assert (!(write_owner[0] && read_request[0]) && !(write_owner[1] && read_request[1]))
                 else $error("edge buffer read while it is being filled");
         end
     end

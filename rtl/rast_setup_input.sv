@@ -22,7 +22,7 @@ module rast_setup_input #(
     output logic [1:0][9:0]  buffer_count,
 
     output logic [1:0]       write_owner,
-    output logic [1:0]       write_enable,
+    output logic [1:0]       write_request,
     output logic [8:0]       write_address,
     output logic [63:0]      write_data,
 
@@ -98,22 +98,21 @@ module rast_setup_input #(
 
     logic               band_open;
     logic               bank;
-    logic [11:0]        band_top;
     logic [9:0]         band_count;
     logic signed [17:0] y0;
     logic signed [17:0] y1;
+    logic signed [17:0] header_subrow;
     logic signed [17:0] band_first_subrow;
     logic signed [17:0] band_end_subrow;
+    logic               band_room;
     logic               crosses_band;
     logic               keep;
 
-    assign band_top   = buffer_top[bank];
     assign band_count = buffer_count[bank];
 
-    assign y0                = {{2{record_data[31]}}, record_data[31:16]};
-    assign y1                = {{2{record_data[63]}}, record_data[63:48]};
-    assign band_first_subrow = {{2{band_top[11]}}, band_top, 4'b0000};
-    assign band_end_subrow   = band_first_subrow + 18'(BAND_SUBROWS);
+    assign y0            = {{2{record_data[31]}}, record_data[31:16]};
+    assign y1            = {{2{record_data[63]}}, record_data[63:48]};
+    assign header_subrow = {{2{record_data[31]}}, record_data[31:20], 4'b0000};
 
     // Kept when min(y0, y1) < BT + BAND_SUBROWS and max(y0, y1) > BT
     assign crosses_band = (y0 < band_end_subrow || y1 < band_end_subrow) &&
@@ -134,8 +133,8 @@ module rast_setup_input #(
     assign header_take   = record_valid && !band_open && record_first && !buffer_full[bank];
     assign record_skip   = record_valid && !band_open && !record_first;
     assign band_record   = record_valid && band_open;
-    assign store         = band_record && keep && band_count != EDGE_CAPACITY;
-    assign drop          = band_record && keep && band_count == EDGE_CAPACITY;
+    assign store         = band_record && keep && band_room;
+    assign drop          = band_record && keep && !band_room;
     assign band_close    = (header_take || band_record) && record_last;
     assign record_accept = header_take || record_skip || band_record;
 
@@ -184,15 +183,31 @@ module rast_setup_input #(
         end
     end
 
+    // The open band's bounds and room are held apart from the buffer fields,
+    // so that the keep test and the store decision start at registers
+    always_ff @(posedge clk) begin
+        if (header_take) begin
+            band_first_subrow <= header_subrow;
+            band_end_subrow   <= header_subrow + 18'(BAND_SUBROWS);
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            band_room <= 1'b0;
+        end else if (header_take) begin
+            band_room <= 1'b1;
+        end else if (store && band_count == EDGE_CAPACITY - 10'd1) begin
+            band_room <= 1'b0;
+        end
+    end
+
     // -------------------------------------------------------------------------
     // Edge store write port
     // -------------------------------------------------------------------------
 
-    // The macro is written in the cycle the record is accepted, straight from
-    // the keep test, because its setup on these pins is negative
-
     assign write_owner   = band_open ? (bank ? 2'b10 : 2'b01) : 2'b00;
-    assign write_enable  = store ? (bank ? 2'b10 : 2'b01) : 2'b00;
+    assign write_request = store ? (bank ? 2'b10 : 2'b01) : 2'b00;
     assign write_address = band_count[8:0];
     assign write_data    = record_data;
 

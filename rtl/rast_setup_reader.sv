@@ -22,7 +22,7 @@ module rast_setup_reader #(
     output logic [1:0]       issue_kind,
     output logic [1:0]       issue_pass,
     output logic             issue_bank,
-    output logic [1:0]       read_enable,
+    output logic [1:0]       read_request,
     output logic [8:0]       read_address
 );
 
@@ -163,15 +163,18 @@ module rast_setup_reader #(
     assign kind = state == READ_START ? KIND_PASS_START :
                   state == READ_EDGES ? KIND_EDGE : KIND_PASS_END;
 
+    // The edge store port registers the request, in step with the issue
+    // register
+    assign read_request[0] = issue && state == READ_EDGES && !bank;
+    assign read_request[1] = issue && state == READ_EDGES && bank;
+    assign read_address    = index;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             issue_valid      <= 1'b0;
-            read_enable      <= 2'b00;
             band_start_valid <= 1'b0;
         end else begin
             issue_valid      <= issue;
-            read_enable[0]   <= issue && state == READ_EDGES && !bank;
-            read_enable[1]   <= issue && state == READ_EDGES && bank;
             band_start_valid <= band_start;
         end
     end
@@ -180,7 +183,6 @@ module rast_setup_reader #(
         issue_kind     <= kind;
         issue_pass     <= pass;
         issue_bank     <= bank;
-        read_address   <= index;
         band_start_top <= buffer_top[bank];
     end
 

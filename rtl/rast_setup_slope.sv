@@ -28,14 +28,14 @@ module rast_setup_slope #(
     localparam logic [1:0] KIND_EDGE     = 2'd0;
     localparam logic [1:0] KIND_PASS_END = 2'd2;
 
-    // Four quotient bits per divider stage
-    localparam int BAND_SUBROWS     = 64 * LANES;
-    localparam int DIGITS_PER_STAGE = 2;
-    localparam int SLOPE_BITS       = 28;
-    localparam int STEP_BITS        = 20;
-    localparam int SLOPE_STAGES     = SLOPE_BITS / (2 * DIGITS_PER_STAGE);
-    localparam int STEP_STAGES      = STEP_BITS / (2 * DIGITS_PER_STAGE);
-    localparam int STEP_DELAY       = SLOPE_STAGES - STEP_STAGES;
+    // One radix-4 digit per divider stage. A radix-8 stage has the depth for
+    // the period, but its divisor and digit fanouts do not survive placement.
+    localparam int BAND_SUBROWS = 64 * LANES;
+    localparam int SLOPE_BITS   = 28;
+    localparam int STEP_BITS    = 20;
+    localparam int DIGIT_BITS   = 2;
+    localparam int STAGES       = SLOPE_BITS / DIGIT_BITS;
+    localparam int STEP_DELAY   = STAGES - STEP_BITS / DIGIT_BITS;
 
     typedef struct packed {
         logic [1:0]  kind;
@@ -57,16 +57,17 @@ module rast_setup_slope #(
     logic                    reader_enable;
     logic                    capture_enable0;
     logic                    capture_enable1;
-    logic                    m_valid;
-    logic                    c_valid;
-    logic                    o_valid;
-    logic [SLOPE_STAGES-1:0] carry_valid;
-    logic                    m1_valid;
-    logic [1:0]              m_kind;
-    logic                    m_bank;
+    logic              m_valid;
+    logic              c_valid;
+    logic              o_valid;
+    logic [STAGES-1:0] carry_valid;
+    logic              m1_valid;
+    logic              m2_valid;
+    logic [1:0]        m_kind;
+    logic              m_bank;
 
     assign reader_enable   = issue_valid || m_valid || c_valid || o_valid || |carry_valid ||
-                             m1_valid || bcast_valid;
+                             m1_valid || m2_valid || bcast_valid;
     assign capture_enable0 = m_valid && m_kind == KIND_EDGE && !m_bank;
     assign capture_enable1 = m_valid && m_kind == KIND_EDGE && m_bank;
 
@@ -99,8 +100,8 @@ module rast_setup_slope #(
     logic [1:0]  c_kind;
     logic [1:0]  c_pass;
     logic        c_bank;
-    logic        c_select0;
-    logic        c_select1;
+    logic [3:0]  c_select0;
+    logic [3:0]  c_select1;
     logic [63:0] capture0;
     logic [63:0] capture1;
 
@@ -115,14 +116,22 @@ module rast_setup_slope #(
     end
 
     always_ff @(posedge reader_clk) begin
-        m_kind    <= issue_kind;
-        m_pass    <= issue_pass;
-        m_bank    <= issue_bank;
-        c_kind    <= m_kind;
-        c_pass    <= m_pass;
-        c_bank    <= m_bank;
-        c_select0 <= capture_enable0;
-        c_select1 <= capture_enable1;
+        m_kind <= issue_kind;
+        m_pass <= issue_pass;
+        m_bank <= issue_bank;
+        c_kind <= m_kind;
+        c_pass <= m_pass;
+        c_bank <= m_bank;
+    end
+
+    // One copy of the selects per 16-bit field of the record, kept apart in
+    // synthesis, so that no select drives more than one field
+    for (genvar f = 0; f < 4; f++) begin : gen_select_copy
+        (* keep *)
+        always_ff @(posedge reader_clk) begin
+            c_select0[f] <= capture_enable0;
+            c_select1[f] <= capture_enable1;
+        end
     end
 
     // The read takes most of the period, so its data goes straight into these
@@ -151,15 +160,20 @@ module rast_setup_slope #(
     logic               direction;
 
     // Pass items select no record, so their slope fields are defined
-    assign record = ({64{c_select0}} & capture0) | ({64{c_select1}} & capture1);
+    for (genvar f = 0; f < 4; f++) begin : gen_record_field
+        assign record[16*f +: 16] = ({16{c_select0[f]}} & capture0[16*f +: 16]) |
+                                    ({16{c_select1[f]}} & capture1[16*f +: 16]);
+    end
 
     assign x0 = {record[15], record[15:0]};
     assign y0 = {record[31], record[31:16]};
     assign x1 = {record[47], record[47:32]};
     assign y1 = {record[63], record[63:48]};
 
-    // Both orders of each difference are formed at once and the signs pick one,
-    // to keep a single subtraction on every path
+    // Both orders of each difference are formed at once and the signs pick the
+    // magnitudes. The endpoints are picked in the next stage, from registered
+    // copies of the direction, because together they load the direction with
+    // 48 selects.
     assign dx_forward  = x1 - x0;
     assign dx_backward = x0 - x1;
     assign dy_forward  = y1 - y0;
@@ -169,13 +183,11 @@ module rast_setup_slope #(
     logic [1:0]  o_kind;
     logic [1:0]  o_pass;
     logic        o_bank;
-    logic        o_direction;
+    logic [63:0] o_record;
+    logic [3:0]  o_direction;
     logic        o_dx_negative;
     logic [15:0] o_dx_magnitude;
     logic [15:0] o_dy;
-    logic [15:0] o_xa;
-    logic [15:0] o_ya;
-    logic [15:0] o_yb;
 
     always_ff @(posedge reader_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -189,13 +201,17 @@ module rast_setup_slope #(
         o_kind         <= c_kind;
         o_pass         <= c_pass;
         o_bank         <= c_bank;
-        o_direction    <= direction;
+        o_record       <= record;
         o_dx_negative  <= direction ? dx_forward[16] : dx_backward[16];
         o_dx_magnitude <= dx_forward[16] ? dx_backward[15:0] : dx_forward[15:0];
         o_dy           <= direction ? dy_forward[15:0] : dy_backward[15:0];
-        o_xa           <= direction ? record[15:0] : record[47:32];
-        o_ya           <= direction ? record[31:16] : record[63:48];
-        o_yb           <= direction ? record[63:48] : record[31:16];
+    end
+
+    for (genvar f = 0; f < 4; f++) begin : gen_direction_copy
+        (* keep *)
+        always_ff @(posedge reader_clk) begin
+            o_direction[f] <= direction;
+        end
     end
 
     // The last pass end of a band has left the last stage that reads the
@@ -207,6 +223,7 @@ module rast_setup_slope #(
     // Band clip, beside the first divider stage
     // -------------------------------------------------------------------------
 
+    logic [15:0]        xa;
     logic [11:0]        band_top;
     logic signed [16:0] band_first_subrow;
     logic signed [16:0] ya;
@@ -217,11 +234,14 @@ module rast_setup_slope #(
     logic [8:0]         yt;
     logic [8:0]         yb_clipped;
     logic [17:0]        position;
+    logic [15:0]        clip;
+
+    assign xa = o_direction[1] ? o_record[15:0] : o_record[47:32];
+    assign ya = o_direction[2] ? {o_record[31], o_record[31:16]} : {o_record[63], o_record[63:48]};
+    assign yb = o_direction[3] ? {o_record[63], o_record[63:48]} : {o_record[31], o_record[31:16]};
 
     assign band_top          = buffer_top[o_bank];
     assign band_first_subrow = {band_top[11], band_top, 4'b0000};
-    assign ya                = {o_ya[15], o_ya};
-    assign yb                = {o_yb[15], o_yb};
 
     assign top_offset    = ya - band_first_subrow;
     assign bottom_offset = yb - band_first_subrow;
@@ -232,6 +252,7 @@ module rast_setup_slope #(
     // Pass items carry their payload in the yt and yb' fields
     assign position = o_kind == KIND_EDGE ? {yb_clipped, yt} :
                       {3'b000, buffer_fill[o_bank], o_pass, band_top};
+    assign clip     = top_offset[16] ? clip_height[15:0] : 16'd0;
 
     // -------------------------------------------------------------------------
     // Slope dividers
@@ -242,11 +263,11 @@ module rast_setup_slope #(
 
     // abs(dx) * 4096 / dy
     rast_divider #(
-        .DIVISOR_WIDTH    (16),
-        .REMAINDER_WIDTH  (1),
-        .DIVIDEND_WIDTH   (16),
-        .QUOTIENT_WIDTH   (SLOPE_BITS),
-        .DIGITS_PER_STAGE (DIGITS_PER_STAGE)
+        .DIVISOR_WIDTH   (16),
+        .REMAINDER_WIDTH (1),
+        .DIVIDEND_WIDTH  (16),
+        .QUOTIENT_WIDTH  (SLOPE_BITS),
+        .DIGIT_BITS      (DIGIT_BITS)
     ) u_slope_divider (
         .clk          (reader_clk),
         .remainder_in (1'b0),
@@ -258,11 +279,11 @@ module rast_setup_slope #(
     // dy * 65536 / abs(dx), starting from the remainder dy >> 4, which is
     // below abs(dx) unless the quotient reaches the cap
     rast_divider #(
-        .DIVISOR_WIDTH    (16),
-        .REMAINDER_WIDTH  (12),
-        .DIVIDEND_WIDTH   (4),
-        .QUOTIENT_WIDTH   (STEP_BITS),
-        .DIGITS_PER_STAGE (DIGITS_PER_STAGE)
+        .DIVISOR_WIDTH   (16),
+        .REMAINDER_WIDTH (12),
+        .DIVIDEND_WIDTH  (4),
+        .QUOTIENT_WIDTH  (STEP_BITS),
+        .DIGIT_BITS      (DIGIT_BITS)
     ) u_step_divider (
         .clk          (reader_clk),
         .remainder_in (o_dy[15:4]),
@@ -276,25 +297,24 @@ module rast_setup_slope #(
     // -------------------------------------------------------------------------
 
     carry_t               carry_in;
-    carry_t               carry [SLOPE_STAGES];
+    carry_t               carry [STAGES];
     logic [STEP_BITS-1:0] step_delay [STEP_DELAY];
 
     // dy >= 16 * abs(dx) puts T at its cap, which also covers dx = 0
-    assign carry_in = {o_kind, position, o_direction, o_dx_negative, o_xa,
-                       top_offset[16] ? clip_height[15:0] : 16'd0,
+    assign carry_in = {o_kind, position, o_direction[0], o_dx_negative, xa, clip,
                        {4'd0, o_dy[15:4]} >= o_dx_magnitude};
 
     always_ff @(posedge reader_clk or negedge rst_n) begin
         if (!rst_n) begin
             carry_valid <= '0;
         end else begin
-            carry_valid <= {carry_valid[SLOPE_STAGES-2:0], o_valid};
+            carry_valid <= {carry_valid[STAGES-2:0], o_valid};
         end
     end
 
     always_ff @(posedge reader_clk) begin
         carry[0] <= carry_in;
-        for (int s = 1; s < SLOPE_STAGES; s++) begin
+        for (int s = 1; s < STAGES; s++) begin
             carry[s] <= carry[s-1];
         end
         step_delay[0] <= step_quotient;
@@ -307,60 +327,107 @@ module rast_setup_slope #(
     // XT product
     // -------------------------------------------------------------------------
 
-    carry_t                carry_last;
-    carry_t                m1_carry;
-    logic [SLOPE_BITS-1:0] m1_quotient;
-    logic [SLOPE_BITS-1:0] m1_product;
-    logic [STEP_BITS-1:0]  m1_step;
+    // The product clip * S is formed from three slices of the quotient and
+    // summed in the next stage. The clipped height is below dy, so the product
+    // of an edge stays below 2^28, and every slice is kept to the bits that
+    // reach bit 27.
+    carry_t               carry_last;
+    logic [22:0]          product_low;
+    logic [20:0]          product_middle;
+    logic [13:0]          product_high;
+    carry_t               m1_carry;
+    logic [22:0]          m1_low;
+    logic [20:0]          m1_middle;
+    logic [13:0]          m1_high;
+    logic [13:0]          m1_quotient_high;
+    logic [13:0]          m1_slope_low;
+    logic                 m1_slope_carry;
+    logic [STEP_BITS-1:0] m1_step;
 
     always_ff @(posedge reader_clk or negedge rst_n) begin
         if (!rst_n) begin
             m1_valid <= 1'b0;
+            m2_valid <= 1'b0;
         end else begin
-            m1_valid <= carry_valid[SLOPE_STAGES-1];
+            m1_valid <= carry_valid[STAGES-1];
+            m2_valid <= m1_valid;
         end
     end
 
-    assign carry_last = carry[SLOPE_STAGES-1];
+    assign carry_last     = carry[STAGES-1];
+    assign product_low    = carry_last.clip * slope_quotient[6:0];
+    assign product_middle = 21'(carry_last.clip * slope_quotient[13:7]);
+    assign product_high   = 14'(carry_last.clip * slope_quotient[27:14]);
 
-    // The clipped height is below dy, so the product stays below 2^28
+    // The low half of the signed slope is negated here, and its carry goes on
+    // to the high half
     always_ff @(posedge reader_clk) begin
-        m1_carry    <= carry_last;
-        m1_quotient <= slope_quotient;
-        m1_product  <= carry_last.clip * slope_quotient;
-        m1_step     <= step_delay[STEP_DELAY-1];
+        m1_carry         <= carry_last;
+        m1_low           <= product_low;
+        m1_middle        <= product_middle;
+        m1_high          <= product_high;
+        m1_quotient_high <= slope_quotient[27:14];
+        m1_slope_low     <= carry_last.dx_negative ? -slope_quotient[13:0] : slope_quotient[13:0];
+        m1_slope_carry   <= carry_last.dx_negative && slope_quotient[13:0] == 14'd0;
+        m1_step          <= step_delay[STEP_DELAY-1];
+    end
+
+    carry_t               m2_carry;
+    logic [1:0]           m2_negative;
+    logic [27:0]          m2_product;
+    logic [28:0]          m2_slope;
+    logic [STEP_BITS-1:0] m2_step;
+    logic [20:0]          product_sum;
+    logic [14:0]          slope_high;
+
+    assign product_sum = 21'(m1_low[22:7]) + m1_middle + {m1_high, 7'd0};
+    assign slope_high  = m1_carry.dx_negative ? ~{1'b0, m1_quotient_high} + 15'(m1_slope_carry) :
+                         {1'b0, m1_quotient_high};
+
+    always_ff @(posedge reader_clk) begin
+        m2_carry   <= m1_carry;
+        m2_product <= {product_sum, m1_low[6:0]};
+        m2_slope   <= {slope_high, m1_slope_low};
+        m2_step    <= m1_step;
+    end
+
+    // The sign of dx selects 30 bits of the next stage, in two copies
+    for (genvar c = 0; c < 2; c++) begin : gen_negative_copy
+        (* keep *)
+        always_ff @(posedge reader_clk) begin
+            m2_negative[c] <= m1_carry.dx_negative;
+        end
     end
 
     // -------------------------------------------------------------------------
     // Broadcast register
     // -------------------------------------------------------------------------
 
-    logic [28:0] xa_scaled;
-    logic [28:0] product;
-    logic [28:0] quotient;
-    logic [28:0] xt;
-    logic [28:0] slope;
+    // XT = 4096 * xa +- product. The low 12 bits are the product's alone, and
+    // a negation carries into bit 12 only when they are all zero.
+    logic [11:0] xt_low;
+    logic        xt_carry;
+    logic [16:0] xt_high;
     logic [20:0] step;
 
-    assign xa_scaled = {m1_carry.xa[15], m1_carry.xa, 12'd0};
-    assign product   = {1'b0, m1_product};
-    assign quotient  = {1'b0, m1_quotient};
-    assign xt        = m1_carry.dx_negative ? xa_scaled - product : xa_scaled + product;
-    assign slope     = m1_carry.dx_negative ? -quotient : quotient;
-    assign step      = m1_carry.step_overflow ? 21'h100000 : {1'b0, m1_step};
+    assign xt_low   = m2_negative[0] ? -m2_product[11:0] : m2_product[11:0];
+    assign xt_carry = m2_negative[0] && m2_product[11:0] == 12'd0;
+    assign xt_high  = {m2_carry.xa[15], m2_carry.xa} +
+                      ({1'b0, m2_product[27:12]} ^ {17{m2_negative[1]}}) + 17'(xt_carry);
+    assign step     = m2_carry.step_overflow ? 21'h100000 : {1'b0, m2_step};
 
     always_ff @(posedge reader_clk or negedge rst_n) begin
         if (!rst_n) begin
             bcast_valid <= 1'b0;
         end else begin
-            bcast_valid <= m1_valid;
+            bcast_valid <= m2_valid;
         end
     end
 
     always_ff @(posedge reader_clk) begin
-        bcast_kind <= m1_carry.kind;
-        bcast_data <= {step, slope, xt, m1_carry.dx_negative, m1_carry.direction,
-                       m1_carry.position};
+        bcast_kind <= m2_carry.kind;
+        bcast_data <= {step, m2_slope, xt_high, xt_low, m2_carry.dx_negative,
+                       m2_carry.direction, m2_carry.position};
     end
 
 endmodule
