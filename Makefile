@@ -21,7 +21,7 @@ cases:
 check-cases:
 	rm -rf build/cases && mkdir -p build/cases
 	$(PYTHON) model/scenes.py --out build/cases
-	diff -r -q tests/cases build/cases
+	diff -r -q -x README.rst tests/cases build/cases
 
 # -----------------------------------------------------------------------------
 # Bench through the sign-off command

@@ -375,9 +375,11 @@ north-east corner below its pins. Pins are on Metal2 and Metal3 only, and no
 signal crosses an SRAM except on Metal5.
 
 Utilization is the standard-cell area without fill plus the macro area, over
-the core area less the keep-out. The placed design of the first full
-synthesis gives 54.4% (1.169 mm2 of cells and 1.505 mm2 of SRAM over
-4.919 mm2).
+the core area less the keep-out. The placed design of run 004 gives 56.5%
+(1.274 mm2 of cells and 1.505 mm2 of SRAM over 4.919 mm2). The lanes are not
+fenced, because at this outline a lane's placed logic (about 210,000 um2) is
+larger than its channel's rows (186,000 um2). The outline is fixed at RTL
+freeze with a wider channel.
 
 9. Power grid
 =============
@@ -388,7 +390,7 @@ ring: three on the north edge and two on the south edge east of the keep-out.
 The ring is 12 um wide on TopMetal1 (vertical sides) and TopMetal2
 (horizontal sides), and is notched around the keep-out with 23 um segments
 along its north and east edges, where the current to the nearest lanes
-detours. TopMetal1 straps (12 um at 50.4 um) and TopMetal2 straps (16 um at
+detours. TopMetal1 straps (12 um at 50.4 um) and TopMetal2 straps (20 um at
 100 um) form the mesh, Metal1 rails join TopMetal1 through via stacks, and
 Metal5 straps of 3 um cross the Metal4 supply pins of each SRAM. Every
 TopMetal2 line wider than 5 um keeps 5 um to any neighbour it runs beside for
@@ -402,13 +404,20 @@ density under 70% of the technology LEF's limit in every strap and via.
 ==========================================  ==========================
 Element                                     Estimate
 ==========================================  ==========================
-Mesh, fed from north and south              3.5 mV over 1.93 mm
-West of the keep-out, fed from the north    7.8 mV over 1.45 mm
-Ring, 24 mA each way per tap                2.8 mV over 480 um
-Worst point                                 about 13 mV (1.0%)
-TopMetal2 tap, 20 um                        80 mA of 157 mA allowed
+Mesh, fed from north and south              1.9 mV over 1.93 mm
+West of the keep-out, fed from the north    4.4 mV over 1.45 mm
+Ring, 24 mA each way per tap                6.9 mV over 480 um
+VSS tap bridges                             4 mV
+Ring, TopMetal1 12 um                       61 mA of 126 mA allowed
 Keep-out ring segment, 23 um                60 mA of 241 mA allowed
+SRAM strap, Metal5 3 um                     1 mA of 4.2 mA allowed
 ==========================================  ==========================
+
+OpenROAD's static analysis of the placed design at the same current, fed at
+the ten taps, gives 15 mV on ``VDD`` and 16 mV on ``VSS`` at the worst cell
+(about 1.2%). These figures rest on the estimated power, not on the bench's
+activity. The sign-off figures at the locked fast corner come with the routed
+design.
 
 10. Verification
 ================

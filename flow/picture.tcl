@@ -25,5 +25,5 @@ foreach pattern $units {
     incr group
 }
 
-save_image -area [list 0 0 $width $height] -width 1600 $build_dir/place.png
+save_image -area [list 0 0 $width $height] -width 720 $build_dir/place.png
 exit

@@ -35,3 +35,9 @@ in 58 s. Neither proof is committed or rerun by CI.
 
 After the ``long`` case the draw gives 29 of 30 and 18 of 20 caught, against
 bars of 26 and 14.
+
+The setup and merger were then pipelined for placed timing (run 004), which
+gave a new draw in the merger. On commit d498371 the CI run caught 29 of 30
+and 18 of 20. Survivors 91 and 110 are the ones above. Survivor 13 is new:
+``u_merge.u_band_queue.stored`` stuck at 0 in ``rast_merge_queue.sv`` line
+37. It has no better test yet and is listed here until it gets one.

@@ -16,8 +16,40 @@ streams, registers and reset behaviour) and `design_review.rst`.
 
 ## Status
 
-The design is placed, not routed, and is not signed off. The figures are
-being brought up to date with the flow.
+The design is synthesized, scan-inserted and placed. It has no clock tree and
+is not routed, so it is **not signed off**: no full `signoff` run exists yet.
+The table below gives the specification's targets against the measured
+figures. Unless a row says otherwise, the figures come from commit `d498371`
+(run 004 in `runs/runs.rst`, placed from a clean checkout by `.ci/run`), with
+timing at the slow corner, ideal clocks and estimated wire parasitics.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock, `func` | 8.417 ns, 5% bar -0.42 ns before the tree | WNS -0.112 ns, TNS -1.0 ns (12 endpoints) | 004, placed |
+| Scan shift, `shift` | 40 ns | setup +0.13 ns, hold +0.15 ns (fast) | 004, placed |
+| Rate, record-dense band | at least 834 px per 1,000 cycles | 1,013 | bench `test=sustained`, d498371 |
+| Rate, span-dense band | at least 834 px per 1,000 cycles | 947 | bench `test=sustained`, d498371 |
+| Cells | about 33,000 planned | 61,630 synthesized, 81,329 placed | 001, 004 |
+| Lanes and SRAMs | 4 to 6 lanes, two SRAMs each | 4 lanes, 10 SRAMs | 001 |
+| Utilization, routed | 53% | 56.5% placed (not routed) | 004 |
+| Outline | 1.5:1, fixed at RTL freeze | 2,895 x 1,930 um (not frozen) | 004 |
+| Keep-out | W/5 x H/4, empty on every layer | 579 x 482.5 um, empty | 004, `make check-floorplan` |
+| Static IR drop at 1.25 x peak | 2% per rail | estimate 1.2% (estimated power, placed design) | not signed off |
+| Current density at 1.25 x peak | under 70% of the LEF limit | estimate 48% (hand calculation) | not measured |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | CI, d498371 |
+| Coverage | 90% of lines and branches | passes (`signoff --only coverage`, run on 5d79fd6) | not in CI yet |
+
+Closed: the specification and interface, the reference model and its cases,
+the full-size RTL at four lanes, the self-checking bench with its mutants,
+constraints by mode, the flow through global placement with scan, and the
+placed timing bar.
+
+Open: the clock tree, routing, GDS and the hand-off views; the full `signoff`
+run and the own scripts for current density, TopMetal2 spacing, the scan
+flush and the four-state reset check; RTL freeze and the final outline (a
+lane's logic does not fit its 300 um channel, so the lanes are not fenced);
+the surviving mutant 13 in the merger (`runs/002_mutants.rst`). The IR and
+current-density figures above are estimates, not sign-off figures.
 
 ## Layout of the repository
 
