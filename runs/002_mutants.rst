@@ -40,4 +40,12 @@ The setup and merger were then pipelined for placed timing (run 004), which
 gave a new draw in the merger. On commit d498371 the CI run caught 29 of 30
 and 18 of 20. Survivors 91 and 110 are the ones above. Survivor 13 is new:
 ``u_merge.u_band_queue.stored`` stuck at 0 in ``rast_merge_queue.sv`` line
-37. It has no better test yet and is listed here until it gets one.
+37. That output feeds only the enable of the merger's clock gate, where it
+keeps the clock running until a band's top row moves from its slot into the
+queue's head. Without it the head loads when the band's first span item
+arrives, which every band has, because each row ends with an end-of-row
+item. The loss therefore delays the merger's first take of a band by a cycle
+at most and changes no beat. The bench checks the content and order of
+beats, not their cycle, so no test can show it without fixing the merger's
+latency at the ports. That was argued from the RTL and not proved, and the
+survivor stays listed.

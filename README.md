@@ -48,7 +48,7 @@ Open: the clock tree, routing, GDS and the hand-off views; the full `signoff`
 run and the own scripts for current density, TopMetal2 spacing, the scan
 flush and the four-state reset check; RTL freeze and the final outline (a
 lane's logic does not fit its 300 um channel, so the lanes are not fenced);
-the surviving mutant 13 in the merger (`runs/002_mutants.rst`). The IR and
+the surviving mutants, which no test can show (`runs/002_mutants.rst`). The IR and
 current-density figures above are estimates, not sign-off figures.
 
 ## Layout of the repository
