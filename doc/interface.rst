@@ -219,11 +219,13 @@ bands, every lane and the merger, the configuration and the counters. Spans of
 unfinished bands are lost. After the reset each lane writes zero to both of
 its cell SRAMs, which takes 512 cycles, and the block then rasterizes the
 first band taken after the reset. During the core reset, ``edge_ready`` and
-``span_valid`` are 0, ``STATUS`` bit 0 is 1, and an access to a core register
-completes with ``apb_pslverr``. ``STATUS`` bit 0 falls within three ``pclk``
-cycles after ``rst_n`` rises. An access to a core register that is waiting
-for the core when ``rst_n`` falls completes with ``apb_pslverr`` within four
-``pclk`` cycles.
+``span_valid`` are 0. From the second ``pclk`` edge after ``rst_n`` falls,
+``STATUS`` bit 0 is 1 and an access to a core register completes with
+``apb_pslverr``. ``STATUS`` bit 0 falls within three ``pclk`` cycles after
+``rst_n`` rises. An access to a core register that is waiting for the core
+when ``rst_n`` falls completes within four ``pclk`` cycles: with
+``apb_pslverr``, or normally if the core took it before the reset. A normal
+completion comes by the third ``pclk`` edge after the fall.
 
 An APB reset alone (``presetn``) returns the APB slave to idle. The core runs
 on with its configuration. A write to ``CONFIG`` or ``COUNTER_CLEAR`` that is

@@ -175,7 +175,6 @@ module monoceros_rast #(
         .clk                  (clk),
         .core_rst_n           (core_rst_n),
         .rst_n                (rst_n),
-        .scan_mode            (scan_mode),
         .apb_psel             (apb_psel),
         .apb_penable          (apb_penable),
         .apb_pwrite           (apb_pwrite),

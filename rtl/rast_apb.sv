@@ -8,7 +8,6 @@ module rast_apb (
     input  logic        clk,
     input  logic        core_rst_n,
     input  logic        rst_n,
-    input  logic        scan_mode,
 
     input  logic        apb_psel,
     input  logic        apb_penable,
@@ -51,13 +50,20 @@ module rast_apb (
     logic        request_data;
     logic [31:0] read_data;
 
-    // Asserts with rst_n at once and releases two pclk edges after it
-    rast_reset_sync u_core_state_sync (
-        .clk         (pclk),
-        .rst_async_n (rst_n),
-        .scan_mode   (scan_mode),
-        .rst_sync_n  (core_running)
+    // The core reset level reaches the state machine through a plain
+    // synchronizer, so that every pclk flop sees it change at one edge. An
+    // asynchronously asserted status could split a transfer between an error
+    // response and a request.
+    logic core_in_reset;
+
+    rast_sync u_core_state_sync (
+        .clk   (pclk),
+        .rst_n (apb_rst_n),
+        .d     (!rst_n),
+        .q     (core_in_reset)
     );
+
+    assign core_running = !core_in_reset;
 
     rast_sync u_request_sync (
         .clk   (clk),

@@ -721,7 +721,7 @@ module monoceros_rast_tb;
         if (core_epoch != core_start && pclk_count - rst_fall_pclk > 4)
           fail($sformatf("access to 0x%03h waiting at rst_n fall took %0d pclk cycles to complete",
                          addr, pclk_count - rst_fall_pclk));
-        if (core_epoch != core_start && !low_at_setup && !err && pclk_count - rst_fall_pclk > 1)
+        if (core_epoch != core_start && !low_at_setup && !err && pclk_count - rst_fall_pclk > 3)
           fail($sformatf("access to 0x%03h waiting at rst_n fall completed without apb_pslverr", addr));
         if (err && !write && rdata != 0)
           fail($sformatf("failed read of 0x%03h returned 0x%08h", addr, rdata));
