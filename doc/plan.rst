@@ -304,16 +304,28 @@ modes, with 5% OCV derates. The ``func`` mode holds ``scan_en`` and
 
 Each domain has its own reset synchronizer, asserted asynchronously and
 released two edges of its clock after the reset pin rises. The APB side also
-synchronizes ``rst_n`` into ``pclk`` for ``STATUS`` bit 0 and to fail accesses
-to core registers. ``scan_mode`` passes the reset pins straight to the flops.
+passes the level of ``rst_n`` through a plain two-flop synchronizer in
+``pclk``, for ``STATUS`` bit 0 and to fail accesses to core registers. The
+state machine therefore sees the core reset change at one ``pclk`` edge, and
+an asynchronous assertion can never split a transfer between an error
+response and a request. ``scan_mode`` passes the reset pins straight to the
+flops.
 
 The minimum reset length is three ``pclk`` periods (60 ns in ``func``). It is
-set by the slowest path that a reset must clear: the APB side's synchronizer
-of ``rst_n`` asserts at once, but the APB state machine sees it at its next
-``pclk`` edge and drops a pending request there. One more edge covers a
-metastable first stage of the synchronizer, and the third lets the cut
-handshake settle on the core side, whose own synchronizers need two ``clk``
-edges (16.8 ns) within it.
+set by the slowest path that a reset must clear. The APB side's synchronizer
+of ``rst_n`` must sample the low level at one clean ``pclk`` edge, a second
+edge covers a metastable first stage, and the third lets the cut handshake
+settle on the core side, whose own synchronizers need two ``clk`` edges
+(16.8 ns) within it.
+
+The clock trees are built after placement. Leaf clusters hold at most eight
+sinks, because the cells' Liberty fanout limit of 8 binds the tree too, and
+the tree builder balances each gated branch against the free ones. Each SRAM
+is then clocked through a buffer of its own beside the macro, whose input is
+taken from the tree at the net whose arrival lies nearest 0.5 ns ahead of the
+registers that take the macro's read data. The lead takes most of the SRAMs'
+input hold of about 1.0 ns at the slow corner off the hold repair, and adds to
+the read path. Hold is repaired at the slow and the fast corner.
 
 6. Test
 =======

@@ -1,5 +1,5 @@
 # ==============================================================================
-# flow.mk    Flow rules from synthesis to placement
+# flow.mk    Flow rules from synthesis to the hand-off views
 # ==============================================================================
 
 FLOW_BUILD   ?= build/flow
@@ -7,12 +7,13 @@ FLOW_THREADS ?= $(if $(THREADS),$(THREADS),8)
 FLOW_LOGS    := $(FLOW_BUILD)/logs
 
 OPENROAD ?= openroad
+PYTHON_EXE ?= python3
 YOSYS    ?= yosys
 SIGNOFF  ?= signoff
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
 
-FLOW_LIBRARY := flow/settings.tcl $(wildcard flow/lib/*.tcl)
+FLOW_LIBRARY := flow/settings.tcl flow/lib/design.tcl flow/lib/report.tcl flow/lib/scan.tcl
 CONSTRAINTS  := $(wildcard constraints/*.sdc constraints/*.tcl)
 
 export FLOW_BUILD RTL_FILES
@@ -45,6 +46,21 @@ $(FLOW_BUILD)/pdn.stamp: $(FLOW_BUILD)/floorplan.stamp flow-inputs
 $(FLOW_BUILD)/place.stamp: $(FLOW_BUILD)/pdn.stamp flow-inputs
 	$(call flow_stamp,$< flow/place.tcl $(FLOW_LIBRARY) $(CONSTRAINTS))
 
+$(FLOW_BUILD)/cts.stamp: $(FLOW_BUILD)/place.stamp flow-inputs
+	$(call flow_stamp,$< flow/cts.tcl flow/lib/clock.tcl $(FLOW_LIBRARY) $(CONSTRAINTS))
+
+$(FLOW_BUILD)/groute.stamp: $(FLOW_BUILD)/cts.stamp flow-inputs
+	$(call flow_stamp,$< flow/groute.tcl $(FLOW_LIBRARY))
+
+$(FLOW_BUILD)/route.stamp: $(FLOW_BUILD)/groute.stamp flow-inputs
+	$(call flow_stamp,$< flow/route.tcl $(FLOW_LIBRARY))
+
+$(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/route.stamp flow-inputs
+	$(call flow_stamp,$< flow/eco.tcl $(FLOW_LIBRARY))
+
+$(FLOW_BUILD)/final.stamp: $(FLOW_BUILD)/eco.stamp flow-inputs
+	$(call flow_stamp,$< flow/final.tcl flow/stream.py flow/views.tcl $(FLOW_LIBRARY))
+
 # ------------------------------------------------------------------------------
 # Stages
 # ------------------------------------------------------------------------------
@@ -61,11 +77,38 @@ $(FLOW_BUILD)/pdn.odb: $(FLOW_BUILD)/pdn.stamp $(FLOW_BUILD)/floorplan.odb
 $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/place.stamp $(FLOW_BUILD)/pdn.odb
 	$(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_LOGS)/place.log flow/place.tcl
 
-.PHONY: synth floorplan pdn place
+$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.stamp $(FLOW_BUILD)/place.odb
+	$(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_LOGS)/cts.log flow/cts.tcl
+
+$(FLOW_BUILD)/groute.odb: $(FLOW_BUILD)/groute.stamp $(FLOW_BUILD)/cts.odb
+	$(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_LOGS)/groute.log flow/groute.tcl
+
+$(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.stamp $(FLOW_BUILD)/groute.odb
+	$(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_LOGS)/route.log flow/route.tcl
+
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.stamp $(FLOW_BUILD)/route.odb
+	$(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_LOGS)/eco.log flow/eco.tcl
+
+# The final database, its netlists and parasitics, the GDS and every view
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.stamp $(FLOW_BUILD)/eco.odb
+	$(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_LOGS)/final.log flow/final.tcl
+	$(PYTHON_EXE) flow/stream.py $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds monoceros_rast \
+	    > $(FLOW_LOGS)/stream.log
+	for view in lef sdc_func sdc_shift lib_slow lib_typ lib_fast; do \
+	    VIEW=$$view $(OPENROAD) -exit -no_init -log $(FLOW_LOGS)/view_$$view.log flow/views.tcl || exit 1; \
+	done
+	cp $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/views/monoceros_rast.gds
+
+.PHONY: synth floorplan pdn place cts groute route eco final
 synth:     $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
 pdn:       $(FLOW_BUILD)/pdn.odb
 place:     $(FLOW_BUILD)/place.odb
+cts:       $(FLOW_BUILD)/cts.odb
+groute:    $(FLOW_BUILD)/groute.odb
+route:     $(FLOW_BUILD)/route.odb
+eco:       $(FLOW_BUILD)/eco.odb
+final:     $(FLOW_BUILD)/final.odb
 
 # ------------------------------------------------------------------------------
 # Checks and pictures

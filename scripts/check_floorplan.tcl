@@ -79,11 +79,17 @@ foreach net [$block getNets] {
             }
         }
     }
+    # A wire's bounds can span the corner while every shape goes round it.
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         set bounds [$wire getBBox]
         if {$bounds ne "NULL" && [overlaps $bounds 0 0 $kx $ky]} {
-            lappend found "wire of [plain [$net getName]]"
+            foreach shape [$wire getShapes] {
+                if {[overlaps [$shape getBox] 0 0 $kx $ky]} {
+                    lappend found "wire of [plain [$net getName]]"
+                    break
+                }
+            }
         }
     }
 }
@@ -431,8 +437,27 @@ set core_area [expr {double([[$block getCoreArea] dx]) * [[$block getCoreArea] d
 set cut_x [expr {$kx / 1000.0 - [[$block getCoreArea] xMin] / 1000.0}]
 set cut_y [expr {$ky / 1000.0 - [[$block getCoreArea] yMin] / 1000.0}]
 set usable [expr {$core_area - max(0.0, $cut_x) * max(0.0, $cut_y)}]
-puts [format "utilization: %.1f%% (cells %.0f um2, macros %.0f um2, core less keep-out %.0f um2; 53%% is the routed target)" \
-    [expr {100.0 * ($cell_area + $macro_area) / $usable}] $cell_area $macro_area $usable]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $usable}]
+puts [format "utilization: %.1f%% (cells %.0f um2, macros %.0f um2, core less keep-out %.0f um2)" \
+    $utilization $cell_area $macro_area $usable]
+
+# The outline is sized for 53% on the routed design. A placed database has
+# yet to gain its clock tree and repair buffers, so only a routed one is held
+# to it, within one point.
+set routed 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {!$routed} {
+    puts "utilization: not judged before routing"
+} elseif {abs($utilization - 53.0) > 1.0} {
+    fail utilization [format "%.1f%% on the routed design, not 53%% within one point" $utilization]
+} else {
+    pass utilization [format "%.1f%% on the routed design" $utilization]
+}
 
 if {$failures} {
     puts "check_floorplan: $failures rules failed on $database"

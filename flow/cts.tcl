@@ -1,0 +1,80 @@
+# ==============================================================================
+# cts.tcl    Clock trees, SRAM clock offsets and timing repair
+# ==============================================================================
+
+source flow/settings.tcl
+source flow/lib/design.tcl
+source flow/lib/report.tcl
+source flow/lib/clock.tcl
+open_stage $build_dir/place.odb
+
+set report_dir $build_dir/reports
+set_dont_use $flow_dont_use
+
+set clock_layers           Metal3-Metal5
+set clock_root_buffer      sg13g2_buf_16
+set clock_buffers          {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_cluster_size     8
+set clock_cluster_diameter 60
+set clock_buffer_distance  200
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ------------------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------------------
+
+# Liberty's fanout limit of 8 binds the tree too, so leaf clusters hold at
+# most 8 sinks. The builder still leaves a few small gated trees with 16
+# loads on one buffer, which are split afterwards.
+repair_clock_inverters
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter \
+    -distance_between_buffers $clock_buffer_distance -repair_clock_nets
+split_clock_fanout $clock_cluster_size
+
+# Port budgets and propagated clocks follow the built tree.
+set ::clock_tree_built 1
+read_flow_constraints
+estimate_parasitics -placement
+
+# The SRAMs' input hold is about 1 ns at the slow corner. Clocking them
+# about 0.5 ns ahead of their registers takes most of it off, and adds to
+# the read path.
+report_sram_clocks $report_dir/cts_sram_clocks_built.rpt
+advance_sram_clocks 0.5 sg13g2_buf_8 0.12
+estimate_parasitics -placement
+detailed_placement
+repair_design
+estimate_parasitics -placement
+
+report_sram_clocks $report_dir/cts_sram_clocks.rpt
+tee -file $report_dir/cts_skew.rpt -quiet {report_clock_skew -setup}
+tee -file $report_dir/cts_skew.rpt -append -quiet {report_clock_skew -hold}
+report_timing_summary slow $report_dir/cts_pre_repair_timing.rpt
+
+# ------------------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------------------
+
+# Hold is repaired at both corners, with a small margin against extraction.
+set setup_margin 0.05
+set hold_margin  0.05
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_buffer_percent 10
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+detailed_placement
+check_placement -verbose
+global_connect
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_timing_summary slow $report_dir/cts_timing.rpt
+report_timing_summary fast $report_dir/cts_timing_fast.rpt
+tee -file $report_dir/cts_hold.rpt -quiet {report_checks -path_delay min -scenes slow -format end -group_path_count 10}
+tee -file $report_dir/cts_hold.rpt -append -quiet {report_checks -path_delay min -scenes fast -format end -group_path_count 10}
+report_areas $report_dir/cts_area.rpt
+
+write_stage cts

@@ -1,0 +1,80 @@
+# ==============================================================================
+# eco.tcl    Timing repair on the routed block with extracted parasitics
+# ==============================================================================
+
+source flow/settings.tcl
+source flow/lib/design.tcl
+source flow/lib/report.tcl
+set ::clock_tree_built 1
+open_stage $build_dir/route.odb
+
+set report_dir $build_dir/reports
+set_dont_use $flow_dont_use
+set_routing_layers -signal $signal_layers -clock Metal3-Metal5
+foreach {layer adjustment} $route_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ------------------------------------------------------------------------------
+# Extracted timing
+# ------------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 typical
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/eco_start.spef
+read_spef $build_dir/eco_start.spef
+report_timing_summary slow $report_dir/eco_start_timing.rpt
+
+set setup_worst [sta::worst_slack_scene slow max]
+set hold_worst  [expr {min([sta::worst_slack_scene slow min], [sta::worst_slack_scene fast min])}]
+puts [format "eco: worst setup %.3f ns, worst hold %.3f ns" [expr {$setup_worst * 1e9}] [expr {$hold_worst * 1e9}]]
+if {$setup_worst >= 0 && $hold_worst >= 0} {
+    puts "eco: nothing to repair"
+    write_stage eco
+    exit
+}
+
+# ------------------------------------------------------------------------------
+# Repair and incremental route
+# ------------------------------------------------------------------------------
+
+# Fill comes out so that new and resized cells find room, and goes back in
+# after them. Only nets whose pins changed or moved lose their wires.
+proc net_signatures {} {
+    set signatures {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]"
+        }
+        dict set signatures [$net getName] [lsort $pins]
+    }
+    return $signatures
+}
+
+remove_fillers
+set before [net_signatures]
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_buffer_percent 2
+repair_timing -hold -hold_margin 0.02 -max_buffer_percent 5
+detailed_placement
+
+set touched 0
+dict for {name pins} [net_signatures] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    set wire [[[ord::get_db_block] findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr touched
+    }
+}
+puts "eco: wires of $touched nets removed for rerouting"
+global_route -end_incremental
+detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+
+write_stage eco

@@ -1,0 +1,43 @@
+# ==============================================================================
+# final.tcl    Final database, netlist, parasitics and DEF
+# ==============================================================================
+
+source flow/settings.tcl
+source flow/lib/design.tcl
+source flow/lib/report.tcl
+set ::clock_tree_built 1
+open_stage $build_dir/route.odb
+
+set report_dir $build_dir/reports
+set views_dir  $build_dir/views
+file mkdir $views_dir
+
+global_connect
+check_placement
+report_areas $report_dir/final_area.rpt
+write_stage final
+write_def $build_dir/final.def
+
+# ------------------------------------------------------------------------------
+# Netlists
+# ------------------------------------------------------------------------------
+
+# Fill and antenna diodes hold no logic and stay out of the netlists.
+set bare_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_antennanp}
+write_verilog -remove_cells $bare_cells $views_dir/monoceros_rast.v
+write_verilog -include_pwr_gnd -remove_cells $bare_cells $views_dir/monoceros_rast.pg.v
+
+# ------------------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 typical
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $views_dir/monoceros_rast.spef
+
+estimate_parasitics -placement
+read_spef $views_dir/monoceros_rast.spef
+report_timing_summary slow $report_dir/final_timing.rpt
+report_timing_summary fast $report_dir/final_timing_fast.rpt
+tee -file $report_dir/final_hold.rpt -quiet {report_checks -path_delay min -scenes slow -format end -group_path_count 10}
+tee -file $report_dir/final_hold.rpt -append -quiet {report_checks -path_delay min -scenes fast -format end -group_path_count 10}
