@@ -53,7 +53,7 @@ signoff: final
 	exit $$status
 
 signoff-run:
-	signoff run $(CONFIG) --out build/signoff/full -j $(THREADS)
+	signoff run $(CONFIG) -D flow=$(FLOW_BUILD) --out build/signoff/full -j $(THREADS)
 
 own-checks:
 	status=0; \

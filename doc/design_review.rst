@@ -25,7 +25,7 @@ run that covers it. Bench runs are named by their plus-arguments.
      - high
      - Each lane writes zero to all 512 words of both cell SRAMs after a core
        reset, and the first broadcast waits for every lane.
-     - ``test=reset_core`` (core reset in mid-row, later bands against the
+     - ``test=core_reset`` (core reset in mid-row, later bands against the
        model), gate simulation of ``signoff``, four-state Icarus run with the
        SRAMs starting unknown.
    * - R2
@@ -44,7 +44,7 @@ run that covers it. Bench runs are named by their plus-arguments.
        registered at both ends, so a lane's edge FIFO overflows. The rate
        figure depended on which pixels were counted.
      - medium
-     - The broadcast and span links use credits. The rate counts 10,240
+     - The broadcast and span links use credits. The rate counts 8,192
        pixels per band between ``span_last`` beats with ``span_ready`` high.
      - ``test=directed`` (band filling lane 0's FIFO), RTL assertions on
        writes into full FIFOs, ``test=sustained`` figure.
@@ -56,15 +56,15 @@ run that covers it. Bench runs are named by their plus-arguments.
      - One configuration copy in the core domain, reached by handshake. A
        snapshot taken at the header travels with the band's passes and stays
        with the cell SRAM until it is swept.
-     - ``test=rules`` (rule change between overlapping bands),
-       ``test=apb`` (readback after each reset alone).
+     - ``test=fill_rules`` (rule change between overlapping bands),
+       ``test=registers`` (readback after each reset alone).
    * - R5
      - A core reset alone in mid-frame makes the setup count bands from
        zero, so the rest of the frame is clipped to the wrong rows.
      - high
      - Every band opens with a header record that gives its top row. After a
        core reset the setup drops records up to the next header.
-     - ``test=reset_core`` (core reset in mid-frame, later bands against the
+     - ``test=core_reset`` (core reset in mid-frame, later bands against the
        model).
    * - R6
      - An empty band, or one whose spans all cancel, gives no beat to carry
@@ -96,14 +96,16 @@ run that covers it. Bench runs are named by their plus-arguments.
      - medium
      - SRAM clock pins about 0.5 ns ahead of the registers around them, then
        hold repair at both corners.
-     - Hold at the SRAM inputs after the clock tree, ``signoff`` timing.
+     - SRAM clock lead after the tree (``cts_sram_clocks.rpt``, runs 006 to
+       008 in ``runs/005_clock_tree.rst``), hold at both corners in
+       ``signoff`` timing.
    * - R10
      - Peak power taken at the slow corner draws the least current, so
        straps sized there run near their limit.
      - medium
      - Peak power is taken at the fast corner.
      - ``signoff`` power and IR at the fast corner, current density at 1.25
-       times that power.
+       times that power (``scripts/check_current_density.py``).
    * - R11
      - The tiers hold exactly five lanes, so four or six would force the
        floorplan and grid to be redone after freeze.
@@ -149,7 +151,7 @@ fix or the reason for none.
      - high
      - The header carries its own flag, ``edge_first``. After a core reset
        the setup drops records until a header and takes it.
-     - ``test=reset_core`` (reset between bands and in mid-band, and an edge
+     - ``test=core_reset`` (reset between bands and in mid-band, and an edge
        in the first cycle after the reset).
    * - S3
      - A reset of one domain during an APB transfer cleared the crossing's

@@ -3,7 +3,7 @@
 # ==============================================================================
 
 # Die width is fixed at RTL freeze from the measured area.
-set die_width 3030.0
+set die_width 3048.0
 
 source flow/settings.tcl
 source flow/lib/design.tcl

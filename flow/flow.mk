@@ -114,7 +114,7 @@ final:     $(FLOW_BUILD)/final.odb
 # Checks and pictures
 # ------------------------------------------------------------------------------
 
-.PHONY: early check-floorplan place-congestion grid-estimate place-picture
+.PHONY: early check-floorplan place-congestion grid-estimate place-picture final-picture
 
 early: $(FLOW_BUILD)/place.odb
 	$(SIGNOFF) run signoff/monoceros_rast.toml --early $(FLOW_BUILD)/place.odb --out build/signoff/early -j $(FLOW_THREADS)
@@ -134,3 +134,6 @@ grid-estimate: $(FLOW_BUILD)/place.odb
 # Needs Xvfb (Debian package xvfb)
 place-picture: $(FLOW_BUILD)/place.odb
 	xvfb-run -a $(OPENROAD) -gui -no_init -log $(FLOW_LOGS)/picture.log flow/picture.tcl
+
+final-picture: $(FLOW_BUILD)/final.odb
+	PICTURE_STAGE=final xvfb-run -a $(OPENROAD) -gui -no_init -log $(FLOW_LOGS)/picture.log flow/picture.tcl

@@ -1,9 +1,10 @@
 # ==============================================================================
-# picture.tcl    Placement picture with units in colour
+# picture.tcl    Layout picture with units in colour
 # ==============================================================================
 
 source flow/settings.tcl
-read_db $build_dir/place.odb
+set stage [expr {[info exists ::env(PICTURE_STAGE)] ? $::env(PICTURE_STAGE) : "place"}]
+read_db $build_dir/$stage.odb
 
 set die [[ord::get_db_block] getDieArea]
 set width  [expr {[$die xMax] / 1000.0}]
@@ -25,5 +26,5 @@ foreach pattern $units {
     incr group
 }
 
-save_image -area [list 0 0 $width $height] -width 720 $build_dir/place.png
+save_image -area [list 0 0 $width $height] -width 720 $build_dir/$stage.png
 exit

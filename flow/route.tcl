@@ -27,16 +27,21 @@ global_connect
 
 set_thread_count $thread_count
 detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
+write_db $build_dir/route_first.odb
 
-# Antennas left after routing are repaired once more and the touched nets
-# routed again.
+# Antennas left after routing get diodes, which need the fill out of their
+# way, and the touched nets are routed again.
 check_antennas -report_file $report_dir/route_antenna.rpt
 if {[ant::antenna_violation_count] > 0} {
-    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
     detailed_placement
+    filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+    check_placement
     global_connect
     detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
     check_antennas -report_file $report_dir/route_antenna.rpt
 }
+puts "route: [drt::detailed_route_num_drvs] violations, [ant::antenna_violation_count] antenna nets"
 
 write_stage route

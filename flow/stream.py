@@ -43,7 +43,11 @@ top_index = layout.cell(top).cell_index()
 for cell in layout.each_cell():
     if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
         cell.clear()
+drawn = set()
 for path in cell_gds:
+    library = db.Layout()
+    library.read(path)
+    drawn.update(cell.name for cell in library.each_cell())
     layout.read(path)
 
 # ------------------------------------------------------------------------------
@@ -54,9 +58,11 @@ result = db.Layout()
 result.dbu = layout.dbu
 result.create_cell(top).copy_tree(layout.cell(top))
 
+# The SRAM libraries hold a few empty cells of their own, so only a cell
+# that no library draws counts as missing.
 errors = 0
 for cell in result.each_cell():
-    if cell.is_empty():
+    if cell.is_empty() and cell.name not in drawn:
         print(f"stream: cell {cell.name} has no layout")
         errors += 1
     elif cell.name != top and cell.parent_cells() == 0:

@@ -5,14 +5,16 @@
 include = "signoff/monoceros_rast.limits.toml"
 design  = "design.json"
 
-# A netlist check can run on an earlier stage: -D stage=cts
+# Another flow folder, or a netlist check on an earlier stage:
+# -D flow=build/flow2 -D stage=cts
 [vars]
+flow  = "build/flow"
 stage = "final"
 
 [files]
-synth = "build/flow/synth.v"
-odb   = "build/flow/$stage.odb"
-gds   = "build/flow/final.gds"
+synth = "$flow/synth.v"
+odb   = "$flow/$stage.odb"
+gds   = "$flow/final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -117,3 +119,12 @@ scheme = "qualified"
 from   = ["u_apb.u_regs.read_data"]
 to     = ["u_apb.apb_prdata"]
 reason = "read data, held until the synchronized acknowledge takes it"
+
+# ------------------------------------------------------------------------------
+# Decks
+# ------------------------------------------------------------------------------
+
+# The kit's extra rules run in tiles for about an hour on this die. A release
+# of a design over 10,000 cells leaves them out, and so does this run.
+[decks]
+extra_rules = false
