@@ -19,10 +19,7 @@ foreach {layer adjustment} $route_adjustment {
 # Extracted timing
 # ------------------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 typical
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/eco_start.spef
-read_spef $build_dir/eco_start.spef
+read_spef $build_dir/route.spef
 report_timing_summary slow $report_dir/eco_start_timing.rpt
 
 set setup_worst [sta::worst_slack_scene slow max]

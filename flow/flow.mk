@@ -56,7 +56,7 @@ $(FLOW_BUILD)/route.stamp: $(FLOW_BUILD)/groute.stamp flow-inputs
 	$(call flow_stamp,$< flow/route.tcl $(FLOW_LIBRARY))
 
 $(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/route.stamp flow-inputs
-	$(call flow_stamp,$< flow/eco.tcl $(FLOW_LIBRARY))
+	$(call flow_stamp,$< flow/eco.tcl flow/extract.tcl $(FLOW_LIBRARY))
 
 $(FLOW_BUILD)/final.stamp: $(FLOW_BUILD)/eco.stamp flow-inputs
 	$(call flow_stamp,$< flow/final.tcl flow/stream.py flow/views.tcl $(FLOW_LIBRARY))
@@ -87,6 +87,7 @@ $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.stamp $(FLOW_BUILD)/groute.odb
 	$(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_LOGS)/route.log flow/route.tcl
 
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.stamp $(FLOW_BUILD)/route.odb
+	EXTRACT_STAGE=route $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_LOGS)/extract.log flow/extract.tcl
 	$(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_LOGS)/eco.log flow/eco.tcl
 
 # The final database, its netlists and parasitics, the GDS and every view
