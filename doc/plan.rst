@@ -369,12 +369,12 @@ the placed timing.
 8. Floorplan
 ============
 
-The die is a rectangle of aspect exactly 1.5 to 1, 2,895 x 1,930 um until
-RTL freeze. The keep-out for the chip's process and temperature monitor is
-the southwest corner, a fifth of the die's width by a quarter of its height
-(579 x 482.5 um), and is blocked on every layer, with no rows, cells, pins or
-metal. The core sits 45 um inside the die for the ring and is notched 60 um
-around the keep-out.
+The die is a rectangle of aspect exactly 1.5 to 1, 3,048 x 2,032 um, fixed at
+RTL freeze (section 8.1). The keep-out for the chip's process and temperature
+monitor is the southwest corner, a fifth of the die's width by a quarter of
+its height (609.6 x 508 um), and is blocked on every layer, with no rows,
+cells, pins or metal. The core sits 45 um inside the die for the ring and is
+notched 60 um around the keep-out.
 
 The floorplan follows the data flow. Edges enter on the west edge beside the
 setup, whose two edge SRAMs sit R0 along the north edge. The lanes sit in two
@@ -386,12 +386,29 @@ registers take the east column beside the span pins, and the APB slave the
 north-east corner below its pins. Pins are on Metal2 and Metal3 only, and no
 signal crosses an SRAM except on Metal5.
 
+The lanes are not fenced. A lane's placed logic (about 210,000 um2) is larger
+than its channel's rows (186,000 um2), so each lane spills east of its
+SRAMs, into the space that the fifth lane slot and the wider outline leave.
+
+8.1 Outline at RTL freeze
+-------------------------
+
+The RTL is frozen at commit ``6d5156f``. A later RTL change needs a reason
+from a report, a review or a failing test. At that commit the routed design
+has 1,390,894 um2 of standard cells without fill (run 016), and the outline
+below is the one that ``flow/floorplan.tcl`` takes.
+
 Utilization is the standard-cell area without fill plus the macro area, over
-the core area less the keep-out. The placed design of run 004 gives 56.5%
-(1.274 mm2 of cells and 1.505 mm2 of SRAM over 4.919 mm2). The lanes are not
-fenced, because at this outline a lane's placed logic (about 210,000 um2) is
-larger than its channel's rows (186,000 um2). The outline is fixed at RTL
-freeze with a wider channel.
+the core area less the keep-out, and is 53% on the routed design. The outline
+was derived from the first full pass (``runs/007_first_pass.rst``), at
+3,030 x 2,020 um, where the cells came to 1,397,057 um2 after global routing
+and the SRAMs take 1,505,406 um2. At 53% the core less the keep-out must then
+be 5.476 mm2. With the 45 um ring margin and the keep-out's overlap with the
+core, that area grows by about 0.069% per um of die width, so the width rises
+by 18 um to 3,048 um. That width is on the 0.15 um step that keeps the die
+height (W / 1.5) and the keep-out (W / 5 by W / 6) on the 5 nm grid. The
+routed design at 3,048 x 2,032 um gives 52.9% (run 016: 1,390,894 um2 of
+cells).
 
 9. Power grid
 =============

@@ -3,9 +3,13 @@ Run table
 ===========
 
 Every run that reached a stage of the flow is listed below, newest last.
-Timing is at the slow corner in ``func`` mode with ideal clocks and estimated
-wire parasitics, before any timing repair. Overflow is global-route overflow,
-and area is standard-cell area with scan flops, without fill.
+Timing is at the slow corner in ``func`` mode: up to run 005 with ideal clocks
+and estimated wire parasitics before timing repair, from run 006 with the
+built tree after repair, on placement estimates, routed estimates (global
+route) or extracted parasitics (run 016, the sign-off run). Hold is the worst
+hold slack of either corner where it was read. Overflow is global-route
+overflow, DRC the router's violations, and area is standard-cell area with
+scan flops, without fill.
 
 ====  =========  ==============  =========  =========  ======  ========  =====  ============  ======================================
 Run   Commit     Stage reached   WNS (ns)   TNS (ns)   Hold    Overflow  DRC    Area (um2)    Record
@@ -14,8 +18,23 @@ Run   Commit     Stage reached   WNS (ns)   TNS (ns)   Hold    Overflow  DRC    
 002   576a4eb    bench           n/a        n/a        n/a     n/a       n/a    n/a           ``002_mutants.rst``
 003   5d79fd6    placement       -4.373     -1,025.2   n/a     n/a       n/a    1,169,074     ``003_placed_timing.rst``
 004   d498371    placement       -0.112     -1.0       +0.15   n/a       n/a    1,273,605     ``003_placed_timing.rst``
+005   c803765    placement       -0.935     -5.4       n/a     n/a       n/a    1,272,177     ``005_clock_tree.rst``
+006   c803765    clock tree      -0.044     -0.0       n/a     n/a       n/a    1,422,836     ``005_clock_tree.rst``
+007   c803765    clock tree      +0.027     0.0        n/a     n/a       n/a    1,394,502     ``005_clock_tree.rst``
+008   c803765    clock tree      +0.018     0.0        +0.01   n/a       n/a    1,396,016     ``005_clock_tree.rst``
+009   c803765    global route    -0.965     -16.9      -0.34   0         n/a    1,397,057     ``006_global_route.rst``
+010   c803765    global route    -0.203     -0.2       n/a     0         n/a    1,397,057     ``006_global_route.rst``
+011   c803765    detailed route  n/a        n/a        n/a     0         0      n/a           ``007_first_pass.rst``
+012   c0177af    placement       n/a        n/a        n/a     n/a       n/a    n/a           ``007_first_pass.rst``
+013   c0177af    clock tree      +0.054     0.0        n/a     n/a       n/a    1,389,943     ``007_first_pass.rst``
+014   c0177af    global route    -0.008     -0.0       n/a     0         n/a    1,390,807     ``007_first_pass.rst``
+015   c0177af    detailed route  n/a        n/a        n/a     0         0      n/a           ``007_first_pass.rst``
+016   a10425b    sign-off        -0.739     -9.0       -0.332  0         0      1,390,894     ``007_first_pass.rst``
+017   a10425b    ECO trial       -0.716     -8.9       -0.018  n/a       0      n/a           ``007_first_pass.rst``
 ====  =========  ==============  =========  =========  ======  ========  =====  ============  ======================================
 
 Hold in run 004 is the ``shift`` mode's worst hold slack at the fast corner
-with ideal clocks. No run has reached the clock tree yet, so no hold figure
-after the tree exists.
+with ideal clocks. Runs 005 to 011 were made at 3,030 x 2,020 um, and runs
+012 to 016 at the frozen outline of 3,048 x 2,032 um. Runs 006 and 007 were
+made from the working tree before the commit named, with the clock scripts
+that their record describes.

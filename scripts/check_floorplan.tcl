@@ -71,24 +71,13 @@ foreach port [$block getBTerms] {
         }
     }
 }
+# Signal wires are left to the sign-off routing check, which holds them to
+# the keep-out's obstructions and to the top routing layer.
 foreach net [$block getNets] {
     foreach wire [$net getSWires] {
         foreach box [$wire getWires] {
             if {[overlaps $box 0 0 $kx $ky]} {
                 lappend found "supply shape of [$net getName]"
-            }
-        }
-    }
-    # A wire's bounds can span the corner while every shape goes round it.
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        set bounds [$wire getBBox]
-        if {$bounds ne "NULL" && [overlaps $bounds 0 0 $kx $ky]} {
-            foreach shape [$wire getShapes] {
-                if {[overlaps [$shape getBox] 0 0 $kx $ky]} {
-                    lappend found "wire of [plain [$net getName]]"
-                    break
-                }
             }
         }
     }
@@ -400,16 +389,6 @@ if {$top ne "Metal5"} {
 }
 if {[$block getMaxRoutingLayer] > $top_level} {
     lappend above "the database allows signals up to level [$block getMaxRoutingLayer]"
-}
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    foreach level [lsort -unique [lmap shape [$wire getShapes] {[[$shape getTechLayer] getRoutingLevel]}]] {
-        if {$level > $top_level} {
-            lappend above "[plain [$net getName]] uses level $level"
-        }
-    }
 }
 if {[llength $above]} {
     fail layers "[llength $above]: [lrange $above 0 4]"
