@@ -51,7 +51,9 @@ the rest as diagonals. Extraction now runs in a session of its own
 The ECO then inserted 26 hold buffers and resized one cell, routed 1,009
 nets again with 0 violations, and its antenna round left no antenna net by
 the flow's own check. The final stage wrote the database, the GDS and every
-view, and the whole ``signoff`` run was made on that layout.
+view, and the whole ``signoff`` run was made on that layout twice: first with
+``--record``, before ``signoff/pending`` existed (SIGNOFF FAIL), then with the
+pending list in place (SIGNOFF OPEN, 26 checks passed, ``016_signoff.txt``).
 
 ===========================  ============================================
 Sign-off check               Run 016

@@ -18,8 +18,9 @@ streams, registers and reset behaviour) and `design_review.rst`.
 
 The design is frozen, scan-inserted, placed, clocked, routed and streamed
 to GDS, and the whole `signoff` run has been made on the routed design in both
-modes. It is **not signed off**: the run ends in SIGNOFF OPEN, with every miss
-listed in `signoff/pending`. The figures below come from commit `a10425b`
+modes. It is **not signed off**: the run ends in SIGNOFF OPEN, with 26
+checks passed and every miss listed in `signoff/pending`
+(`runs/016_signoff.txt`). The figures below come from commit `a10425b`
 (the flow of the second pass, runs 012 to 016 in `runs/runs.rst`) and the
 sign-off run on its layout, unless a row says otherwise.
 
