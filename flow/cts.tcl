@@ -17,6 +17,7 @@ set clock_buffers          {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster_size     8
 set clock_cluster_diameter 60
 set clock_buffer_distance  200
+set clock_sink_span        250
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # ------------------------------------------------------------------------------
@@ -24,14 +25,17 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # ------------------------------------------------------------------------------
 
 # Liberty's fanout limit of 8 binds the tree too, so leaf clusters hold at
-# most 8 sinks. The builder still leaves a few small gated trees with 16
-# loads on one buffer, which are split afterwards.
+# most 8 sinks. The builder still leaves a small gated tree with 32 registers
+# on one buffer, and leaves some registers on nets that span up to a
+# millimetre, upper levels and leaves of gated trees alike (up to 308 ps of
+# clock slew at the typical corner, run 016): those registers move behind
+# local buffers.
 repair_clock_inverters
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter \
     -distance_between_buffers $clock_buffer_distance -repair_clock_nets
-split_clock_fanout $clock_cluster_size
+repair_clock_sinks $clock_cluster_size $clock_sink_span sg13g2_buf_8
 
 # Port budgets and propagated clocks follow the built tree.
 set ::clock_tree_built 1
@@ -42,7 +46,8 @@ estimate_parasitics -placement
 # about 0.5 ns ahead of their registers takes most of it off, and adds to
 # the read path.
 report_sram_clocks $report_dir/cts_sram_clocks_built.rpt
-advance_sram_clocks 0.5 sg13g2_buf_8 0.12
+advance_sram_clocks 0.5 sg13g2_buf_8 0.12 $clock_cluster_size
+check_clock_fanout $clock_cluster_size
 estimate_parasitics -placement
 detailed_placement
 repair_design

@@ -1,10 +1,12 @@
 # ==============================================================================
-# eco.tcl    Timing repair on the routed block with extracted parasitics
+# eco.tcl    Timing and electrical repair on the routed block, from extracted
+#            parasitics at each corner
 # ==============================================================================
 
 source flow/settings.tcl
 source flow/lib/design.tcl
 source flow/lib/report.tcl
+source flow/lib/parasitics.tcl
 set ::clock_tree_built 1
 open_stage $build_dir/route.odb
 
@@ -15,26 +17,173 @@ foreach {layer adjustment} $route_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# ------------------------------------------------------------------------------
-# Extracted timing
-# ------------------------------------------------------------------------------
+# Hold is repaired to this margin at both corners, and delay cells go only
+# where setup keeps this margin after them, in ns.
+set hold_margin  0.08
+set setup_margin 0.10
 
-read_spef $build_dir/route.spef
-report_timing_summary slow $report_dir/eco_start_timing.rpt
+# Nets whose slew or capacitance in the extracted view comes within this
+# fraction of Liberty's limits at the slow corner (2.507 ns, 300 fF) get a
+# buffer of this cell halfway along
+set electrical_fraction 0.8
+set electrical_limits   {2.507 0.300}
+set electrical_buffer   sg13g2_buf_4
 
-set setup_worst [sta::worst_slack_scene slow max]
-set hold_worst  [expr {min([sta::worst_slack_scene slow min], [sta::worst_slack_scene fast min])}]
-puts [format "eco: worst setup %.3f ns, worst hold %.3f ns" [expr {$setup_worst * 1e9}] [expr {$hold_worst * 1e9}]]
-check_antennas
-set antenna_nets [ant::antenna_violation_count]
-if {$setup_worst >= 0 && $hold_worst >= 0 && $antenna_nets == 0} {
-    puts "eco: nothing to repair"
-    write_stage eco
-    exit
+# Delay cells, smallest first, with their delay at a light load (input slew
+# 0.1 ns, 1 fF) at the slow and the fast corner, from the kit's Liberty
+set delay_cells {
+    sg13g2_dlygate4sd1_1 0.22 0.10
+    sg13g2_dlygate4sd3_1 0.58 0.27
 }
 
 # ------------------------------------------------------------------------------
-# Repair and incremental route
+# Extracted timing by corner
+# ------------------------------------------------------------------------------
+
+read_corner_spefs $build_dir/route.spef
+report_timing_summary slow $report_dir/eco_start_timing.rpt
+report_timing_summary fast $report_dir/eco_start_timing_fast.rpt
+tee -file $report_dir/eco_start_hold.rpt -quiet {report_checks -path_delay min -scenes slow -format end -group_path_count 20}
+tee -file $report_dir/eco_start_hold.rpt -append -quiet {report_checks -path_delay min -scenes fast -format end -group_path_count 20}
+tee -file $report_dir/eco_start_electrical.rpt -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+
+set setup_worst [sta::worst_slack_scene slow max]
+set hold_worst  [expr {min([sta::worst_slack_scene slow min], [sta::worst_slack_scene fast min])}]
+puts [format "eco: extracted worst setup %.3f ns, worst hold %.3f ns" [expr {$setup_worst * 1e9}] [expr {$hold_worst * 1e9}]]
+
+# ------------------------------------------------------------------------------
+# Hold plan from the extracted design
+# ------------------------------------------------------------------------------
+
+# The resizer's hold repair inside an incremental route times the nets it
+# touches by global-route estimates. The endpoints and the delay each needs
+# are taken here instead, before any edit, from the extracted parasitics at
+# both corners.
+proc hold_needs {margin} {
+    set needs [dict create]
+    foreach scene {slow fast} {
+        foreach end [find_timing_paths -path_delay min -scenes $scene -group_path_count 100000 \
+                -endpoint_path_count 1 -slack_max [expr {$margin * 1e-9}]] {
+            set pin [get_full_name [[$end path] pin]]
+            set need [expr {$margin - [$end slack] * 1e9}]
+            if {![dict exists $needs $pin]} {
+                dict set needs $pin [dict create slow 0.0 fast 0.0]
+            }
+            dict set needs $pin $scene [expr {max([dict get $needs $pin $scene], $need)}]
+        }
+    }
+    return $needs
+}
+
+# Setup slack at an endpoint at the slow corner, in ns; an endpoint that no
+# setup check reaches has all the room it needs.
+proc setup_slack_at {pin} {
+    set worst 1e3
+    foreach end [find_timing_paths -path_delay max -scenes slow -to [sta::find_pin $pin] -group_path_count 1] {
+        set worst [expr {min($worst, [$end slack] * 1e9)}]
+    }
+    return $worst
+}
+
+# The delay cells for one endpoint: the smallest cell if it gives enough at
+# both corners, else as many of the largest as the worse corner needs.
+proc delay_chain {need_slow need_fast} {
+    lassign $::delay_cells small small_slow small_fast large large_slow large_fast
+    if {$need_slow <= $small_slow && $need_fast <= $small_fast} {
+        return [list $small]
+    }
+    set count [expr {max(int(ceil($need_slow / $large_slow)), int(ceil($need_fast / $large_fast)))}]
+    return [lrepeat $count $large]
+}
+
+proc chain_delay_slow {chain} {
+    set total 0.0
+    foreach cell $chain {
+        set total [expr {$total + [dict get {sg13g2_dlygate4sd1_1 0.22 sg13g2_dlygate4sd3_1 0.58} $cell]}]
+    }
+    return $total
+}
+
+set hold_plan {}
+set hold_short {}
+set hold_needs [hold_needs $hold_margin]
+dict for {pin need} $hold_needs {
+    set chain [delay_chain [dict get $need slow] [dict get $need fast]]
+    set room [expr {[setup_slack_at $pin] - $setup_margin}]
+    while {[llength $chain] > 1 && [chain_delay_slow $chain] > $room} {
+        set chain [lrange $chain 1 end]
+    }
+    if {[chain_delay_slow $chain] > $room} {
+        lappend hold_short [list $pin $need $room]
+        continue
+    }
+    lappend hold_plan [list $pin $chain]
+}
+puts "eco: [llength $hold_plan] hold endpoints get delay cells, [llength $hold_short] have no setup room"
+set stream [open $report_dir/eco_hold_plan.rpt w]
+foreach item $hold_plan {
+    lassign $item pin chain
+    set need [dict get $hold_needs $pin]
+    puts $stream [format "%-70s slow %.3f fast %.3f ns: %s" $pin [dict get $need slow] [dict get $need fast] $chain]
+}
+foreach item $hold_short {
+    puts $stream [format "%-70s no room: need %s, setup room %.3f ns" {*}$item]
+}
+close $stream
+
+# ------------------------------------------------------------------------------
+# Electrical plan from the extracted design
+# ------------------------------------------------------------------------------
+
+# Inside the incremental route, repair_design judges nets by global-route
+# estimates, and left long nets that the extraction puts over the limits
+# (run 019: 2.93 ns of slew behind a 274 um net of an xor2_1). Those nets
+# are found here, with the design's limits lowered to the fraction above for
+# the search only, and get a buffer halfway between driver and loads.
+proc electrical_nets {fraction limits} {
+    lassign $limits slew cap
+    set_max_transition [expr {$slew * $fraction}] [current_design]
+    set_max_capacitance [expr {$cap * $fraction}] [current_design]
+    set path $::report_dir/eco_electrical_search.rpt
+    tee -file $path -quiet {report_check_types -max_slew -max_capacitance -violators -scenes slow}
+    set stream [open $path r]
+    set said [read $stream]
+    close $stream
+    set_max_transition 1000 [current_design]
+    set_max_capacitance 1000 [current_design]
+    set nets {}
+    foreach line [split $said "\n"] {
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)$} $line -> name]} continue
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL" || $pin eq ""} continue
+        set net [$pin net]
+        if {$net eq "NULL" || $net eq ""} continue
+        set name [get_full_name $net]
+        if {[lsearch -exact $nets $name] < 0} {
+            lappend nets $name
+        }
+    }
+    return $nets
+}
+
+proc clock_net {name} {
+    set net [sta::sta_to_db_net [sta::find_net $name]]
+    return [expr {$net eq "NULL" || [$net getSigType] eq "CLOCK"}]
+}
+
+set electrical_plan {}
+foreach name [electrical_nets $electrical_fraction $electrical_limits] {
+    if {![clock_net $name]} {
+        lappend electrical_plan $name
+    }
+}
+puts "eco: [llength $electrical_plan] nets near their slew or capacitance limit"
+set stream [open $report_dir/eco_electrical_plan.rpt w]
+puts $stream [join $electrical_plan "\n"]
+close $stream
+
+# ------------------------------------------------------------------------------
+# Edits inside an incremental route
 # ------------------------------------------------------------------------------
 
 # Fill comes out so that new and resized cells find room, and goes back in
@@ -56,9 +205,51 @@ proc net_signatures {} {
 remove_fillers
 set before [net_signatures]
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_buffer_percent 2
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
+
+# Delay cells go in series ahead of each hold endpoint, the last one first.
+set index 0
+foreach item $hold_plan {
+    lassign $item pin chain
+    foreach cell $chain {
+        insert_buffer -buffer_cell $cell -load_pins [sta::find_pin $pin] \
+            -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+        incr index
+    }
+}
+puts "eco: $index delay cells inserted"
+
+# A buffer halfway between the driver and the middle of the loads
+set index 0
+foreach name $electrical_plan {
+    set net [sta::sta_to_db_net [sta::find_net $name]]
+    set driver {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {[$iterm isOutputSignal]} {
+            set driver [list $x $y]
+        } else {
+            lappend loads [list $x $y]
+        }
+    }
+    if {$driver eq {} || $loads eq {}} continue
+    set lx [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 0}]] / double([llength $loads])}]
+    set ly [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / double([llength $loads])}]
+    set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+    set x [expr {([lindex $driver 0] + $lx) / 2.0 / $dbu}]
+    set y [expr {([lindex $driver 1] + $ly) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell $electrical_buffer -net [sta::find_net $name] -location [list $x $y] \
+        -buffer_name eco_drive_$index -net_name eco_drive_net_$index
+    incr index
+}
+puts "eco: $index buffers inserted on long nets"
+
+# Slew, capacitance and fanout first: long nets of weak drivers read at
+# extracted capacitance, then setup.
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_buffer_percent 2
 detailed_placement
+check_placement
 
 # Port nets are routed again too. Kept, their pin access at the die edge
 # left a diagonal patch that the router refuses (DRT-1010).
@@ -81,8 +272,9 @@ check_placement
 
 # Diodes go in only after the ECO's own route. Placed inside the incremental
 # route above, they left diagonal wires that the router refuses (DRT-1010).
+# Rerouted long nets can break the rule again, so up to three rounds.
 check_antennas -report_file $report_dir/eco_antenna.rpt
-if {[ant::antenna_violation_count] > 0} {
+for {set round 0} {$round < 3 && [ant::antenna_violation_count] > 0} {incr round} {
     remove_fillers
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
     detailed_placement

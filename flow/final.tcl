@@ -5,8 +5,9 @@
 source flow/settings.tcl
 source flow/lib/design.tcl
 source flow/lib/report.tcl
+source flow/lib/parasitics.tcl
 set ::clock_tree_built 1
-open_stage $build_dir/route.odb
+open_stage $build_dir/eco.odb
 
 set report_dir $build_dir/reports
 set views_dir  $build_dir/views
@@ -35,8 +36,11 @@ define_process_corner -ext_model_index 0 typical
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $views_dir/monoceros_rast.spef
 
-estimate_parasitics -placement
-read_spef $views_dir/monoceros_rast.spef
+# The reports time each corner at its own capacitance scale; the view keeps
+# the extraction as it is.
+read_corner_spefs $views_dir/monoceros_rast.spef
+file rename -force $views_dir/monoceros_rast_slow.spef $build_dir/final_slow.spef
+file rename -force $views_dir/monoceros_rast_fast.spef $build_dir/final_fast.spef
 report_timing_summary slow $report_dir/final_timing.rpt
 report_timing_summary fast $report_dir/final_timing_fast.rpt
 tee -file $report_dir/final_hold.rpt -quiet {report_checks -path_delay min -scenes slow -format end -group_path_count 10}

@@ -56,10 +56,10 @@ $(FLOW_BUILD)/route.stamp: $(FLOW_BUILD)/groute.stamp flow-inputs
 	$(call flow_stamp,$< flow/route.tcl $(FLOW_LIBRARY))
 
 $(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/route.stamp flow-inputs
-	$(call flow_stamp,$< flow/eco.tcl flow/extract.tcl $(FLOW_LIBRARY))
+	$(call flow_stamp,$< flow/eco.tcl flow/extract.tcl flow/lib/parasitics.tcl $(FLOW_LIBRARY))
 
 $(FLOW_BUILD)/final.stamp: $(FLOW_BUILD)/eco.stamp flow-inputs
-	$(call flow_stamp,$< flow/final.tcl flow/stream.py flow/views.tcl $(FLOW_LIBRARY))
+	$(call flow_stamp,$< flow/final.tcl flow/stream.py flow/views.tcl flow/lib/parasitics.tcl $(FLOW_LIBRARY))
 
 # ------------------------------------------------------------------------------
 # Stages

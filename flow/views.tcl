@@ -57,6 +57,10 @@ read_db $build_dir/final.odb
 rename set_driving_cell {}
 proc set_driving_cell {args} {}
 read_sdc constraints/func.sdc
-read_spef $views_dir/monoceros_rast.spef
+# The slow and fast models read the extraction at their corner's
+# capacitance scale (final.tcl writes both copies), the typical one as it is.
+set corner_spef [dict create slow $build_dir/final_slow.spef fast $build_dir/final_fast.spef \
+    typ $views_dir/monoceros_rast.spef]
+read_spef [dict get $corner_spef $corner]
 write_timing_model -scene $corner -library_name monoceros_rast_$corner \
     -cell_name monoceros_rast $views_dir/monoceros_rast_$corner.lib

@@ -37,8 +37,9 @@ proc report_sram_clocks {path} {
 
 # Moves the clock pins of each SRAM up its tree, behind a buffer of their
 # own beside the macro. The buffer's input goes on the net whose arrival
-# comes nearest to the macro's registers less the lead and the buffer.
-proc advance_sram_clocks {lead buffer buffer_delay} {
+# comes nearest to the macro's registers less the lead and the buffer, among
+# the nets with room for one more load under the fanout limit.
+proc advance_sram_clocks {lead buffer buffer_delay limit} {
     set block [ord::get_db_block]
     set index 0
     foreach inst [$block getInsts] {
@@ -62,7 +63,7 @@ proc advance_sram_clocks {lead buffer buffer_delay} {
             set upstream [clock_net_driver $source]
             if {$upstream eq "NULL"} break
             set arrival [get_property [get_pins [$upstream getName]/X] arrival_max_rise]
-            if {abs($arrival - $target) < $best_error} {
+            if {abs($arrival - $target) < $best_error && [net_loads $source] < $limit} {
                 set best $source
                 set best_error [expr {abs($arrival - $target)}]
             }
@@ -102,37 +103,160 @@ proc clock_net_driver {net} {
     return NULL
 }
 
-# Splits every clock buffer that drives more than the fanout limit into two
-# in parallel, each with half of the loads, split by position.
-proc split_clock_fanout {limit} {
-    set block [ord::get_db_block]
-    set split 0
+# The tree builder leaves a few buffers over the fanout limit (small gated
+# trees whose whole cluster hangs on one buffer), and hangs some registers
+# straight on the upper levels of the tree, whose nets span up to a
+# millimetre and give those clock pins over 150 ps of slew. The registers of
+# such a net move behind local buffers: groups of at most $limit registers
+# that span at most $span um, each behind a $buffer at the group's centre,
+# driven from the same net. Buffers and macros stay where they are.
+proc repair_clock_sinks {limit span buffer} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $buffer]
+    set index  0
+    set repaired 0
     foreach inst [$block getInsts] {
         if {![string match clkbuf_* [$inst getName]]} continue
         set net [[$inst findITerm X] getNet]
+        set loads 0
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            incr loads
+            set load [$iterm getInst]
+            if {[is_clock_buffer $load] || [[$load getMaster] isBlock]} continue
+            lassign [$load getLocation] x y
+            lappend sinks [list $iterm $x $y]
+        }
+        if {$sinks eq {}} continue
+        set whole [concat $sinks [list [list {} {*}[$inst getLocation]]]]
+        if {$loads <= $limit && [points_span $whole] <= [um $span]} continue
+
+        foreach group [bisect_points $sinks $limit [um $span]] {
+            set sx 0
+            set sy 0
+            foreach point $group {
+                set sx [expr {$sx + [lindex $point 1]}]
+                set sy [expr {$sy + [lindex $point 2]}]
+            }
+            set count [llength $group]
+            set driver [odb::dbInst_create $block $master clksink_buf_$index]
+            $driver setLocation [expr {$sx / $count}] [expr {$sy / $count}]
+            $driver setPlacementStatus PLACED
+            set branch [odb::dbNet_create $block clksink_net_$index]
+            $branch setSigType CLOCK
+            [$driver findITerm A] connect $net
+            [$driver findITerm X] connect $branch
+            foreach point $group {
+                set iterm [lindex $point 0]
+                $iterm disconnect
+                $iterm connect $branch
+            }
+            incr index
+        }
+        incr repaired
+    }
+    puts "clock: registers of $repaired clock nets moved behind $index local buffers"
+
+    # A buffer that still drives more than $limit loads, all of them buffers,
+    # gets twins in parallel on its input net, each with a group of them.
+    set twins 0
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_* [$inst getName]]} continue
+        set net [[$inst findITerm X] getNet]
+        if {[net_loads $net] <= $limit} continue
         set loads {}
         foreach iterm [$net getITerms] {
             if {[$iterm isInputSignal]} {
-                lassign [[$iterm getInst] getLocation] x y
-                lappend loads [list $iterm $x]
+                lappend loads [list $iterm {*}[[$iterm getInst] getLocation]]
             }
         }
-        if {[llength $loads] <= $limit} continue
-        set loads [lsort -integer -index 1 $loads]
-        set name [$inst getName]_split
-        set twin [odb::dbInst_create $block [$inst getMaster] $name]
-        $twin setLocation {*}[$inst getLocation]
-        $twin setPlacementStatus PLACED
-        set twin_net [odb::dbNet_create $block ${name}_net]
-        $twin_net setSigType CLOCK
-        [$twin findITerm A] connect [[$inst findITerm A] getNet]
-        [$twin findITerm X] connect $twin_net
-        foreach load [lrange $loads [expr {[llength $loads] / 2}] end] {
-            set iterm [lindex $load 0]
-            $iterm disconnect
-            $iterm connect $twin_net
+        set groups [bisect_points $loads $limit [um 1e6]]
+        foreach group [lrange $groups 1 end] {
+            set sx 0
+            set sy 0
+            foreach point $group {
+                set sx [expr {$sx + [lindex $point 1]}]
+                set sy [expr {$sy + [lindex $point 2]}]
+            }
+            set count [llength $group]
+            set twin [odb::dbInst_create $block [$inst getMaster] clktwin_buf_$twins]
+            $twin setLocation [expr {$sx / $count}] [expr {$sy / $count}]
+            $twin setPlacementStatus PLACED
+            set branch [odb::dbNet_create $block clktwin_net_$twins]
+            $branch setSigType CLOCK
+            [$twin findITerm A] connect [[$inst findITerm A] getNet]
+            [$twin findITerm X] connect $branch
+            foreach point $group {
+                set iterm [lindex $point 0]
+                $iterm disconnect
+                $iterm connect $branch
+            }
+            incr twins
         }
-        incr split
     }
-    puts "clock: $split buffers split to meet a fanout of $limit"
+    puts "clock: $twins twin buffers added to meet a fanout of $limit"
+
+}
+
+# Stops the stage if a clock buffer drives more than $limit loads.
+proc check_clock_fanout {limit} {
+    set worst 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![is_clock_buffer $inst]} continue
+        set loads [net_loads [[$inst findITerm X] getNet]]
+        set worst [expr {max($worst, $loads)}]
+        if {$loads > $limit} {
+            error "clock: [$inst getName] drives $loads loads, more than $limit"
+        }
+    }
+    puts "clock: at most $worst loads on a clock buffer"
+}
+
+proc net_loads {net} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    return $loads
+}
+
+proc is_clock_buffer {inst} {
+    set name [$inst getName]
+    foreach pattern {clkbuf_* clksink_buf_* clktwin_buf_* sram_clkbuf_*} {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Half-perimeter of a list of {item x y} points, in database units
+proc points_span {points} {
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# Splits {item x y} points at the median of their longer side until each
+# group holds at most $limit points and spans at most $span.
+proc bisect_points {points limit span} {
+    if {[llength $points] <= $limit && [points_span $points] <= $span} {
+        return [list $points]
+    }
+    if {[llength $points] == 1} {
+        return [list $points]
+    }
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $points]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [bisect_points [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+                   [bisect_points [lrange $sorted $half end] $limit $span]]
 }
