@@ -1,6 +1,6 @@
 # ==============================================================================
 # eco.tcl    Timing and electrical repair on the routed block, from extracted
-#            parasitics at each corner
+#            parasitics at each corner: one round, from ECO_FROM to ECO_TO
 # ==============================================================================
 
 source flow/settings.tcl
@@ -8,7 +8,12 @@ source flow/lib/design.tcl
 source flow/lib/report.tcl
 source flow/lib/parasitics.tcl
 set ::clock_tree_built 1
-open_stage $build_dir/route.odb
+# A second round repairs what the first round's edits moved. Cells of the
+# first round are named eco_*, of the second eco2_*.
+set eco_from $::env(ECO_FROM)
+set eco_to   $::env(ECO_TO)
+set eco_cell [expr {$eco_from eq "route" ? "eco" : "eco2"}]
+open_stage $build_dir/$eco_from.odb
 
 set report_dir $build_dir/reports
 set_dont_use $flow_dont_use
@@ -40,12 +45,12 @@ set delay_cells {
 # Extracted timing by corner
 # ------------------------------------------------------------------------------
 
-read_corner_spefs $build_dir/route.spef
-report_timing_summary slow $report_dir/eco_start_timing.rpt
-report_timing_summary fast $report_dir/eco_start_timing_fast.rpt
-tee -file $report_dir/eco_start_hold.rpt -quiet {report_checks -path_delay min -scenes slow -format end -group_path_count 20}
-tee -file $report_dir/eco_start_hold.rpt -append -quiet {report_checks -path_delay min -scenes fast -format end -group_path_count 20}
-tee -file $report_dir/eco_start_electrical.rpt -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+read_corner_spefs $build_dir/$eco_from.spef
+report_timing_summary slow $report_dir/${eco_to}_start_timing.rpt
+report_timing_summary fast $report_dir/${eco_to}_start_timing_fast.rpt
+tee -file $report_dir/${eco_to}_start_hold.rpt -quiet {report_checks -path_delay min -scenes slow -format end -group_path_count 20}
+tee -file $report_dir/${eco_to}_start_hold.rpt -append -quiet {report_checks -path_delay min -scenes fast -format end -group_path_count 20}
+tee -file $report_dir/${eco_to}_start_electrical.rpt -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 
 set setup_worst [sta::worst_slack_scene slow max]
 set hold_worst  [expr {min([sta::worst_slack_scene slow min], [sta::worst_slack_scene fast min])}]
@@ -120,7 +125,7 @@ dict for {pin need} $hold_needs {
     lappend hold_plan [list $pin $chain]
 }
 puts "eco: [llength $hold_plan] hold endpoints get delay cells, [llength $hold_short] have no setup room"
-set stream [open $report_dir/eco_hold_plan.rpt w]
+set stream [open $report_dir/${eco_to}_hold_plan.rpt w]
 foreach item $hold_plan {
     lassign $item pin chain
     set need [dict get $hold_needs $pin]
@@ -144,7 +149,7 @@ proc electrical_nets {fraction limits} {
     lassign $limits slew cap
     set_max_transition [expr {$slew * $fraction}] [current_design]
     set_max_capacitance [expr {$cap * $fraction}] [current_design]
-    set path $::report_dir/eco_electrical_search.rpt
+    set path $::report_dir/${::eco_to}_electrical_search.rpt
     tee -file $path -quiet {report_check_types -max_slew -max_capacitance -violators -scenes slow}
     set stream [open $path r]
     set said [read $stream]
@@ -178,7 +183,7 @@ foreach name [electrical_nets $electrical_fraction $electrical_limits] {
     }
 }
 puts "eco: [llength $electrical_plan] nets near their slew or capacitance limit"
-set stream [open $report_dir/eco_electrical_plan.rpt w]
+set stream [open $report_dir/${eco_to}_electrical_plan.rpt w]
 puts $stream [join $electrical_plan "\n"]
 close $stream
 
@@ -212,7 +217,7 @@ foreach item $hold_plan {
     lassign $item pin chain
     foreach cell $chain {
         insert_buffer -buffer_cell $cell -load_pins [sta::find_pin $pin] \
-            -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+            -buffer_name ${eco_cell}_hold_$index -net_name ${eco_cell}_hold_net_$index
         incr index
     }
 }
@@ -239,7 +244,7 @@ foreach name $electrical_plan {
     set x [expr {([lindex $driver 0] + $lx) / 2.0 / $dbu}]
     set y [expr {([lindex $driver 1] + $ly) / 2.0 / $dbu}]
     insert_buffer -buffer_cell $electrical_buffer -net [sta::find_net $name] -location [list $x $y] \
-        -buffer_name eco_drive_$index -net_name eco_drive_net_$index
+        -buffer_name ${eco_cell}_drive_$index -net_name ${eco_cell}_drive_net_$index
     incr index
 }
 puts "eco: $index buffers inserted on long nets"
@@ -265,7 +270,7 @@ dict for {name pins} [net_signatures] {
 }
 puts "eco: wires of $touched nets removed for rerouting"
 global_route -end_incremental
-detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $report_dir/${eco_to}_drc.rpt -droute_end_iter 64 -verbose 1
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
@@ -273,7 +278,7 @@ check_placement
 # Diodes go in only after the ECO's own route. Placed inside the incremental
 # route above, they left diagonal wires that the router refuses (DRT-1010).
 # Rerouted long nets can break the rule again, so up to three rounds.
-check_antennas -report_file $report_dir/eco_antenna.rpt
+check_antennas -report_file $report_dir/${eco_to}_antenna.rpt
 for {set round 0} {$round < 3 && [ant::antenna_violation_count] > 0} {incr round} {
     remove_fillers
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
@@ -281,9 +286,9 @@ for {set round 0} {$round < 3 && [ant::antenna_violation_count] > 0} {incr round
     filler_placement {sg13g2_fill_2 sg13g2_fill_1}
     check_placement
     global_connect
-    detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
-    check_antennas -report_file $report_dir/eco_antenna.rpt
+    detailed_route -output_drc $report_dir/${eco_to}_drc.rpt -droute_end_iter 64 -verbose 1
+    check_antennas -report_file $report_dir/${eco_to}_antenna.rpt
 }
 puts "eco: [drt::detailed_route_num_drvs] violations, [ant::antenna_violation_count] antenna nets"
 
-write_stage eco
+write_stage $eco_to

@@ -86,9 +86,12 @@ $(FLOW_BUILD)/groute.odb: $(FLOW_BUILD)/groute.stamp $(FLOW_BUILD)/cts.odb
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.stamp $(FLOW_BUILD)/groute.odb
 	$(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_LOGS)/route.log flow/route.tcl
 
+# Two rounds, each on the extraction of the database before it
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.stamp $(FLOW_BUILD)/route.odb
 	EXTRACT_STAGE=route $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_LOGS)/extract.log flow/extract.tcl
-	$(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_LOGS)/eco.log flow/eco.tcl
+	ECO_FROM=route ECO_TO=eco1 $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_LOGS)/eco1.log flow/eco.tcl
+	EXTRACT_STAGE=eco1 $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_LOGS)/extract_eco1.log flow/extract.tcl
+	ECO_FROM=eco1 ECO_TO=eco $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_LOGS)/eco.log flow/eco.tcl
 
 # The final database, its netlists and parasitics, the GDS and every view
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.stamp $(FLOW_BUILD)/eco.odb
