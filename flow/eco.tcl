@@ -31,6 +31,14 @@ set setup_margin 0.10
 # fraction of Liberty's limits at the slow corner (2.507 ns, 300 fF) get a
 # buffer of this cell halfway along
 set electrical_fraction 0.8
+
+# The second round adds only delay cells and buffers on nets over the limits.
+# Its repair_design, judging nets by global-route estimates, once put an
+# sg13g2_buf_1 on a net of 325 fF and cost 0.39 ns of setup (run 022).
+set second_round [expr {$eco_from ne "route"}]
+if {$second_round} {
+    set electrical_fraction 1.0
+}
 set electrical_limits   {2.507 0.300}
 set electrical_buffer   sg13g2_buf_4
 
@@ -249,10 +257,12 @@ foreach name $electrical_plan {
 }
 puts "eco: $index buffers inserted on long nets"
 
-# Slew, capacitance and fanout first: long nets of weak drivers read at
-# extracted capacitance, then setup.
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_buffer_percent 2
+# First round only: the resizer's slew, capacitance and fanout repair,
+# then setup.
+if {!$second_round} {
+    repair_design -slew_margin 10 -cap_margin 10
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_buffer_percent 2
+}
 detailed_placement
 check_placement
 
