@@ -320,12 +320,19 @@ settle on the core side, whose own synchronizers need two ``clk`` edges
 
 The clock trees are built after placement. Leaf clusters hold at most eight
 sinks, because the cells' Liberty fanout limit of 8 binds the tree too, and
-the tree builder balances each gated branch against the free ones. Each SRAM
+the tree builder balances each gated branch against the free ones. Registers
+that the builder leaves on a net over the fanout limit, or on a net that
+spans more than 250 um, move behind local buffers of at most eight registers
+each, and a buffer still over the limit gets parallel twins, so that no
+clock buffer drives more than eight loads and no clock pin sits at the end of
+a millimetre of wire. Each SRAM
 is then clocked through a buffer of its own beside the macro, whose input is
 taken from the tree at the net whose arrival lies nearest 0.5 ns ahead of the
 registers that take the macro's read data. The lead takes most of the SRAMs'
 input hold of about 1.0 ns at the slow corner off the hold repair, and adds to
-the read path. Hold is repaired at the slow and the fast corner.
+the read path. Hold is repaired at the slow and the fast corner after the
+tree, and again after routing, in two ECO rounds that time the extracted
+wires at each corner's capacitance scale.
 
 6. Test
 =======

@@ -31,10 +31,20 @@ Run   Commit     Stage reached   WNS (ns)   TNS (ns)   Hold    Overflow  DRC    
 015   c0177af    detailed route  n/a        n/a        n/a     0         0      n/a           ``007_first_pass.rst``
 016   a10425b    sign-off        -0.739     -9.0       -0.332  0         0      1,390,894     ``007_first_pass.rst``
 017   a10425b    ECO trial       -0.716     -8.9       -0.018  n/a       0      n/a           ``007_first_pass.rst``
+018   a10425b    sign-off part   -0.662     n/a        +0.013  n/a       0      n/a           ``008_closure.rst``
+019   42fef52    ECO trial       +0.045     0.0        -0.001  n/a       0      n/a           ``008_closure.rst``
+020   42fef52    detailed route  -0.003     -0.0       n/a     0         0      1,396,487     ``008_closure.rst``
+021   42fef52    ECO round 1     n/a        n/a        -0.013  n/a       0      n/a           ``008_closure.rst``
+022   2c3bd2f    ECO round 2     -0.307     -4.4       n/a     n/a       0      n/a           ``008_closure.rst``
+023   67c94e2    sign-off        +0.081     0.0        -0.009  0         0      1,400,113     ``008_closure.rst``
 ====  =========  ==============  =========  =========  ======  ========  =====  ============  ======================================
 
 Hold in run 004 is the ``shift`` mode's worst hold slack at the fast corner
-with ideal clocks. Runs 005 to 011 were made at 3,030 x 2,020 um, and runs
-012 to 016 at the frozen outline of 3,048 x 2,032 um. Runs 006 and 007 were
-made from the working tree before the commit named, with the clock scripts
-that their record describes.
+with ideal clocks. Run 016 signed off the routed database without its ECO
+(the final stage opened ``route.odb``, found by run 018). Runs 018 and 019
+are ``signoff run --only`` on the timing, electrical, clock and antenna
+checks, and run 021 a whole run stopped after its timing checks; run 020's WNS is its global route's, and run 022's the final
+stage's own timing on extracted parasitics. Runs 005 to 011 were made at
+3,030 x 2,020 um, and runs 012 on at the frozen outline of 3,048 x 2,032 um.
+Runs 006, 007 and 019 were made from the working tree before the commit
+named, with the scripts that their record describes.

@@ -16,61 +16,74 @@ streams, registers and reset behaviour) and `design_review.rst`.
 
 ## Status
 
-The design is frozen, scan-inserted, placed, clocked, routed and streamed
-to GDS, and the whole `signoff` run has been made on the routed design in both
-modes. It is **not signed off**: the run ends in SIGNOFF OPEN, with 26
-checks passed and every miss listed in `signoff/pending`
-(`runs/016_signoff.txt`). The figures below come from commit `a10425b`
-(the flow of the second pass, runs 012 to 016 in `runs/runs.rst`) and the
-sign-off run on its layout, unless a row says otherwise.
+The design is frozen, scan-inserted, placed, clocked, routed, repaired by
+ECO and streamed to GDS, and the whole `signoff` run has been made on the
+final layout in both modes. It is **not signed off**: one hold endpoint
+misses by 9 ps at the fast corner, and it stands in `signoff/pending`. The
+figures below come from commit `67c94e2` (the flow of runs 020 to 023 in
+`runs/runs.rst`) and the whole sign-off run on its layout (run 023,
+`runs/023_signoff.txt`), unless a row says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, `func`, slow corner | 0 ns or better | -0.739 ns, 23 endpoints in the setup's edge input | sign-off, 016 |
-| Hold, `func` and `shift` | 0 ns or better | -0.332 ns slow, -0.267 ns fast, 128 to 169 endpoints into scan data pins | sign-off, 016 |
-| Slew, capacitance, fanout | Liberty limits, fanout 8 | 23 slew and 12 capacitance misses in the setup, two clock buffers with 16 loads | sign-off, 016 |
-| Router violations, antennas | none | 0 violations; 1 antenna net (`bcast_data[13]`, ratio 455 of 200) | sign-off, 016 |
-| DRC, LVS | clean | DRC 0 markers (the kit's extra rules left out, as a release of this size does), LVS pass | sign-off, 016 |
-| Static IR drop at peak power | 1.6% per rail (2% at 1.25 x peak) | 3.4 mV on VDD, 4.2 mV on VSS (0.26%, 0.32%); 0.33% and 0.40% at 1.25 x peak | sign-off, 016 |
-| Current density at 1.25 x peak | under 70% of the LEF limit | worst 27.4% (VDD) and 20.4% (VSS), both Metal1 rails; straps and vias 9% or less | `scripts/check_current_density.py` on 016 |
-| Power, dense band, fast corner | none set | 143 mW (window of the sustained run) | sign-off, 016 |
+| Setup, `func`, slow corner | 0 ns or better | +0.081 ns | sign-off, 023 |
+| Hold, `func` and `shift` | 0 ns or better | -0.009 ns at the fast corner on one scan data pin; met at the slow and typical corners | sign-off, 023 |
+| Slew, capacitance, fanout | Liberty limits, fanout 8 | no miss | sign-off, 023 |
+| Clock pin slew | 150 ps at the typical corner | 77 ps worst | sign-off, 023 |
+| Router violations, antennas | none | 0 violations, 0 antenna nets | sign-off, 023 |
+| DRC, LVS | clean | DRC 0 markers (the kit's extra rules left out, as a release of this size does), LVS pass | sign-off, 023 |
+| Static IR drop at peak power | 1.6% per rail (2% at 1.25 x peak) | 3.4 mV on VDD, 4.2 mV on VSS (0.26%, 0.32%); 0.33% and 0.40% at 1.25 x peak | sign-off, 023 |
+| Current density at 1.25 x peak | under 70% of the LEF limit | worst 26.9% (VDD) and 21.9% (VSS), both Metal1 rails; straps and vias 9.1% or less | `scripts/check_current_density.py` on 023 |
+| Power, dense band, fast corner | none set | 144 mW (window of the sustained run) | sign-off, 023 |
 | Rate, record-dense band | at least 834 px per 1,000 cycles | 1,013 | bench `test=sustained` |
 | Rate, span-dense band | at least 834 px per 1,000 cycles | 947 | bench `test=sustained` |
-| Cells | 66,000 planned (1.5 times at most) | 61,595 synthesized, 84,820 routed without fill | sign-off, 016 |
-| Utilization, routed | 53% | 52.9% (1,390,894 um2 of cells, 1,505,406 um2 of SRAM) | 016, `scripts/check_floorplan.tcl` |
-| Outline | 1.5:1, fixed at RTL freeze | 3,048 x 2,032 um, keep-out 609.6 x 508 um, empty | 016, `scripts/check_floorplan.tcl` |
-| SRAM clock lead | about 0.5 ns | 0.43 to 0.80 ns | 013, `cts_sram_clocks.rpt` |
-| Scan | eight chains, none across a domain | 8 chains, 10,722 flops, flushed on the final netlist | `scripts/scan_flush.py` on 016 |
+| Cells | 66,000 planned (1.5 times at most) | 61,595 synthesized, 85,408 placed without fill | sign-off, 023 |
+| Utilization, routed | 53% | 53.1% (1,400,113 um2 of cells, 1,505,406 um2 of SRAM) | 023, `scripts/check_floorplan.tcl` |
+| Outline | 1.5:1, fixed at RTL freeze | 3,048 x 2,032 um, keep-out 609.6 x 508 um, empty | 023, `scripts/check_floorplan.tcl` |
+| SRAM clock lead | about 0.5 ns | 0.43 to 0.80 ns | 020, `cts_sram_clocks.rpt` |
+| Scan | eight chains, none across a domain | 8 chains, 10,722 flops, flushed on the final netlist | `scripts/scan_flush.py` on 023 |
 | Four-state reset | no unknown control output | none, SRAMs starting unknown | `scripts/check_reset_x.sh`, CI |
-| TopMetal2 spacing, TM2.bR | 5.0 um beside lines over 5 um | 5.000 um smallest, 0 misses | `scripts/check_tm2_spacing.py` on 016 |
+| TopMetal2 spacing, TM2.bR | 5.0 um beside lines over 5 um | 5.000 um smallest, 0 misses | `scripts/check_tm2_spacing.py` on 023 |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | CI |
 | Coverage | 90% of lines and branches | 99.4% of lines, 99.3% of branches | CI |
 
 Closed: the specification and interface, the reference model and its cases,
 the full-size RTL at four lanes (frozen), the self-checking bench with its
 mutants and coverage, constraints by mode, the flow from synthesis to GDS and
-the hand-off views, the whole sign-off run on the routed design, and the own
+the hand-off views, the whole sign-off run on the final layout, and the own
 checks for the scan flush, the four-state reset, the routed floorplan rules,
-current density and TopMetal2 spacing. The SDC limits no clock-path
-transition, so no own clock-pin slew check is needed; `signoff` holds clock
-pins to Liberty's limits.
+current density and TopMetal2 spacing. The clock trees keep every buffer to
+eight loads and every clock pin under 150 ps; setup, the electrical limits
+and antennas are met after two ECO rounds timed on the extraction at each
+corner. The SDC limits no clock-path transition, so no own clock-pin slew
+check is needed; `signoff` holds clock pins to its limit.
 
-Open, each in `signoff/pending` with its figure:
-- Timing and electrical misses after routing: setup -0.739 ns on 23
-  endpoints of the setup's edge input behind two overloaded nets, and hold
-  misses of up to -0.33 ns on shift paths into the setup's scan data pins.
-  Run 017 showed that delay cells chosen on the extracted view clear the hold
-  misses to eight fast-corner endpoints at -0.018 ns; that ECO is not yet in
-  the flow (`runs/007_first_pass.rst`).
-- Two clock buffers with 16 loads and 7 clock pins over the sign-off slew of
-  150 ps: the tree's fanout split must repeat until every buffer drives eight
-  loads at most.
-- One antenna net (`bcast_data[13]`) that the flow's own check did not report.
+Open:
+- Hold at the fast corner: one scan data pin
+  (`gen_lane[0].u_lane.store_capture[0][14]`) misses by 9 ps in `func` and
+  `shift`, in `signoff/pending`. The second ECO round's buffers made that
+  scan path faster after its hold plan was taken; a third round, or a hold
+  plan that allows for the round's own buffers, would take it.
+- `make signoff` has not been run to its end in one go from a clean
+  checkout. A clean checkout of `67c94e2` rebuilt synthesis to the first
+  ECO round bit for bit equal to the databases of runs 020 and 021 (same
+  checksums), and was stopped in the second round to leave the cores to
+  run 023. The second round, the final stage and the views of run 023 were
+  run by their make recipes' commands on the build of run 021.
+
+Findings of this pass (`runs/008_closure.rst`): the final stage had opened
+the routed database instead of the ECO's, so run 016 signed off the routed
+design without its ECO, and the flow had timed both corners on unscaled
+extracted capacitance, where sign-off scales it by 1.12 and 0.88.
 
 Known weaknesses that no check fails: three surviving mutants, which the
 bars allow and no test can show (`runs/002_mutants.rst`); the lanes are not
-fenced and spill east of their SRAMs; and the current-density figures rest
-on signoff's current file, with each via array's current shared evenly over
+fenced and spill east of their SRAMs; cells of the setup's edge input
+lie up to 1.5 mm apart (one net of `write_data[23]` runs from x = 400 to
+x = 1,890 um), and such nets need ECO buffers; the ECO's search for
+nets near their limits uses one slew and one capacitance limit for every
+cell, not each cell's own; and the current-density figures rest on
+signoff's current file, with each via array's current shared evenly over
 its cuts.
 
 
@@ -119,10 +132,10 @@ installed `signoff` command, which is the project's sign-off. Only a
 | `make signoff`          | everything above from a clean checkout, the whole `signoff` run and the own checks |
 | `make own-checks`       | reset check, scan flush, routed floorplan rules, current density, TopMetal2 spacing |
 
-The stages of `make signoff` were run one at a time for runs 012 to 016,
-with `FLOW_BUILD=build/flow2`, and the sign-off run and own checks were
-started by hand on their results. The target has not yet been run in one go
-from a clean checkout.
+Runs 020 to 023 were built with `FLOW_BUILD=build/flow2`, and their
+sign-off run and own checks were started by hand on the results, with
+`-D flow=build/flow2`. The target has not yet been run to its end in one go
+from a clean checkout (see Status).
 
 `build/` holds every product and is not committed. A stage reruns when the
 content of its inputs changes. The hand-off views are written to
