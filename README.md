@@ -18,8 +18,10 @@ streams, registers and reset behaviour) and `design_review.rst`.
 
 The design is frozen, scan-inserted, placed, clocked, routed, repaired by
 ECO and streamed to GDS, and the whole `signoff` run has been made on the
-final layout in both modes. It is **not signed off**: one hold endpoint
-misses by 9 ps at the fast corner, and it stands in `signoff/pending`. The
+final layout in both modes. It is **not signed off**: the run ends in
+SIGNOFF OPEN with 29 checks passed, and only `slack` open: one hold
+endpoint misses by 9 ps at the fast corner, and it stands in
+`signoff/pending`. The
 figures below come from commit `67c94e2` (the flow of runs 020 to 023 in
 `runs/runs.rst`) and the whole sign-off run on its layout (run 023,
 `runs/023_signoff.txt`), unless a row says otherwise.
