@@ -21,8 +21,7 @@ ECO and streamed to GDS, and the whole `signoff` run has been made on the
 final layout in both modes. It is **not signed off**: the run ends in
 SIGNOFF OPEN with 29 checks passed, and only `slack` open: one hold
 endpoint misses by 9 ps at the fast corner, and it stands in
-`signoff/pending`. The
-figures below come from commit `67c94e2` (the flow of runs 020 to 023 in
+`signoff/pending`. The figures below come from commit `67c94e2` (the flow of runs 020 to 023 in
 `runs/runs.rst`) and the whole sign-off run on its layout (run 023,
 `runs/023_signoff.txt`), unless a row says otherwise.
 
@@ -67,11 +66,13 @@ Open:
   scan path faster after its hold plan was taken; a third round, or a hold
   plan that allows for the round's own buffers, would take it.
 - `make signoff` has not been run to its end in one go from a clean
-  checkout. A clean checkout of `67c94e2` rebuilt synthesis to the first
-  ECO round bit for bit equal to the databases of runs 020 and 021 (same
-  checksums), and was stopped in the second round to leave the cores to
-  run 023. The second round, the final stage and the views of run 023 were
-  run by their make recipes' commands on the build of run 021.
+  checkout. A build started empty from a clean checkout of `42fef52`, and
+  continued by the same command at `2c3bd2f` and `67c94e2` (which changed
+  only the ECO stage), gave synthesis, clock-tree, routed and first-round
+  ECO databases with the same checksums as those of runs 020 and 021; it was
+  stopped in the second ECO round to leave the cores to run 023. The second
+  round, the final stage and the views of run 023 were run with their make
+  recipes' commands on the build of run 021.
 
 Findings of this pass (`runs/008_closure.rst`): the final stage had opened
 the routed database instead of the ECO's, so run 016 signed off the routed
