@@ -331,8 +331,14 @@ taken from the tree at the net whose arrival lies nearest 0.5 ns ahead of the
 registers that take the macro's read data. The lead takes most of the SRAMs'
 input hold of about 1.0 ns at the slow corner off the hold repair, and adds to
 the read path. Hold is repaired at the slow and the fast corner after the
-tree, and again after routing, in two ECO rounds that time the extracted
-wires at each corner's capacitance scale.
+tree, and again after routing, in three ECO rounds that time the extracted
+wires at each corner's capacitance scale. Each round plans from its start
+extraction, before any edit: delay cells ahead of every hold endpoint within
+0.08 ns of a miss at the slow or the fast corner, where setup keeps 0.10 ns
+after them, and a buffer halfway along each net near its slew or capacitance
+limit. The first round also runs the resizer's electrical and setup repair;
+the later ones buffer only nets over their own Liberty limits, and a round
+with nothing to mend passes its database on.
 
 6. Test
 =======

@@ -8,11 +8,12 @@ source flow/lib/design.tcl
 source flow/lib/report.tcl
 source flow/lib/parasitics.tcl
 set ::clock_tree_built 1
-# A second round repairs what the first round's edits moved. Cells of the
-# first round are named eco_*, of the second eco2_*.
-set eco_from $::env(ECO_FROM)
-set eco_to   $::env(ECO_TO)
-set eco_cell [expr {$eco_from eq "route" ? "eco" : "eco2"}]
+# Each later round repairs what the round before it moved. Cells of the
+# first round are named eco_*, of the second eco2_*, of the third eco3_*.
+set eco_from  $::env(ECO_FROM)
+set eco_to    $::env(ECO_TO)
+set eco_round $::env(ECO_ROUND)
+set eco_cell  [expr {$eco_round == 1 ? "eco" : "eco$eco_round"}]
 open_stage $build_dir/$eco_from.odb
 
 set report_dir $build_dir/reports
@@ -32,12 +33,15 @@ set setup_margin 0.10
 # buffer of this cell halfway along
 set electrical_fraction 0.8
 
-# The second round adds only delay cells and buffers on nets over the limits.
-# Its repair_design, judging nets by global-route estimates, once put an
+# Later rounds add only delay cells, and buffers on nets over their own
+# limits (each pin's Liberty and the SDC's), not the uniform ones below: a
+# strong driver may carry more than 300 fF, and a buffer on its net speeds
+# paths that the round's hold plan has already timed. A second round's
+# repair_design, judging nets by global-route estimates, once put an
 # sg13g2_buf_1 on a net of 325 fF and cost 0.39 ns of setup (run 022).
-set second_round [expr {$eco_from ne "route"}]
-if {$second_round} {
-    set electrical_fraction 1.0
+set later_round [expr {$eco_round > 1}]
+if {$later_round} {
+    set electrical_fraction {}
 }
 set electrical_limits   {2.507 0.300}
 set electrical_buffer   sg13g2_buf_4
@@ -75,8 +79,11 @@ puts [format "eco: extracted worst setup %.3f ns, worst hold %.3f ns" [expr {$se
 proc hold_needs {margin} {
     set needs [dict create]
     foreach scene {slow fast} {
+        # -slack_max is in the user's time unit (ns); slack comes back in
+        # seconds. Given in seconds, it found only the violators (runs 018
+        # to 023).
         foreach end [find_timing_paths -path_delay min -scenes $scene -group_path_count 100000 \
-                -endpoint_path_count 1 -slack_max [expr {$margin * 1e-9}]] {
+                -endpoint_path_count 1 -slack_max $margin] {
             set pin [get_full_name [[$end path] pin]]
             set need [expr {$margin - [$end slack] * 1e9}]
             if {![dict exists $needs $pin]} {
@@ -153,17 +160,22 @@ close $stream
 # (run 019: 2.93 ns of slew behind a 274 um net of an xor2_1). Those nets
 # are found here, with the design's limits lowered to the fraction above for
 # the search only, and get a buffer halfway between driver and loads.
+# With no fraction, the design's own limits are searched.
 proc electrical_nets {fraction limits} {
     lassign $limits slew cap
-    set_max_transition [expr {$slew * $fraction}] [current_design]
-    set_max_capacitance [expr {$cap * $fraction}] [current_design]
+    if {$fraction ne {}} {
+        set_max_transition [expr {$slew * $fraction}] [current_design]
+        set_max_capacitance [expr {$cap * $fraction}] [current_design]
+    }
     set path $::report_dir/${::eco_to}_electrical_search.rpt
     tee -file $path -quiet {report_check_types -max_slew -max_capacitance -violators -scenes slow}
     set stream [open $path r]
     set said [read $stream]
     close $stream
-    set_max_transition 1000 [current_design]
-    set_max_capacitance 1000 [current_design]
+    if {$fraction ne {}} {
+        set_max_transition 1000 [current_design]
+        set_max_capacitance 1000 [current_design]
+    }
     set nets {}
     foreach line [split $said "\n"] {
         if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)$} $line -> name]} continue
@@ -194,6 +206,13 @@ puts "eco: [llength $electrical_plan] nets near their slew or capacitance limit"
 set stream [open $report_dir/${eco_to}_electrical_plan.rpt w]
 puts $stream [join $electrical_plan "\n"]
 close $stream
+
+# A later round with nothing to mend passes its database on unchanged.
+if {$later_round && [llength $hold_plan] == 0 && [llength $electrical_plan] == 0} {
+    puts "eco: nothing to mend, $eco_from passed on as $eco_to"
+    write_stage $eco_to
+    exit
+}
 
 # ------------------------------------------------------------------------------
 # Edits inside an incremental route
@@ -259,7 +278,7 @@ puts "eco: $index buffers inserted on long nets"
 
 # First round only: the resizer's slew, capacitance and fanout repair,
 # then setup.
-if {!$second_round} {
+if {!$later_round} {
     repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_buffer_percent 2
 }

@@ -56,7 +56,7 @@ $(FLOW_BUILD)/route.stamp: $(FLOW_BUILD)/groute.stamp flow-inputs
 	$(call flow_stamp,$< flow/route.tcl $(FLOW_LIBRARY))
 
 $(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/route.stamp flow-inputs
-	$(call flow_stamp,$< flow/eco.tcl flow/extract.tcl flow/lib/parasitics.tcl $(FLOW_LIBRARY))
+	$(call flow_stamp,$< flow/eco.tcl flow/extract.tcl flow/lib/parasitics.tcl flow/flow.mk $(FLOW_LIBRARY))
 
 $(FLOW_BUILD)/final.stamp: $(FLOW_BUILD)/eco.stamp flow-inputs
 	$(call flow_stamp,$< flow/final.tcl flow/stream.py flow/views.tcl flow/lib/parasitics.tcl $(FLOW_LIBRARY))
@@ -86,12 +86,15 @@ $(FLOW_BUILD)/groute.odb: $(FLOW_BUILD)/groute.stamp $(FLOW_BUILD)/cts.odb
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.stamp $(FLOW_BUILD)/groute.odb
 	$(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_LOGS)/route.log flow/route.tcl
 
-# Two rounds, each on the extraction of the database before it
+# Three rounds, each on the extraction of the database before it. A later
+# round with nothing to mend passes its database on unchanged.
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.stamp $(FLOW_BUILD)/route.odb
 	EXTRACT_STAGE=route $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_LOGS)/extract.log flow/extract.tcl
-	ECO_FROM=route ECO_TO=eco1 $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_LOGS)/eco1.log flow/eco.tcl
+	ECO_ROUND=1 ECO_FROM=route ECO_TO=eco1 $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_LOGS)/eco1.log flow/eco.tcl
 	EXTRACT_STAGE=eco1 $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_LOGS)/extract_eco1.log flow/extract.tcl
-	ECO_FROM=eco1 ECO_TO=eco $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_LOGS)/eco.log flow/eco.tcl
+	ECO_ROUND=2 ECO_FROM=eco1 ECO_TO=eco2 $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_LOGS)/eco2.log flow/eco.tcl
+	EXTRACT_STAGE=eco2 $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_LOGS)/extract_eco2.log flow/extract.tcl
+	ECO_ROUND=3 ECO_FROM=eco2 ECO_TO=eco $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_LOGS)/eco.log flow/eco.tcl
 
 # The final database, its netlists and parasitics, the GDS and every view
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.stamp $(FLOW_BUILD)/eco.odb
