@@ -37,6 +37,9 @@ Run   Commit     Stage reached   WNS (ns)   TNS (ns)   Hold    Overflow  DRC    
 021   42fef52    ECO round 1     n/a        n/a        -0.013  n/a       0      n/a           ``008_closure.rst``
 022   2c3bd2f    ECO round 2     -0.307     -4.4       n/a     n/a       0      n/a           ``008_closure.rst``
 023   67c94e2    sign-off        +0.081     0.0        -0.009  0         0      1,400,113     ``008_closure.rst``
+024   8e23b94    ECO round 3     +0.110     0.0        +0.076  n/a       0      n/a           ``009_hold_rounds.rst``
+025   32ca58d    sign-off        +0.128     0.0        +0.080  0         0      1,402,758     ``009_hold_rounds.rst``
+026   c2576c2    sign-off        +0.128     0.0        +0.080  0         0      1,402,758     ``009_hold_rounds.rst``
 ====  =========  ==============  =========  =========  ======  ========  =====  ============  ======================================
 
 Hold in run 004 is the ``shift`` mode's worst hold slack at the fast corner
@@ -47,4 +50,8 @@ checks, and run 021 a whole run stopped after its timing checks; run 020's WNS i
 stage's own timing on extracted parasitics. Runs 005 to 011 were made at
 3,030 x 2,020 um, and runs 012 on at the frozen outline of 3,048 x 2,032 um.
 Runs 006, 007 and 019 were made from the working tree before the commit
-named, with the scripts that their record describes.
+named, with the scripts that their record describes. Run 024 is a third ECO
+round on run 023's database and ``signoff run --only`` on the timing,
+electrical and clock checks. Run 025 is ``make signoff`` from a clean
+checkout, and run 026 the whole sign-off run again on its layout with the
+figures recorded from it.

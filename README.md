@@ -17,77 +17,88 @@ streams, registers and reset behaviour) and `design_review.rst`.
 ## Status
 
 The design is frozen, scan-inserted, placed, clocked, routed, repaired by
-ECO and streamed to GDS, and the whole `signoff` run has been made on the
-final layout in both modes. It is **not signed off**: the run ends in
-SIGNOFF OPEN with 29 checks passed, and only `slack` open: one hold
-endpoint misses by 9 ps at the fast corner, and it stands in
-`signoff/pending`. The figures below come from commit `67c94e2` (the flow of runs 020 to 023 in
-`runs/runs.rst`) and the whole sign-off run on its layout (run 023,
-`runs/023_signoff.txt`), unless a row says otherwise.
+ECO and streamed to GDS, and `make signoff` has run to its end from a clean
+checkout of commit `32ca58d` (run 025). The whole `signoff` run on that
+layout, with `runs/signoff.csv` recorded from it, ends in **SIGNOFF PASS**
+with 30 checks passed and none open (run 026, `runs/026_signoff.txt`).
+The figures below come from that layout (run 025, flow of `32ca58d`) and
+its sign-off runs, unless a row says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, `func`, slow corner | 0 ns or better | +0.081 ns | sign-off, 023 |
-| Hold, `func` and `shift` | 0 ns or better | -0.009 ns at the fast corner on one scan data pin; met at the slow and typical corners | sign-off, 023 |
-| Slew, capacitance, fanout | Liberty limits, fanout 8 | no miss | sign-off, 023 |
-| Clock pin slew | 150 ps at the typical corner | 77 ps worst | sign-off, 023 |
-| Router violations, antennas | none | 0 violations, 0 antenna nets | sign-off, 023 |
-| DRC, LVS | clean | DRC 0 markers (the kit's extra rules left out, as a release of this size does), LVS pass | sign-off, 023 |
-| Static IR drop at peak power | 1.6% per rail (2% at 1.25 x peak) | 3.4 mV on VDD, 4.2 mV on VSS (0.26%, 0.32%); 0.33% and 0.40% at 1.25 x peak | sign-off, 023 |
-| Current density at 1.25 x peak | under 70% of the LEF limit | worst 26.9% (VDD) and 21.9% (VSS), both Metal1 rails; straps and vias 9.1% or less | `scripts/check_current_density.py` on 023 |
-| Power, dense band, fast corner | none set | 144 mW (window of the sustained run) | sign-off, 023 |
+| Setup, `func`, slow corner | 0 ns or better | +0.128 ns | sign-off, 025 |
+| Hold, `func` and `shift` | 0 ns or better | +0.080 ns at the fast corner, +0.135 ns typical, +0.155 ns slow | sign-off, 025 |
+| Slew, capacitance, fanout | Liberty limits, fanout 8 | no miss | sign-off, 025 |
+| Clock pin slew | 150 ps at the typical corner | 78 ps worst | sign-off, 025 |
+| Router violations, antennas | none | 0 violations, 0 antenna nets | sign-off, 025 |
+| DRC, LVS | clean | DRC 0 markers, LVS pass; the run leaves out the kit's extra rules (over 10,000 cells) and metal density | sign-off, 025 and 026 |
+| Static IR drop at peak power | 1.6% per rail (2% at 1.25 x peak) | 3.4 mV on VDD, 4.2 mV on VSS (0.26%, 0.32%); 0.33% and 0.40% at 1.25 x peak | sign-off, 025 |
+| Current density at 1.25 x peak | under 70% of the LEF limit | worst 26.9% (VDD) and 21.9% (VSS), both Metal1 rails; straps and vias 9.1% or less | `scripts/check_current_density.py`, 025 |
+| Power, dense band, fast corner | none set | 144 mW (window of the sustained run) | sign-off, 025 |
 | Rate, record-dense band | at least 834 px per 1,000 cycles | 1,013 | bench `test=sustained` |
 | Rate, span-dense band | at least 834 px per 1,000 cycles | 947 | bench `test=sustained` |
-| Cells | 66,000 planned (1.5 times at most) | 61,595 synthesized, 85,408 placed without fill | sign-off, 023 |
-| Utilization, routed | 53% | 53.1% (1,400,113 um2 of cells, 1,505,406 um2 of SRAM) | 023, `scripts/check_floorplan.tcl` |
-| Outline | 1.5:1, fixed at RTL freeze | 3,048 x 2,032 um, keep-out 609.6 x 508 um, empty | 023, `scripts/check_floorplan.tcl` |
-| SRAM clock lead | about 0.5 ns | 0.43 to 0.80 ns | 020, `cts_sram_clocks.rpt` |
-| Scan | eight chains, none across a domain | 8 chains, 10,722 flops, flushed on the final netlist | `scripts/scan_flush.py` on 023 |
-| Four-state reset | no unknown control output | none, SRAMs starting unknown | `scripts/check_reset_x.sh`, CI |
-| TopMetal2 spacing, TM2.bR | 5.0 um beside lines over 5 um | 5.000 um smallest, 0 misses | `scripts/check_tm2_spacing.py` on 023 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | CI |
-| Coverage | 90% of lines and branches | 99.4% of lines, 99.3% of branches | CI |
+| Cells | 66,000 planned (1.5 times at most) | 61,595 synthesized, 85,594 placed without fill | sign-off, 025 |
+| Utilization, routed | 53% | 53.1% (1,402,758 um2 of cells, 1,505,406 um2 of SRAM) | `scripts/check_floorplan.tcl`, 025 |
+| Outline | 1.5:1, fixed at RTL freeze | 3,048 x 2,032 um, keep-out 609.6 x 508 um, empty | `scripts/check_floorplan.tcl`, 025 |
+| SRAM clock lead | about 0.5 ns | 0.43 to 0.80 ns | 020 (the same clock-tree database as 025), `cts_sram_clocks.rpt` |
+| Scan | eight chains, none across a domain | 8 chains, 10,722 flops, flushed on the final netlist | `scripts/scan_flush.py`, 025 |
+| Four-state reset | no unknown control output | none, SRAMs starting unknown | `scripts/check_reset_x.sh`, 025 and CI |
+| TopMetal2 spacing, TM2.bR | 5.0 um beside lines over 5 um | 5.000 um smallest, 0 misses | `scripts/check_tm2_spacing.py`, 025 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | sign-off, 025, and CI |
+| Coverage | 90% of lines and branches | 99.4% of lines, 99.3% of branches | sign-off, 025, and CI |
 
 Closed: the specification and interface, the reference model and its cases,
 the full-size RTL at four lanes (frozen), the self-checking bench with its
 mutants and coverage, constraints by mode, the flow from synthesis to GDS and
-the hand-off views, the whole sign-off run on the final layout, and the own
-checks for the scan flush, the four-state reset, the routed floorplan rules,
-current density and TopMetal2 spacing. The clock trees keep every buffer to
-eight loads and every clock pin under 150 ps; setup, the electrical limits
-and antennas are met after two ECO rounds timed on the extraction at each
-corner. The SDC limits no clock-path transition, so no own clock-pin slew
-check is needed; `signoff` holds clock pins to its limit.
+the hand-off views, `make signoff` from a clean checkout, the whole sign-off
+run on the final layout, and the own checks for the scan flush, the
+four-state reset, the routed floorplan rules, current density and TopMetal2
+spacing. The clock trees keep every buffer to eight loads and every clock
+pin under 150 ps; setup, hold, the electrical limits and antennas are met
+after three ECO rounds timed on the extraction at each corner (the third
+found nothing to mend in run 025 and passed its database on). The SDC
+limits no clock-path transition, so no own clock-pin slew check is needed;
+`signoff` holds clock pins to its limit. No item is pending, so
+`signoff/pending` has been removed.
 
-Open:
-- Hold at the fast corner: one scan data pin
-  (`gen_lane[0].u_lane.store_capture[0][14]`) misses by 9 ps in `func` and
-  `shift`, in `signoff/pending`. The second ECO round's buffers made that
-  scan path faster after its hold plan was taken; a third round, or a hold
-  plan that allows for the round's own buffers, would take it.
-- `make signoff` has not been run to its end in one go from a clean
-  checkout. A build started empty from a clean checkout of `42fef52`, and
-  continued by the same command at `2c3bd2f` and `67c94e2` (which changed
-  only the ECO stage), gave synthesis, clock-tree, routed and first-round
-  ECO databases with the same checksums as those of runs 020 and 021; it was
-  stopped in the second ECO round to leave the cores to run 023. The second
-  round, the final stage and the views of run 023 were run with their make
-  recipes' commands on the build of run 021.
+Open: no sign-off item. Left out of the sign-off run, as its notes say:
+the kit's extra DRC rules and metal density (the flow draws no metal or
+active fill, only filler cells, so density is not judged here), the SRAMs'
+insides (black boxes in DRC and LVS), and 43 of 35,428 compare points of
+the RTL-to-netlist check, which rest on 20,000 random cycles rather than a
+proof. Memory test of the SRAMs
+is left to the chip (section 6 of `doc/plan.rst`).
 
-Findings of this pass (`runs/008_closure.rst`): the final stage had opened
-the routed database instead of the ECO's, so run 016 signed off the routed
-design without its ECO, and the flow had timed both corners on unscaled
-extracted capacitance, where sign-off scales it by 1.12 and 0.88.
+Run 025 was one `make signoff` in a clean checkout of `32ca58d` with an
+empty `build/`, except that synthesis to detailed routing had been built a
+few minutes before in the same empty `build/` by `make route` from a clean
+checkout of `b9d1c92`, whose inputs to those stages have the same content;
+the content stamps let them stand, and the routed database had the same
+checksum as that of run 020. Its own whole sign-off failed only `record`,
+since `runs/signoff.csv` then held run 023's figures (one count, excepted
+endpoints, moved from 3,110 to 3,114). The figures were recorded on the
+same build (`--only placement,slack,power,routing,constrained,exceptions
+--record`), and run 026 is the whole sign-off run again on that layout.
+
+Findings of the last two passes (`runs/008_closure.rst`,
+`runs/009_hold_rounds.rst`): the final stage had opened the routed database
+instead of the ECO's; the flow had timed both corners on unscaled extracted
+capacitance, where sign-off scales it by 1.12 and 0.88; and the ECO's hold
+search took its margin in seconds where the tool reads ns, so it planned
+delay cells for the misses alone and left endpoints between 0 and 0.08 ns,
+one of which a later edit pushed to -9 ps (run 023).
 
 Known weaknesses that no check fails: three surviving mutants, which the
 bars allow and no test can show (`runs/002_mutants.rst`); the lanes are not
 fenced and spill east of their SRAMs; cells of the setup's edge input
 lie up to 1.5 mm apart (one net of `write_data[23]` runs from x = 400 to
-x = 1,890 um), and such nets need ECO buffers; the ECO's search for
-nets near their limits uses one slew and one capacitance limit for every
-cell, not each cell's own; and the current-density figures rest on
-signoff's current file, with each via array's current shared evenly over
-its cuts.
+x = 1,890 um), and such nets need ECO buffers; the first ECO round's search
+for nets near their limits uses one slew and one capacitance limit for every
+cell (80% of 2.507 ns and 300 fF), not each cell's own, so it also buffers
+some nets of strong drivers; the ECO's own fanout report counts more loads
+than sign-off does (10 against 6 on one buffer of run 023; sign-off counts
+no antenna diode as fanout), so it lists buffers that sign-off passes; and the current-density figures rest on signoff's current file,
+with each via array's current shared evenly over its cuts.
 
 
 ## RTL freeze
@@ -111,7 +122,7 @@ takes that outline.
 | `constraints/`  | SDC by mode (`func.sdc`, `shift.sdc`) and the flow's SDC      |
 | `flow/`         | Tcl flow from synthesis to the hand-off views                 |
 | `scripts/`      | own checks that `signoff` does not make                       |
-| `signoff/`      | sign-off configuration, locked limits and open items          |
+| `signoff/`      | sign-off configuration and locked limits                      |
 | `runs/`         | table of runs and a record of each run that decided something |
 
 ## Tools
@@ -135,10 +146,12 @@ installed `signoff` command, which is the project's sign-off. Only a
 | `make signoff`          | everything above from a clean checkout, the whole `signoff` run and the own checks |
 | `make own-checks`       | reset check, scan flush, routed floorplan rules, current density, TopMetal2 spacing |
 
-Runs 020 to 023 were built with `FLOW_BUILD=build/flow2`, and their
-sign-off run and own checks were started by hand on the results, with
-`-D flow=build/flow2`. The target has not yet been run to its end in one go
-from a clean checkout (see Status).
+`make signoff` took about 3 hours 30 minutes at the default of 8 threads
+on a 15-core machine (run 025): an hour to detailed routing, 1 hour 40
+minutes for the three ECO rounds, 6 minutes for the final stage and views,
+37 minutes for the whole sign-off run and 7 for the own checks. Runs 020 to 024 were
+built with `FLOW_BUILD=build/flow2` or `build/flow3`, and their sign-off
+runs started by hand with `-D flow=...`.
 
 `build/` holds every product and is not committed. A stage reruns when the
 content of its inputs changes. The hand-off views are written to
