@@ -95,3 +95,15 @@ The worst hold endpoint is the scan data pin of
 ``gen_lane[0].u_lane.store_capture[0][42]`` at the fast corner, +0.080 ns,
 the margin that the plan gives; setup's is ``gen_lane[3].u_lane.accum_select``
 to ``gen_lane[3].u_lane.u_sweep.shade_level[20]``, +0.128 ns.
+
+Run 026: the whole sign-off run on run 025's layout
+---------------------------------------------------
+
+``signoff run signoff/monoceros_rast.toml`` on run 025's build, at commit
+``c2576c2`` (the figures just recorded, no pending list), at 12 jobs in
+31 minutes: SIGNOFF PASS, 30 checks passed, none open; frozen, rebuilt,
+levels and faults had nothing to judge. Its figures equal run 025's
+(``026_signoff.txt``). The run's notes leave out the kit's extra DRC rules
+(over 10,000 cells), metal density, the SRAMs' insides in DRC and LVS, and
+proof of 43 of 35,428 compare points of the RTL check, which rest on 20,000
+random cycles.
