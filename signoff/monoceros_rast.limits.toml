@@ -112,3 +112,13 @@ load_ff = 10
 [[goal]]
 figure = "bench_peak_pixels_per_kcycle"
 min    = 834
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# Fixed at RTL freeze: 3,048 x 2,032 um, 1.5 to 1, for 53% utilization.
+[[goal]]
+figure = "die_area_um2"
+min    = 6193530
+max    = 6193540
