@@ -140,10 +140,14 @@ fix or the reason for none.
        half the real peak current.
      - high
      - The peak workload is a dense city-center band with many cell records
-       and few spans per row, so that every accumulator and sweep stays
-       busy. The rate is also measured on a span-dense band.
+       and few spans per row, so that every lane accumulates and sweeps
+       through the window. The rate is also measured on a span-dense band.
      - ``test=sustained`` (window figures of the record-dense band and the
-       span-dense band's rate).
+       span-dense band's rate), and ``tb/check_lane_busy.sh``, which
+       measures each lane's share of cycles in the window against the bars
+       of section 4.7 of the plan (accumulating 54.8% to 56.5% against 41%,
+       sweeping 25.3% against 20%). The sweeps are idle for three quarters
+       of the window, so it is not the busiest a lane can be.
    * - S2
      - After power-up, or a core reset between bands, the setup dropped
        records up to and including the next ``edge_last`` and so discarded
@@ -165,3 +169,88 @@ fix or the reason for none.
        not at all.
      - ``test=reset_sweep`` (each reset started in every cycle of a transfer
        to a core register).
+
+3. Floorplan review
+===================
+
+The floorplan of four lanes (section 8.2 of the plan) was read against the
+requirements by working concrete cases through it, on the script and on the
+placed and globally routed databases of run 027, before detailed routing.
+The cases that held are areas against regions (lanes 0.630 to 0.633 full at
+global route, no overflow), pin access (every SRAM's pins face its logic
+across the 12 um halo, and no port's wire crosses an SRAM), Metal5 over the
+SRAMs (about 469 of 523 tracks free over a lane SRAM, and the broadcast and
+spans run through the channels and corridors), the current in the keep-out's
+ring segments (under 6 mA at 1.25 times peak, against 241 mA allowed) and the
+SRAM read path (0.87 ns or more of slack at the slow corner). The faults
+found are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The APB slave's region in the north-east corner also held its
+       configuration and counters, which run on the core clock and count
+       events from the merger and the setup. Their nets ran 900 to 1,250 um,
+       and the slack to ``edges_dropped[31]`` fell from 2.31 ns to 0.43 ns
+       before repair.
+     - medium
+     - The configuration and counters (``u_regs``) have no region and are
+       placed by their nets. Only the APB side is fenced.
+     - Run 028, placed and routed timing (``runs/010_floorplan.rst``).
+   * - F2
+     - The keep-out, where the chip's monitor belongs at the hottest spot,
+       had the lower edge SRAM (0.4 mW) to its north and empty rows to its
+       east. Mapping run 025's power onto the placement gave 2.1 mW/mm2
+       within 300 um of the keep-out, against 97 mW/mm2 at the bottom of the
+       setup logic 292 um above it.
+     - medium
+     - None in the floorplan. Lane 0's region was given the rows between
+       its SRAMs and the keep-out, and its filter then missed setup by
+       1.59 ns at placement (run 028), so lane 0 keeps its own channel. The
+       setup logic starts 267 um above the keep-out, past the lower edge
+       SRAM, which no order of the setup column can avoid. Section 8.2
+       states the distances for the chip's monitor.
+     - Runs 028 and 029 (``runs/010_floorplan.rst``).
+   * - F3
+     - Lane cells crossed their regions' edges by up to 4.75 um, since the
+       fences were lifted before legalization and region edges were off the
+       site and row grid. The plan claimed every cell inside.
+     - low
+     - Region edges are drawn in to the sites and rows, and the cells are
+       legalized inside their fences before the fences are lifted. The plan
+       states the check's 10 um allowance for later legalization.
+     - ``scripts/check_floorplan.tcl`` on runs 028 placed and routed, and
+       ``make check-floorplan-fault``, where a moved lane cell fails it.
+   * - F4
+     - Section 8.2 quoted the lane channel (502.7 um), the edge SRAM gap
+       (778.7 um) and the region total (2.19 mm2) as requested, not as
+       placed, and took the 10% growth as if it were the growth from the
+       netlist.
+     - low
+     - The section gives the placed values (505.99 um, 780.12 um,
+       2.12 mm2) and states that 10% is the part of the 15% growth that
+       lands inside a region.
+     - This section and the floorplan log of run 028.
+   * - F5
+     - The placed grid estimate of section 9 (15 and 16 mV) did not
+       reproduce. The analysis took the fast corner's supply as 1.08 V, so
+       it drew 289 mA, not 237 mA.
+     - low
+     - ``flow/grid_estimate.tcl`` sets the supply to 1.32 V, and section 9
+       quotes the rerun.
+     - ``make grid-estimate`` on run 028.
+   * - F6
+     - The plan gave no budget for the links between units, so the
+       broadcast, span and SRAM paths could not be checked against one.
+     - low
+     - Section 8.3 gives each link's budget and its length and slack on the
+       routed design.
+     - Run 028, sign-off timing.
+

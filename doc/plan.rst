@@ -285,17 +285,59 @@ dense rows the other lanes stall on their span FIFOs, and the span buffering
 of each lane covers the credit round trip so that a change of row costs no
 cycle.
 
+4.7 Lane activity
+-----------------
+
+The window of section 4.6 on the dense band is also the power window of the
+sign-off (section 9). Every lane must be busy in it, and the bench measures
+for each lane the share of the window's core cycles in which its accumulator
+takes a cell record and the share in which its sweep reads a cell. The least
+shares follow from the reference model's records of the dense band and from
+the 9,822 cycles that the window may last.
+
+A lane walks the first pass of a band while the rows of the band before are
+still swept and drained, and where those rows hold many spans their sweeps
+wait for the merger one row after the other. Records of the first pass can
+therefore fall well before the window opens, so the shares count only the
+records of passes 1 to 3, the rows 4 + k, 8 + k and 12 + k of lane k. Each row is swept after its pass and before the
+band's last beat, so the sweeps of the band's four rows (2,048 cells) count
+in full. Pieces of one edge in one cell are counted once, because a lane may
+merge them.
+
+The table below gives these figures for the dense band, band 3 of the
+sustained case (rows 48 to 63), computed with the cell walk of the reference
+model (``model/rast_model.py``).
+
+====  ==============  ==============  ===========  ==============
+Lane  Records of      Share of 9,822  Cells swept  Share of 9,822
+      passes 1 to 3   cycles                       cycles
+====  ==============  ==============  ===========  ==============
+0     4,058           41.3%           2,048        20.8%
+1     4,099           41.7%           2,048        20.8%
+2     4,125           41.9%           2,048        20.8%
+3     4,081           41.5%           2,048        20.8%
+====  ==============  ==============  ===========  ==============
+
+Every lane must therefore accumulate in at least 41% and sweep in at least
+20% of the window's core cycles, the least shares rounded down to a whole
+percent. The bench prints the measured shares as ``FIGURE
+peak_accumulate_pct_lane0`` to ``lane3`` and ``FIGURE peak_sweep_pct_lane0``
+to ``lane3`` and fails below these bars. The shares are read inside the
+design, so ``tb/check_lane_busy.sh`` measures them in a build of the bench
+with ``LANE_PROBE`` defined. The sign-off bench, which also runs on the flat
+netlists, does not.
+
 5. Clocks, resets and modes
 ===========================
 
 The block has two clocks and two modes, given in the table below.
 
-=========  ==========  ===================  ==============  ===================
-Clock      Port        ``func`` period      ``shift``       Units
-=========  ==========  ===================  ==============  ===================
-Core       ``clk``     8.417 ns (118.8 MHz)  40 ns          all but the APB side
-APB        ``pclk``    20 ns                 40 ns          APB side
-=========  ==========  ===================  ==============  ===================
+=========  ==========  ====================  ==============  ====================
+Clock      Port        ``func`` period       ``shift``       Units
+=========  ==========  ====================  ==============  ====================
+Core       ``clk``     8.417 ns (118.8 MHz)  40 ns           all but the APB side
+APB        ``pclk``    20 ns                 40 ns           APB side
+=========  ==========  ====================  ==============  ====================
 
 The core clock is 1.2 times the 99.0 MHz pixel clock of the cockpit panel.
 Uncertainty is 0.25 ns for setup and 0.05 ns for hold on every clock in both
@@ -389,19 +431,16 @@ its height (609.6 x 508 um), and is blocked on every layer, with no rows,
 cells, pins or metal. The core sits 45 um inside the die for the ring and is
 notched 60 um around the keep-out.
 
-The floorplan follows the data flow. Edges enter on the west edge beside the
-setup, whose two edge SRAMs sit R0 along the north edge. The lanes sit in two
-tiers below the setup, lanes 0 and 1 east of the keep-out and lanes 2 and 3
-above them. A lane is two cell SRAMs facing each other across a 300 um logic
-channel, the lower one MX with its pins facing up and the upper one R0 with
-its pins facing down, 80 um from its neighbour. The merger and the output
-registers take the east column beside the span pins, and the APB slave the
+The floorplan follows the data flow from west to east. Edges enter on the
+west edge into the setup, whose two edge SRAMs face each other across the
+setup logic in a column above the keep-out. The setup broadcasts to four
+lanes in two columns of two, lanes 0 and 1 in the south tier and lanes 2 and
+3 above them. Each lane's logic lies between its own two cell SRAMs, the
+lower one MX with its pins facing up and the upper one R0 with its pins
+facing down. The lanes send spans east to the merger, which sits between
+the tiers beside the span pins, and the APB side of the APB slave takes the
 north-east corner below its pins. Pins are on Metal2 and Metal3 only, and no
 signal crosses an SRAM except on Metal5.
-
-The lanes are not fenced. A lane's placed logic (about 210,000 um2) is larger
-than its channel's rows (186,000 um2), so each lane spills east of its
-SRAMs, into the space that the fifth lane slot and the wider outline leave.
 
 8.1 Outline at RTL freeze
 -------------------------
@@ -422,6 +461,63 @@ by 18 um to 3,048 um. That width is on the 0.15 um step that keeps the die
 height (W / 1.5) and the keep-out (W / 5 by W / 6) on the 5 nm grid. The
 routed design at 3,048 x 2,032 um gives 52.9% (run 016: 1,390,894 um2 of
 cells).
+
+8.2 Unit regions
+----------------
+
+Each unit is placed in a region sized from its own cell area, which
+``flow/floorplan.tcl`` measures on the netlist after the scan swap and the
+tie cells. The area is grown by 10% and held at a local density of 0.62, the
+placer's target density. The 10% is the share of the later cells (clock
+tree, repair buffers, hold and ECO cells) that lands inside a unit's region.
+The rest of the growth from the netlist to the routed design (15% in all,
+1,217,000 to 1,402,758 um2 in run 025) lies in the corridors. Region edges
+keep the 12 um halo of the SRAMs and are drawn in to the sites and rows. The
+lane and setup regions are exactly as wide as their SRAMs. The regions are
+given in the table below, in um from the die's southwest corner.
+
+=============  =============  =====================  =====================  ==========
+Region         Cells (um2)    x (um)                 y (um)                 Area (um2)
+=============  =============  =====================  =====================  ==========
+Setup          333,260        45.12 to 829.44        774.90 to 1,527.12     589,981
+Lane 0         184,230        909.60 to 1,595.04     279.72 to 756.00       326,461
+Lane 1         183,990        1,675.20 to 2,360.64   279.72 to 756.00       326,461
+Lane 2         184,140        909.60 to 1,595.04     1,270.08 to 1,746.36   326,461
+Lane 3         184,040        1,675.20 to 2,360.64   1,270.08 to 1,746.36   326,461
+Merger         119,282        2,440.80 to 3,002.88   827.82 to 1,202.04     210,342
+APB side       1,570          2,440.80 to 3,002.88   1,965.60 to 1,984.50   10,623
+Core reset     181            1,615.20 to 1,655.04   994.14 to 1,031.94     1,506
+=============  =============  =====================  =====================  ==========
+
+The SRAMs of a lane are 505.99 um apart, the tiers 44.8 um, and the edge
+SRAMs 780.12 um, with 80 um corridors between the setup column, the two lane
+columns and the east column. An edge SRAM write net therefore runs about
+800 um straight across the setup.
+
+Two parts are placed apart from their unit. The core reset synchronizer
+drives every core register and sits where the corridor between the lane
+columns crosses the gap between the tiers, so that its tree starts among its
+loads. The configuration and the counters of the APB slave (``u_regs``) run
+on the core clock and serve the setup, the lanes and the merger, so they
+have no region and are placed by their nets. The regions take 2.12 mm2 of the
+3.97 mm2 of core that the keep-out and the SRAMs leave, and the corridors and
+the rest hold the port, clock-tree and repair cells.
+
+The keep-out has the lower edge SRAM to its north and lane 0's lower SRAM
+300 um to its east, with empty rows between. The setup logic, which is the
+densest in power, starts 267 um above it, past the lower edge SRAM, and no
+order of the setup column can bring it closer while its SRAMs face each
+other. Giving lane 0 the rows between its SRAMs and the keep-out stretched
+its logic over 240 um more and left its filter 1.59 ns short at placement
+(run 028), so lane 0 keeps its own channel.
+
+Each unit is fenced to its region for global placement and legalization.
+The fences are then lifted, because port, scan, clock-tree and repair cells
+belong to no unit and must be placed where their nets need them.
+``scripts/check_floorplan.tcl`` holds every lane cell to its own region on
+the placed and the routed database. A cell at a region's edge may be pushed
+a few sites over it by later legalization, so the check takes the cell's
+centre and allows it 10 um outside.
 
 9. Power grid
 =============

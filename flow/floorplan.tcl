@@ -87,6 +87,18 @@ foreach layer [$tech getLayers] {
 odb::dbBlockage_create $block 0 0 [um $keepout_width] [um $keepout_height]
 
 # ------------------------------------------------------------------------------
+# Ties
+# ------------------------------------------------------------------------------
+
+# Ties go in first, so that the unit areas below count them.
+
+foreach tie [list $tie_high $tie_low] {
+    lassign $tie cell port
+    set lib [get_name [get_property [lindex [get_lib_cell $cell] 0] library]]
+    repair_tie_fanout -separation $tie_spacing $lib/$cell/$port
+}
+
+# ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
 
@@ -96,6 +108,7 @@ set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / 1000.0}
 set row_south  [expr {[$core yMin] / 1000.0}]
 set row_west   [expr {[$core xMin] / 1000.0}]
 set row_north  [expr {[$core yMax] / 1000.0}]
+set row_east   [expr {[$core xMax] / 1000.0}]
 
 proc on_rows {y} {
     return [expr {$::row_south + round(($y - $::row_south) / $::row_height) * $::row_height}]
@@ -125,62 +138,165 @@ set cell_height [expr {[$cell_master getHeight] / 1000.0}]
 set edge_height [expr {[$edge_master getHeight] / 1000.0}]
 set edge_width  [expr {[$edge_master getWidth] / 1000.0}]
 
-# A lane is two cell SRAMs facing each other across its logic channel.
-set lane_channel 300.0
-set lane_gap     80.0
-set tier_gap     60.0
-set lane_height  [expr {2 * $cell_height + $lane_channel}]
-set lane_pitch   [expr {$cell_width + $lane_gap}]
+# ------------------------------------------------------------------------------
+# Unit plan
+# ------------------------------------------------------------------------------
 
-set south_tier  [on_rows $row_south]
-set middle_tier [on_rows [expr {$south_tier + $lane_height + $tier_gap}]]
-set edge_row    [expr {$row_north - $edge_height}]
-set setup_strip [expr {$edge_row - ($middle_tier + $lane_height)}]
-if {$setup_strip < 80.0} {
-    error "floorplan: the setup strip is only $setup_strip um high"
+# Each unit gets a region that holds its synthesized cell area, grown by what
+# placement, the clock tree and repair add, at the placement's target density.
+set unit_density 0.62
+set unit_growth  1.10
+set macro_halo   12.0
+set corridor     80.0
+
+proc unit_area {pattern} {
+    set area 0.0
+    foreach inst [$::block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock] && [string match $pattern [string map {\\ {}} [$inst getName]]]} {
+            set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
+        }
+    }
+    if {$area == 0.0} {
+        error "floorplan: no cells match $pattern"
+    }
+    return [expr {$area * $::unit_growth / $::unit_density}]
+}
+proc rows_for {height} {
+    return [expr {ceil($height / $::row_height - 1e-6) * $::row_height}]
+}
+proc rows_below {y} {
+    return [expr {$::row_south + floor(($y - $::row_south) / $::row_height + 1e-6) * $::row_height}]
+}
+proc rows_above {y} {
+    return [expr {$::row_south + ceil(($y - $::row_south) / $::row_height - 1e-6) * $::row_height}]
 }
 
-# Lanes 0 and 1 east of the keep-out, lanes 2 to 4 above them
-set tiers [dict create \
-    0 [list [expr {$notch_x}]                      $south_tier] \
-    1 [list [expr {$notch_x + $lane_pitch}]        $south_tier] \
-    2 [list [expr {$core_west}]                    $middle_tier] \
-    3 [list [expr {$core_west + $lane_pitch}]      $middle_tier] \
-    4 [list [expr {$core_west + 2 * $lane_pitch}]  $middle_tier]]
+# Regions are kept as block properties in um, for placement and the checks,
+# with their edges drawn in to the sites and rows.
+proc plan_region {unit args} {
+    set boxes {}
+    set area 0.0
+    foreach {x1 y1 x2 y2} $args {
+        set x1 [expr {$::row_west + ceil(($x1 - $::row_west) / $::site_width - 1e-6) * $::site_width}]
+        set x2 [expr {$::row_west + floor(($x2 - $::row_west) / $::site_width + 1e-6) * $::site_width}]
+        set y1 [rows_above $y1]
+        set y2 [rows_below $y2]
+        lappend boxes {*}[lmap value [list $x1 $y1 $x2 $y2] {format %.3f $value}]
+        set area [expr {$area + ($x2 - $x1) * ($y2 - $y1)}]
+        puts [format "floorplan: region %-17s %7.2f %7.2f %7.2f %7.2f" $unit $x1 $y1 $x2 $y2]
+    }
+    odb::dbStringProperty_create $::block "region:$unit" $boxes
+    puts [format "floorplan: region %-17s %.0f um2" $unit $area]
+}
 
-# The first cell SRAM of a lane by name is its upper one.
+# ------------------------------------------------------------------------------
+# Setup column
+# ------------------------------------------------------------------------------
+
+# The two edge SRAMs face each other across the setup logic, above the
+# keep-out, so that each write net runs straight across the channel.
+set setup_channel [rows_for [expr {[unit_area u_setup*] / $edge_width + 2 * $macro_halo}]]
+set setup_south   [rows_above $notch_y]
+set setup_north   [expr {$setup_south + $edge_height + $setup_channel}]
+if {$setup_north + $edge_height > $row_north} {
+    error "floorplan: the setup column needs [expr {$setup_north + $edge_height}] um of height"
+}
+lassign [find_macros {u_setup.u_edge_sram*.u_macro}] edge_lower edge_upper
+place_sram $edge_lower $row_west $setup_south MX
+place_sram $edge_upper $row_west $setup_north R0
+set setup_east [expr {$row_west + $edge_width}]
+plan_region u_setup $row_west [expr {$setup_south + $edge_height + $macro_halo}] \
+    $setup_east [expr {$setup_north - $macro_halo}]
+
+# ------------------------------------------------------------------------------
+# Lanes
+# ------------------------------------------------------------------------------
+
+# A lane is two cell SRAMs facing each other across its logic channel, in two
+# tiers of two east of the setup: lanes 0 and 1 beside the keep-out, lanes 2
+# and 3 above them.
+set lane_pattern {gen_lane\[*\].*}
 set lane_srams {}
-foreach inst [find_macros {gen_lane\[*\].*}] {
+foreach inst [find_macros $lane_pattern] {
     if {[[$inst getMaster] getName] eq $cell_sram} {
         regexp {gen_lane\\?\[(\d+)\\?\]} [$inst getName] -> lane
         dict lappend lane_srams $lane $inst
     }
 }
+set lane_count [dict size $lane_srams]
+if {$lane_count != 4} {
+    error "floorplan: the plan holds four lanes, the netlist has $lane_count"
+}
+
+set lane_area 0.0
+dict for {lane pair} $lane_srams {
+    set lane_area [expr {max($lane_area, [unit_area "gen_lane\\\[$lane\\\].*"])}]
+}
+set lane_channel [rows_for [expr {$lane_area / $cell_width + 2 * $macro_halo}]]
+set north_upper  [rows_below [expr {$row_north - $cell_height}]]
+set north_lower  [rows_below [expr {$north_upper - $lane_channel - $cell_height}]]
+set south_lower  $row_south
+set south_upper  [rows_above [expr {$south_lower + $cell_height + $lane_channel}]]
+set tier_gap     [expr {$north_lower - $south_upper - $cell_height}]
+if {$tier_gap < 40.0} {
+    error "floorplan: the tiers are only $tier_gap um apart"
+}
+
+set column_west [list [on_sites [expr {$setup_east + $corridor}]] \
+                      [on_sites [expr {$setup_east + 2 * $corridor + $cell_width}]]]
+set tiers [dict create \
+    0 [list [lindex $column_west 0] $south_lower $south_upper] \
+    1 [list [lindex $column_west 1] $south_lower $south_upper] \
+    2 [list [lindex $column_west 0] $north_lower $north_upper] \
+    3 [list [lindex $column_west 1] $north_lower $north_upper]]
+
+# The first cell SRAM of a lane by name is its upper one. Pins face the
+# channel: the lower SRAM mirrored, the upper one upright.
 dict for {lane pair} $lane_srams {
     lassign $pair upper lower
-    lassign [dict get $tiers $lane] x y
-    # Pins face the channel: the lower SRAM mirrored, the upper one upright.
-    place_sram $lower $x $y MX
-    place_sram $upper $x [expr {$y + $cell_height + $lane_channel}] R0
+    lassign [dict get $tiers $lane] x y_lower y_upper
+    place_sram $lower $x $y_lower MX
+    place_sram $upper $x $y_upper R0
+    plan_region "gen_lane\[$lane\]" $x [expr {$y_lower + $cell_height + $macro_halo}] \
+        [expr {$x + $cell_width}] [expr {$y_upper - $macro_halo}]
 }
-set lane_count [dict size $lane_srams]
 
-# Edge SRAMs along the north edge, pins facing down to the setup logic
-set x $core_west
-foreach inst [find_macros {u_setup.u_edge_sram*.u_macro}] {
-    place_sram $inst $x $edge_row R0
-    set x [expr {$x + $edge_width + $tier_gap}]
-}
+# ------------------------------------------------------------------------------
+# Merger, APB slave and core reset
+# ------------------------------------------------------------------------------
+
+# The merger sits between the tiers beside the span pins, the APB side of
+# the APB slave in the north-east corner below its pins.
+set east_west   [expr {[lindex $column_west 1] + $cell_width + $corridor}]
+set east_width  [expr {$row_east - $east_west}]
+set tier_middle [expr {($south_upper + $cell_height + $north_lower) / 2}]
+set merge_half  [expr {[rows_for [expr {[unit_area u_merge*] / $east_width}]] / 2}]
+plan_region u_merge $east_west [expr {$tier_middle - $merge_half}] $row_east [expr {$tier_middle + $merge_half}]
+
+# The configuration and the counters in the core domain serve the setup,
+# the lanes and the merger, so they are left to placement by their nets.
+odb::dbStringProperty_create $block unfenced u_apb.u_regs
+set apb_height  [rows_for [expr {([unit_area u_apb*] - [unit_area u_apb.u_regs*]) / $east_width}]]
+plan_region u_apb $east_west [expr {$row_north - $apb_height}] $row_east $row_north
+
+# The core reset synchronizer drives every core register, so its tree starts
+# at the middle of the lanes, where the corridor between the lane columns
+# crosses the gap between the tiers.
+set reset_x    [expr {[lindex $column_west 1] - $corridor / 2}]
+set reset_half 20.0
+plan_region u_core_reset_sync [expr {$reset_x - $reset_half}] [expr {$tier_middle - $reset_half}] \
+    [expr {$reset_x + $reset_half}] [expr {$tier_middle + $reset_half}]
 
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] && [$inst getPlacementStatus] ne "FIRM"} {
         error "floorplan: macro [$inst getName] has no place"
     }
 }
-puts "floorplan: $lane_count lanes, setup strip $setup_strip um high"
+puts [format "floorplan: %d lanes, lane channel %.1f um, tier gap %.1f um, setup channel %.1f um" \
+    $lane_count $lane_channel $tier_gap $setup_channel]
 
 # Rows stop short of each macro on every side.
-set macro_halo 12.0
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # ------------------------------------------------------------------------------
@@ -226,28 +342,14 @@ proc spread_pins {names side from to} {
     }
 }
 
-set pin_inset   8.0
-set span_reach  330.0
-set setup_south [expr {$middle_tier + $lane_height + $pin_inset}]
-set setup_north [expr {$edge_row - $pin_inset}]
-set merge_middle [expr {($middle_tier + $south_tier + $lane_height) / 2}]
-set apb_west    [expr {$core_west + 2 * ($edge_width + $tier_gap) + 5 * $pin_inset}]
+set pin_inset  8.0
+set span_reach 330.0
 
 spread_pins [port_names {edge_valid edge_first edge_last edge_ready edge_data*}] \
-    west $setup_south $setup_north
+    west [expr {$setup_south + $edge_height + $pin_inset}] [expr {$setup_north - $pin_inset}]
 spread_pins [port_names {span_valid span_ready span_last span_data*}] \
-    east [expr {$merge_middle - $span_reach}] [expr {$merge_middle + $span_reach}]
+    east [expr {$tier_middle - $span_reach}] [expr {$tier_middle + $span_reach}]
 spread_pins [port_names {clk rst_n scan_en scan_mode scan_in* scan_out* pclk presetn apb_*}] \
-    north $apb_west [expr {$core_east - 5 * $pin_inset}]
-
-# ------------------------------------------------------------------------------
-# Ties
-# ------------------------------------------------------------------------------
-
-foreach tie [list $tie_high $tie_low] {
-    lassign $tie cell port
-    set lib [get_name [get_property [lindex [get_lib_cell $cell] 0] library]]
-    repair_tie_fanout -separation $tie_spacing $lib/$cell/$port
-}
+    north [expr {$east_west + $pin_inset}] [expr {$row_east - 5 * $pin_inset}]
 
 write_stage floorplan

@@ -121,7 +121,7 @@ final:     $(FLOW_BUILD)/final.odb
 # Checks and pictures
 # ------------------------------------------------------------------------------
 
-.PHONY: early check-floorplan place-congestion grid-estimate place-picture final-picture
+.PHONY: early check-floorplan check-floorplan-fault place-congestion grid-estimate place-picture final-picture
 
 early: $(FLOW_BUILD)/place.odb
 	$(SIGNOFF) run signoff/monoceros_rast.toml --early $(FLOW_BUILD)/place.odb --out build/signoff/early -j $(FLOW_THREADS)
@@ -129,6 +129,10 @@ early: $(FLOW_BUILD)/place.odb
 check-floorplan: $(FLOW_BUILD)/place.odb
 	CHECK_ODB=$(FLOW_BUILD)/place.odb $(OPENROAD) -exit -no_init \
 	    -log $(FLOW_LOGS)/check_floorplan.log scripts/check_floorplan.tcl
+
+# The same check on a copy with one lane cell moved, which must fail
+check-floorplan-fault: $(FLOW_BUILD)/place.odb
+	OPENROAD=$(OPENROAD) scripts/check_floorplan_fault.sh $(FLOW_BUILD)/place.odb
 
 # Global routing of the placed design, for congestion and overflow only
 place-congestion: $(FLOW_BUILD)/place.odb

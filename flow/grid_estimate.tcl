@@ -36,6 +36,11 @@ foreach cell $cells {
     set_pdnsim_inst_power -inst [$inst getName] -power [expr {$logic_power * $area / $cell_area}] -corner fast
 }
 
+# The analysis takes the supply from the fast Liberty's nominal voltage
+# unless told, and the current then follows from the power at that voltage.
+set_pdnsim_net_voltage -net VDD -voltage 1.32 -corner fast
+set_pdnsim_net_voltage -net VSS -voltage 0.0 -corner fast
+
 # The taps on TopMetal2 are the only feed points.
 foreach net {VDD VSS} {
     tee -file $report_dir/grid_$net.rpt -quiet [list analyze_power_grid -net $net -corner fast \

@@ -15,12 +15,88 @@ set_dont_use $flow_dont_use
 set_routing_layers -signal $signal_layers
 
 # ------------------------------------------------------------------------------
+# Unit fences
+# ------------------------------------------------------------------------------
+
+# The floorplan keeps each unit's region as a block property. The unit's
+# cells are fenced into it for global placement.
+set block [ord::get_db_block]
+set unfenced {}
+set property [odb::dbStringProperty_find $block unfenced]
+if {$property ne "NULL"} {
+    set unfenced [$property getValue]
+}
+proc under {prefixes name} {
+    foreach prefix $prefixes {
+        if {[string equal -length [string length $prefix] $prefix $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set fences {}
+foreach property [odb::dbProperty_getProperties $block] {
+    set name [$property getName]
+    if {![regexp {^region:(.+)$} $name -> unit]} continue
+    set region [odb::dbRegion_create $block $unit]
+    $region setRegionType EXCLUSIVE
+    foreach {x1 y1 x2 y2} [[odb::dbStringProperty_find $block $name] getValue] {
+        odb::dbBox_create $region [um $x1] [um $y1] [um $x2] [um $y2]
+    }
+    set group [odb::dbGroup_create $region $unit]
+    set members 0
+    foreach inst [$block getInsts] {
+        if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
+        set cell [string map {\\ {}} [$inst getName]]
+        if {[under [list $unit] $cell] && ![under $unfenced $cell]} {
+            $group addInst $inst
+            incr members
+        }
+    }
+    if {$members == 0} {
+        error "place: no cells for the region of $unit"
+    }
+    dict set fences $unit $group
+    puts "place: $members cells fenced to $unit"
+}
+if {[dict size $fences] == 0} {
+    error "place: the floorplan holds no unit regions"
+}
+
+# ------------------------------------------------------------------------------
 # Global placement
 # ------------------------------------------------------------------------------
 
-# Timing-driven mode stays off with the scan flops in; setup is repaired
-# after the clock tree.
-global_placement -density $place_density
+# The placer counts a placement blockage into every region's fixed area,
+# wherever it lies, and then finds each fence over 100% full (GPL-0301). The
+# keep-out lies outside the notched core, so its blockage is lifted for
+# global placement alone.
+set keepout_blockages {}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend keepout_blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    odb::dbBlockage_destroy $blockage
+}
+
+global_placement -density $place_density {*}$place_modes
+
+foreach box $keepout_blockages {
+    odb::dbBlockage_create $block {*}$box
+}
+
+# Port, scan and repair cells join no unit and must be placed freely, so
+# the fences go once the units are legalized. The floorplan check holds
+# each lane's cells to its region.
+detailed_placement
+dict for {unit group} $fences {
+    set region [$group getRegion]
+    foreach inst [$group getInsts] {
+        $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+}
 
 # ------------------------------------------------------------------------------
 # Scan chains
@@ -43,6 +119,7 @@ repair_design
 detailed_placement
 check_placement -verbose
 global_connect
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 

@@ -82,7 +82,14 @@ set sync_first_stage   {*.meta$*}
 # Placement
 # ------------------------------------------------------------------------------
 
+# Global placement runs without its timing- and routability-driven modes.
+# On the fenced floorplan the timing-driven mode stopped in its resizer on
+# the core reset net (RSZ-2008), and with that net left alone it placed 6.8%
+# more wire and lost the constraint on two synchronizer inputs. The
+# routability-driven mode left global routing as free of overflow as without
+# it, with 0.2% more wire and 0.18 ns more setup to repair (run 027).
 set place_density  0.62
+set place_modes    {}
 set flow_dont_use {
     sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_*probe*
 }

@@ -25,6 +25,9 @@ proc fail {rule text} {
 proc pass {rule text} {
     puts "pass $rule: $text"
 }
+proc um {value} {
+    return [expr {round($value * 1000)}]
+}
 proc plain {name} {
     return [string map {\\ {}} $name]
 }
@@ -190,6 +193,7 @@ if {[llength $misplaced]} {
 
 set lanes {}
 set macros {}
+set edge_srams {}
 set wrong {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -197,9 +201,7 @@ foreach inst [$block getInsts] {
     lappend macros $inst
     set name [plain [$inst getName]]
     if {$master eq $edge_sram} {
-        if {[$inst getOrient] ne "R0"} {
-            lappend wrong "$name is [$inst getOrient], not R0"
-        }
+        lappend edge_srams $inst
     } elseif {$master eq $cell_sram && [regexp {^gen_lane\[(\d+)\]\.} $name -> lane]} {
         dict lappend lanes $lane $inst
     } else {
@@ -237,6 +239,14 @@ dict for {lane pair} $lanes {
         lappend wrong "lane $lane upper SRAM is not above the lower one"
     }
 }
+# The edge SRAMs face each other across the setup: the lower one MX with its
+# pins up, the upper one R0 with its pins down.
+if {[llength $edge_srams] == 2} {
+    lassign [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $edge_srams] lower upper
+    if {[$upper getOrient] ne "R0" || [$lower getOrient] ne "MX"} {
+        lappend wrong "edge SRAMs are [$upper getOrient] above [$lower getOrient], not R0 above MX"
+    }
+}
 # Four to six lanes, numbered from 0, and two edge SRAMs
 set count [dict size $lanes]
 if {$count < 4 || $count > 6 || [lsort -integer [dict keys $lanes]] ne [lsearch -all [lrepeat $count x] x]
@@ -246,7 +256,57 @@ if {$count < 4 || $count > 6 || [lsort -integer [dict keys $lanes]] ne [lsearch 
 if {[llength $wrong]} {
     fail macros "[llength $wrong] wrong: [lrange $wrong 0 4]"
 } else {
-    pass macros "[llength $macros] SRAMs in $count lanes, fixed inside the die, apart, lanes R0 over MX, edge SRAMs R0"
+    pass macros "[llength $macros] SRAMs in $count lanes, fixed inside the die, apart, R0 over MX in each pair"
+}
+
+# ------------------------------------------------------------------------------
+# Unit regions
+# ------------------------------------------------------------------------------
+
+# The floorplan records a region for every unit. Each lane's cells must lie
+# inside its own region, beside its two SRAMs. Legalization may push a cell
+# at a region's edge a few sites over it, so the cell's centre counts and
+# may lie up to 10 um outside.
+set regions {}
+foreach property [odb::dbProperty_getProperties $block] {
+    if {[regexp {^region:(.+)$} [$property getName] -> unit]} {
+        dict set regions $unit [lmap value [[odb::dbStringProperty_find $block [$property getName]] getValue] {um $value}]
+    }
+}
+set lane_units [lsort [lsearch -all -inline [dict keys $regions] {gen_lane*}]]
+set outside {}
+set held 0
+if {[llength $lane_units] != [dict size $lanes] || [dict size $lanes] == 0} {
+    fail regions "the database records regions for [llength $lane_units] lanes, the design has [dict size $lanes]"
+} else {
+    foreach inst [$block getInsts] {
+        set name [plain [$inst getName]]
+        if {![regexp {^(gen_lane\[\d+\])\.} $name -> unit] || [[$inst getMaster] isBlock]} continue
+        if {![dict exists $regions $unit]} {
+            lappend outside "$name has no region"
+            continue
+        }
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set reach [um 10.0]
+        set inside 0
+        foreach {x1 y1 x2 y2} [dict get $regions $unit] {
+            if {$x >= $x1 - $reach && $y >= $y1 - $reach && $x <= $x2 + $reach && $y <= $y2 + $reach} {
+                set inside 1
+            }
+        }
+        if {!$inside} {
+            lappend outside "$name at ([expr {[$box xMin] / 1000.0}], [expr {[$box yMin] / 1000.0}])"
+        } else {
+            incr held
+        }
+    }
+    if {[llength $outside]} {
+        fail regions "[llength $outside] lane cells outside their region, first: [lrange $outside 0 2]"
+    } else {
+        pass regions "$held cells of [llength $lane_units] lanes inside their own regions"
+    }
 }
 
 # ------------------------------------------------------------------------------
@@ -281,8 +341,9 @@ proc clock_source {flop} {
     return unknown
 }
 
-# Repair may resize the scan flops, so the family counts.
+# Repair may resize the scan flops and port gates, so the family counts.
 set scan_family "[regsub {_\d+$} $scan_flop {}]_*"
+set gate_family "[regsub {_\d+$} $scan_gate {}]_*"
 
 # The cell behind a chain net, through buffers that repair inserted
 proc scan_load {net} {
@@ -294,7 +355,7 @@ proc scan_load {net} {
         set pin [[$term getMTerm] getName]
         if {[string match sg13g2_buf* $master] || [string match sg13g2_dlygate* $master]} {
             lappend loads {*}[scan_load [[$inst findITerm X] getNet]]
-        } elseif {([string match $::scan_family $master] && $pin eq "SCD") || ($master eq $::scan_gate && $pin eq "A")} {
+        } elseif {([string match $::scan_family $master] && $pin eq "SCD") || ([string match $::gate_family $master] && $pin eq "A")} {
             lappend loads $term
         }
     }
@@ -342,7 +403,7 @@ for {set index 0} {$index < $scan_chains} {incr index} {
             break
         }
         set inst [[lindex $next 0] getInst]
-        if {[[$inst getMaster] getName] eq $scan_gate} {
+        if {[string match $gate_family [[$inst getMaster] getName]]} {
             set out [[$inst findITerm X] getNet]
             if {$out eq "NULL" || [ports_behind $out] ne [list "scan_out\[$index\]"]} {
                 lappend broken "chain $index does not end at scan_out\[$index\]"
