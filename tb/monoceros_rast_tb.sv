@@ -15,12 +15,17 @@ module monoceros_rast_tb;
   localparam int        BAND_ROWS    = 16;
   localparam int        BAND_PIXELS  = BAND_ROWS * 512;
   localparam int        RATE_MIN     = 834;
+  localparam int        LANES        = 4;
   localparam int        STALL_LIMIT  = 100000;
   localparam int        APB_TIMEOUT  = 64;
   localparam real       PCLK_PERIOD  = 20.0;
   localparam real       RESET_MIN    = 60.0;
   localparam real       CLK_DRIVE    = 1.0;
   localparam real       PCLK_DRIVE   = 2.0;
+
+  // Least share of the dense band's window for every lane, in percent
+  localparam real       ACCUMULATE_MIN_PCT = 41.0;
+  localparam real       SWEEP_MIN_PCT      = 20.0;
 
   localparam bit [11:0] ADDR_ID       = 12'h000;
   localparam bit [11:0] ADDR_STATUS   = 12'h004;
@@ -161,6 +166,31 @@ module monoceros_rast_tb;
   );
 
   // ===========================================================================
+  // Lane activity
+  // ===========================================================================
+  // These are read inside the design, which the sign-off bench must not do
+  // and a flat netlist cannot offer. Only a build with LANE_PROBE defined and
+  // rast_tb_lane_probe.sv added sees them (check_lane_busy.sh).
+  wire [LANES-1:0] accumulator_takes_record;
+  wire [LANES-1:0] sweep_reads_cell;
+
+`ifdef LANE_PROBE
+  localparam bit LANE_PROBED = 1'b1;
+
+  rast_tb_lane_probe #(
+    .LANES (LANES)
+  ) lane_probe (
+    .accumulator_takes_record (accumulator_takes_record),
+    .sweep_reads_cell         (sweep_reads_cell)
+  );
+`else
+  localparam bit LANE_PROBED = 1'b0;
+
+  assign accumulator_takes_record = '0;
+  assign sweep_reads_cell         = '0;
+`endif
+
+  // ===========================================================================
   // Failure
   // ===========================================================================
   // The caller runs on to its next wait after $finish, so only the first
@@ -207,6 +237,9 @@ module monoceros_rast_tb;
   longint       band_prev_cycle [MAX_BANDS];
   real          band_last_time  [MAX_BANDS];
   real          band_prev_time  [MAX_BANDS];
+  longint       band_accumulate [MAX_BANDS][LANES];
+  longint       band_sweep      [MAX_BANDS][LANES];
+  longint       band_either     [MAX_BANDS][LANES];
   int           bands = 0;
 
   // Unloaded words read as all ones, so a short file is seen
@@ -385,6 +418,14 @@ module monoceros_rast_tb;
   longint      last_band_cycle = 0;
   real         last_band_time  = 0.0;
 
+  // Lane activity, counted at each clk edge and taken at each span_last beat
+  longint      accumulate_count [LANES] = '{default: 0};
+  longint      sweep_count      [LANES] = '{default: 0};
+  longint      either_count     [LANES] = '{default: 0};
+  longint      last_accumulate  [LANES] = '{default: 0};
+  longint      last_sweep       [LANES] = '{default: 0};
+  longint      last_either      [LANES] = '{default: 0};
+
   // Traffic controls
   bit          hold_headers    = 1'b0;
   bit          prefix_on_reset = 1'b0;
@@ -513,6 +554,14 @@ module monoceros_rast_tb;
       band_last_time[band]  = $realtime;
       last_band_cycle       = cycle;
       last_band_time        = $realtime;
+      for (int k = 0; k < LANES; k++) begin
+        band_accumulate[band][k] = accumulate_count[k] - last_accumulate[k];
+        band_sweep[band][k]      = sweep_count[k] - last_sweep[k];
+        band_either[band][k]     = either_count[k] - last_either[k];
+        last_accumulate[k]       = accumulate_count[k];
+        last_sweep[k]            = sweep_count[k];
+        last_either[k]           = either_count[k];
+      end
     end
   endfunction
 
@@ -520,6 +569,13 @@ module monoceros_rast_tb;
   // Monitor
   // ===========================================================================
   always @(posedge clk) begin
+    // Ahead of the beat, so that a band's window ends with its span_last edge
+    for (int k = 0; k < LANES; k++) begin
+      accumulate_count[k] += longint'(accumulator_takes_record[k]);
+      sweep_count[k]      += longint'(sweep_reads_cell[k]);
+      either_count[k]     += longint'(accumulator_takes_record[k] || sweep_reads_cell[k]);
+    end
+
     if (edge_valid && edge_ready) begin
       if (!presenting)
         fail("edge transfer with no record presented");

@@ -96,6 +96,67 @@
     return upper ? beat[64 + 38 -: 12] : beat[38:27];
   endfunction
 
+  // Share of a band's window, in percent, rounded down to 0.1
+  function automatic real window_pct(longint count, int band);
+    longint cycles;
+    cycles = band_last_cycle[band] - band_prev_cycle[band];
+    return $floor(1000.0 * real'(count) / real'(cycles)) / 10.0;
+  endfunction
+
+  // Each lane's accumulator and sweep in the window of a band, against the
+  // shares that the dense band must reach. A bar given by plusarg replaces
+  // the stated one for this run.
+  task automatic check_lane_activity(int band);
+    string text;
+    bit    bar_given;
+    real   accumulate_min;
+    real   sweep_min;
+    real   accumulate [LANES];
+    real   sweep      [LANES];
+
+    bar_given      = 1'b0;
+    accumulate_min = ACCUMULATE_MIN_PCT;
+    sweep_min      = SWEEP_MIN_PCT;
+    if ($value$plusargs("peak_accumulate_min_pct=%s", text)) begin
+      accumulate_min = text.atoreal();
+      bar_given      = 1'b1;
+    end
+    if ($value$plusargs("peak_sweep_min_pct=%s", text)) begin
+      sweep_min = text.atoreal();
+      bar_given = 1'b1;
+    end
+
+    if (!LANE_PROBED) begin
+      if (bar_given)
+        fail("lane activity bar given, but the bench is built without LANE_PROBE");
+      $display("lane activity not measured: the bench is built without LANE_PROBE");
+      return;
+    end
+
+    for (int k = 0; k < LANES; k++) begin
+      accumulate[k] = window_pct(band_accumulate[band][k], band);
+      sweep[k]      = window_pct(band_sweep[band][k], band);
+    end
+    for (int k = 0; k < LANES; k++)
+      $display("FIGURE peak_accumulate_pct_lane%0d %0.1f", k, accumulate[k]);
+    for (int k = 0; k < LANES; k++)
+      $display("FIGURE peak_sweep_pct_lane%0d %0.1f", k, sweep[k]);
+    for (int k = 0; k < LANES; k++)
+      $display("lane %0d: %0d records, %0d cells swept, accumulating or sweeping in %0.1f%% of %0d cycles",
+               k, band_accumulate[band][k], band_sweep[band][k], window_pct(band_either[band][k], band),
+               band_last_cycle[band] - band_prev_cycle[band]);
+    $display("lane activity held to %0.1f%% accumulating and %0.1f%% sweeping", accumulate_min, sweep_min);
+
+    for (int k = 0; k < LANES; k++) begin
+      if (accumulate[k] < accumulate_min)
+        fail($sformatf("lane %0d accumulated in %0.1f%% of the dense band's window, below %0.1f%%",
+                       k, accumulate[k], accumulate_min));
+      if (sweep[k] < sweep_min)
+        fail($sformatf("lane %0d swept in %0.1f%% of the dense band's window, below %0.1f%%",
+                       k, sweep[k], sweep_min));
+    end
+  endtask
+
   // ===========================================================================
   // sustained: full rate on the dense band
   // ===========================================================================
@@ -130,6 +191,7 @@
       fail($sformatf("dense band at %0d pixels per 1000 cycles, below %0d", peak, RATE_MIN));
     if (span_rate < RATE_MIN)
       fail($sformatf("span-dense band at %0d pixels per 1000 cycles, below %0d", span_rate, RATE_MIN));
+    check_lane_activity(dense);
   endtask
 
   // ===========================================================================
