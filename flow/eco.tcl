@@ -28,22 +28,20 @@ foreach {layer adjustment} $route_adjustment {
 set hold_margin  0.08
 set setup_margin 0.10
 
-# Nets whose slew or capacitance in the extracted view comes within this
-# fraction of Liberty's limits at the slow corner (2.507 ns, 300 fF) get a
+# Nets whose slew or capacitance in the extracted view passes this fraction
+# of each pin's own limit (Liberty's or the SDC's) at the slow corner get a
 # buffer of this cell halfway along
 set electrical_fraction 0.8
 
-# Later rounds add only delay cells, and buffers on nets over their own
-# limits (each pin's Liberty and the SDC's), not the uniform ones below: a
-# strong driver may carry more than 300 fF, and a buffer on its net speeds
-# paths that the round's hold plan has already timed. A second round's
-# repair_design, judging nets by global-route estimates, once put an
-# sg13g2_buf_1 on a net of 325 fF and cost 0.39 ns of setup (run 022).
+# Later rounds add only delay cells, and buffers on nets over their limits:
+# a buffer on a net that is merely near its limit speeds paths that the
+# round's hold plan has already timed. A second round's repair_design,
+# judging nets by global-route estimates, once put an sg13g2_buf_1 on a net
+# of 325 fF and cost 0.39 ns of setup (run 022).
 set later_round [expr {$eco_round > 1}]
 if {$later_round} {
-    set electrical_fraction {}
+    set electrical_fraction 1.0
 }
-set electrical_limits   {2.507 0.300}
 set electrical_buffer   sg13g2_buf_4
 
 # Delay cells, smallest first, with their delay at a light load (input slew
@@ -158,27 +156,27 @@ close $stream
 # Inside the incremental route, repair_design judges nets by global-route
 # estimates, and left long nets that the extraction puts over the limits
 # (run 019: 2.93 ns of slew behind a 274 um net of an xor2_1). Those nets
-# are found here, with the design's limits lowered to the fraction above for
-# the search only, and get a buffer halfway between driver and loads.
-# With no fraction, the design's own limits are searched.
-proc electrical_nets {fraction limits} {
-    lassign $limits slew cap
-    if {$fraction ne {}} {
-        set_max_transition [expr {$slew * $fraction}] [current_design]
-        set_max_capacitance [expr {$cap * $fraction}] [current_design]
-    }
+# are found here and get a buffer halfway between driver and loads. The
+# search lists every checked pin against its own limit, and stops the round
+# if the list was cut short.
+proc electrical_nets {fraction} {
     set path $::report_dir/${::eco_to}_electrical_search.rpt
-    tee -file $path -quiet {report_check_types -max_slew -max_capacitance -violators -scenes slow}
+    set depth 1000000
+    tee -file $path -quiet [list report_check_types -max_slew -max_capacitance -max_count $depth -digits 4 -no_line_splits -scenes slow]
     set stream [open $path r]
     set said [read $stream]
     close $stream
-    if {$fraction ne {}} {
-        set_max_transition 1000 [current_design]
-        set_max_capacitance 1000 [current_design]
-    }
+
     set nets {}
+    set listed {}
+    set check ""
     foreach line [split $said "\n"] {
-        if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)$} $line -> name]} continue
+        if {[regexp {^max (slew|capacitance)$} $line -> check]} {
+            continue
+        }
+        if {![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+\((VIOLATED|MET)\)$} $line -> name limit value slack]} continue
+        dict incr listed $check
+        if {$value <= $fraction * $limit} continue
         set pin [sta::find_pin $name]
         if {$pin eq "NULL" || $pin eq ""} continue
         set net [$pin net]
@@ -186,6 +184,14 @@ proc electrical_nets {fraction limits} {
         set name [get_full_name $net]
         if {[lsearch -exact $nets $name] < 0} {
             lappend nets $name
+        }
+    }
+    foreach check {slew capacitance} {
+        if {![dict exists $listed $check]} {
+            error "eco: the $check search in $path listed no pins"
+        }
+        if {[dict get $listed $check] >= $depth} {
+            error "eco: the $check search stopped at $depth pins"
         }
     }
     return $nets
@@ -197,7 +203,7 @@ proc clock_net {name} {
 }
 
 set electrical_plan {}
-foreach name [electrical_nets $electrical_fraction $electrical_limits] {
+foreach name [electrical_nets $electrical_fraction] {
     if {![clock_net $name]} {
         lappend electrical_plan $name
     }
