@@ -26,12 +26,37 @@ Mutant 27 keeps the reader's clock running while it is idle. The valid bits
 then move only zeros, and every data register that takes a new value is read
 only under its valid bit. That was argued from the RTL and not proved.
 Mutant 91 turns the test into ``next_start_x < -1``, which differs only at
-x = -1 sub-pixel, where both branches give the same first crossing. An
-equivalence check of the walker alone, mutated against unmutated from a zero
-start, proved it in 71 s. Mutant 110 changes ``saturated`` only in the last
-piece of a walk, and the next edge reloads it before it is read. With the
-record fields masked while ``record_valid`` is low, the same check proved it
-in 58 s. Neither proof is committed or rerun by CI.
+x = -1 sub-pixel, where both branches give the same first crossing. Mutant
+110 changes ``saturated`` only in the last piece of a walk and while the
+walker is idle, and the next edge reloads it before it is read. A reset in
+the middle of a walk leaves ``crossing`` set, so the mutant's ``saturated``
+then reaches ``record_rise`` while ``record_valid`` is low.
+
+Both proofs are committed and run by ``make prove-mutants``, outside CI.
+``scripts/prove_mutants.py`` writes each mutation as a patch of
+``rtl/rast_lane_walker.sv`` and applies it to a copy under ``build/``.
+Yosys (``scripts/prove_mutants.tcl``) joins the walker and the copy in the
+miter ``scripts/prove_mutants_miter.sv``. Every register of both starts at
+zero, the two share every input, ``rst_n`` included, and every output is
+compared in every cycle, except that for mutant 110 the record fields are
+compared only while ``record_valid`` is high. ABC's ``pdr`` and ``dprove``
+must each prove the miter's output constant. The run on the RTL of commit
+8f2cc68 took 2 minutes 49 seconds and gave the first two rows below.
+
+============================  ==================================  =======================
+Mutation                      ``pdr``                             ``dprove``
+============================  ==================================  =======================
+91                            proved in 78.1 s                    proved in 0.2 s
+110, record fields masked     proved in 85.9 s                    proved in 0.7 s
+110, every output compared    counterexample at frame 6, 20.1 s   not equivalent, 0.1 s
+``next_start_x < 1``          counterexample at frame 3, 0.3 s    not equivalent, 0.1 s
+============================  ==================================  =======================
+
+The last two rows are the check's failing cases, run with
+``PROVE_OPTIONS="--mutant=110 --unmasked"`` and
+``PROVE_OPTIONS=--mutant=wrong_constant``, and each made the command exit
+non-zero. With ``rst_n`` held high, mutant 110 was also proved with every
+output compared (``pdr``, 72 s). That variant is not committed.
 
 After the ``long`` case the draw gives 29 of 30 and 18 of 20 caught, against
 bars of 26 and 14.
