@@ -42,7 +42,8 @@ include flow/flow.mk
 
 VIEWS := $(FLOW_BUILD)/views
 
-.PHONY: signoff signoff-run check-reset-x check-scan check-routed check-density check-tm2 own-checks
+.PHONY: signoff signoff-run check-reset-x check-lane-busy check-scan check-routed check-density check-tm2 own-checks
+.PHONY: prove-mutants report-cells
 
 # Everything from a clean checkout to GDS and the views, the whole sign-off
 # run and the own checks. Each part runs even if an earlier one fails.
@@ -57,13 +58,18 @@ signoff-run:
 
 own-checks:
 	status=0; \
-	for check in check-reset-x check-scan check-routed check-density check-tm2; do \
+	for check in check-reset-x check-lane-busy check-scan check-routed check-density check-tm2; do \
 	    $(MAKE) $$check || { echo "own check $$check FAILED"; status=1; }; \
 	done; \
 	exit $$status
 
 check-reset-x:
 	scripts/check_reset_x.sh
+
+# Each lane's accumulator and sweep activity in the power window, measured by
+# a probed build of the bench
+check-lane-busy:
+	tb/check_lane_busy.sh
 
 check-scan: $(FLOW_BUILD)/final.odb
 	$(PYTHON) scripts/scan_flush.py $(VIEWS)/monoceros_rast.v \
@@ -79,6 +85,35 @@ check-density: $(FLOW_BUILD)/final.odb
 
 check-tm2: $(FLOW_BUILD)/final.odb
 	$(PYTHON_EXE) scripts/check_tm2_spacing.py $(FLOW_BUILD)/final.gds monoceros_rast
+
+.PHONY: check-timing-model doc-pins
+
+# Liberty models against the flat netlist at each corner. MODEL_OCV=0 and
+# MODEL_FAULT=edited_arc or slow_as_fast give the fail test.
+check-timing-model: $(FLOW_BUILD)/final.odb
+	MODEL_BUILD=$(FLOW_BUILD) sta -no_init -no_splash -exit scripts/check_timing_model.tcl
+
+# Pin and tap tables of the integration datasheet, with the tap currents of
+# the last whole sign-off run
+doc-pins: $(FLOW_BUILD)/final.odb
+	$(PYTHON) scripts/pin_table.py $(VIEWS)/monoceros_rast.lef --ir build/signoff/full/ir \
+	    --out doc/integration_pins.rst
+
+# Outside CI and the own checks. PROVE_OPTIONS=--mutant=wrong_constant gives
+# a mutation that must fail.
+PROVE_OUT ?= build/prove_mutants
+prove-mutants:
+	$(PYTHON) scripts/prove_mutants.py --out $(PROVE_OUT) $(PROVE_OPTIONS)
+
+# Reads the databases already built and fails on a cell of no kind.
+# CELLS_DROP=tie takes out one kind's rules.
+CELLS_OUT ?= build/cells
+report-cells:
+	mkdir -p $(CELLS_OUT)
+	CELLS_NETLIST=$(FLOW_BUILD)/synth.v \
+	CELLS_ODB="$(foreach stage,place cts groute route final,$(FLOW_BUILD)/$(stage).odb)" \
+	CELLS_REPORT=$(CELLS_OUT)/cells.rpt \
+	    $(OPENROAD) -exit -no_init -log $(CELLS_OUT)/report_cells.log scripts/report_cells.tcl
 
 clean:
 	rm -rf build/*

@@ -19,9 +19,34 @@ dict set corner_libs typ [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.li
 # Abstract
 # ------------------------------------------------------------------------------
 
+# The abstract obstructs every layer over the whole outline. The keep-out
+# is the chip's, for its monitor, so each obstruction is cut around it.
 if {$view eq "lef"} {
     read_db $build_dir/final.odb
-    write_abstract_lef -bloat_occupied_layers $views_dir/monoceros_rast.lef
+    set lef $views_dir/monoceros_rast.lef
+    write_abstract_lef -bloat_occupied_layers $lef.full
+
+    set die [[ord::get_db_block] getDieArea]
+    set width  [expr {[$die xMax] / 1000.0}]
+    set height [expr {[$die yMax] / 1000.0}]
+    set keepout_width  [expr {$width / 5}]
+    set keepout_height [expr {$height / 4}]
+    set outline [format "RECT  0 0 %g %g ;" $width $height]
+    set cut [format "RECT  %g 0 %g %g ;\n     RECT  0 %g %g %g ;" \
+        $keepout_width $width $height $keepout_height $keepout_width $height]
+
+    set stream [open $lef.full r]
+    set text [read $stream]
+    close $stream
+    set count [regsub -all -- [string map {. \\.} $outline] $text $cut text]
+    if {$count == 0} {
+        error "views: the abstract has no obstruction over the outline"
+    }
+    set stream [open $lef w]
+    puts -nonewline $stream $text
+    close $stream
+    file delete $lef.full
+    puts "views: $count obstructions cut around the keep-out"
     exit
 }
 

@@ -1,0 +1,321 @@
+=====================================
+Monoceros-RAST integration datasheet
+=====================================
+
+``monoceros_rast`` is a hard block of 3,048 x 2,032 um in IHP SG13G2 with its
+own power grid, ten SRAM macros and a keep-out in its southwest corner for the
+chip's process and temperature monitor. Its core runs at 118.8 MHz on ``clk``
+and its APB slave at 50 MHz on ``pclk``. The ports, streams, registers and
+resets are specified in the interface specification, and the function in the
+plan.
+
+The figures below come from the layout of run 025 and its whole sign-off run
+026, which ended in SIGNOFF PASS. Every table of figures names the run that
+made them, so that a later layout replaces them row by row.
+
+1. Views
+========
+
+``make final`` writes the views below into ``build/flow/views/``. Each
+Liberty model is written in a session of its own.
+
+========================  ==================================================  ===========================
+View                      Contents                                            Corner or mode
+========================  ==================================================  ===========================
+``monoceros_rast.gds``    layout with the kit's cell and SRAM layouts, the    none
+                          power grid and filler cells, no metal fill
+``monoceros_rast.lef``    abstract with the outline, signal pins, supply      none
+                          taps and an obstruction on every layer
+``monoceros_rast.v``      final netlist without supplies, filler cells and    none
+                          antenna diodes left out
+``monoceros_rast.pg.v``   the same netlist with supply connections            none
+``monoceros_rast.spef``   parasitics of the final layout, nominal extraction  typical
+``*_slow.lib``            timing model                                        ``func``, 1.08 V, 125 C,
+                                                                              capacitance times 1.12
+``*_typ.lib``             timing model                                        ``func``, 1.20 V, 25 C
+``*_fast.lib``            timing model                                        ``func``, 1.32 V, -40 C
+                                                                              (SRAMs at -55 C),
+                                                                              capacitance times 0.88
+``*.func.sdc``            block constraints as read on the final database     ``func``
+``*.shift.sdc``           block constraints as read on the final database     ``shift``
+========================  ==================================================  ===========================
+
+The models are written with ``scan_en`` and ``scan_mode`` held at 0, so the
+scan ports have no arcs, and with no driving cell on the inputs. They list
+``VDD`` and ``VSS`` as inputs without arcs. Their area of 5,197,992 um2 is not
+the outline, which the LEF gives. The SPEF names 201 antenna diodes that the
+netlists leave out, and a timer reading both warns and skips them.
+
+2. Outline and pins
+===================
+
+The block is a rectangle of 3,048 x 2,032 um with its origin at the
+southwest corner. Its pins follow the data flow. Edge records enter on the
+west edge and spans leave on the east edge, and the APB, scan, clock and reset
+pins are on the north edge. The south edge carries supply taps only.
+
+.. include:: integration_pins.rst
+
+3. Supply taps
+==============
+
+Each rail has five taps on TopMetal2 where the chip's straps enter the
+block's core ring, three on the north edge and two on the south edge east of
+the keep-out. The last table of section 2 gives their places, widths and
+currents. The currents come from the sign-off static analysis of run 026,
+which feeds each rail at its five tap shapes at the peak power of 144.0 mW
+(fast corner, 1.32 V, dense band of the sustained bench run). The ten taps
+together carry 109.1 mA per rail, which is that power over the supply
+voltage. Static current scales with power, so the 1.25 times column is the
+same figure scaled. The figures of section 7 hold for chip straps that land
+on all ten taps.
+
+4. Keep-out and routing over the block
+======================================
+
+The keep-out is the southwest corner of the block, 609.6 x 508 um (a fifth
+of the width by a quarter of the height), reserved for the chip's process and
+temperature monitor at the hottest spot of the die. The lanes, which draw
+most of the block's power, sit against it. It holds no rows, cells, pins,
+fill or metal on any layer, and the block's core is notched 60 um around it.
+The keep-out is open to the block's west and south edges.
+
+Outside the keep-out the chip routes nothing over the block. Metal1 to
+Metal5 carry the block's cell rails, signals and SRAM straps, and TopMetal1
+and TopMetal2 its ring and mesh over the whole core. The ring is 23 um wide along the
+keep-out, on TopMetal2 along its north edge and on TopMetal1 along its east
+edge. Note that the abstract of run 025 obstructs the keep-out as well
+(section 10).
+
+5. Clocks and resets
+====================
+
+The block has two clocks, given in the table below. They are asynchronous to
+each other, and every crossing inside the block goes through a synchronizer.
+Uncertainty is 0.25 ns for setup and 0.05 ns for hold, with 5% derates.
+
+========  ============================  ================
+Port      ``func``                      ``shift``
+========  ============================  ================
+``clk``   8.417 ns (118.8 MHz)          40 ns (25 MHz)
+``pclk``  20 ns (50 MHz)                40 ns (25 MHz)
+========  ============================  ================
+
+The port budgets are the external delays below, each way, counted from the
+mean clock arrival at the block's registers.
+
+==================  ========================================  ========  =====  ========
+Interface           Ports                                     Clock     Edge   Delay
+==================  ========================================  ========  =====  ========
+Edge stream         ``edge_*``                                ``clk``   west   3.4 ns
+Span stream         ``span_*``                                ``clk``   east   4.2 ns
+APB slave           ``apb_*``                                 ``pclk``  north  9 ns
+Scan chains 0 to 6  ``scan_in[6:0]``, ``scan_out[6:0]``       ``clk``   north  9 ns
+Scan chain 7        ``scan_in[7]``, ``scan_out[7]``           ``pclk``  north  9 ns
+==================  ========================================  ========  =====  ========
+
+The mean clock arrival is given below in ns. The model column is measured
+from the clock pin, as the timing models see it, on the hand-off SPEF. The
+sign-off column includes the ``sg13g2_buf_2`` that the block's constraints
+put on every input, the clocks too.
+
+========  =======  =====================  ========================
+Clock     Corner   Model (run 025 views)  Sign-off (run 026)
+========  =======  =====================  ========================
+``clk``   slow     2.23                   2.81
+``clk``   typical  1.46                   1.78
+``clk``   fast     1.03                   1.20
+``pclk``  slow     0.35                   0.51
+``pclk``  typical  0.23                   0.33
+``pclk``  fast     0.16                   0.22
+========  =======  =====================  ========================
+
+Each clock domain has its own active-low reset, given in the table below.
+Each is asserted asynchronously and released through a two-flop synchronizer
+of its domain. The specification sets no order between the two, and with
+both low the block is in the state of both.
+
+===========  ========  ===============================  ==========================
+Reset        Domain    Minimum low time                 Released
+===========  ========  ===============================  ==========================
+``rst_n``    ``clk``   60 ns (three ``pclk`` periods)   two ``clk`` edges after
+                                                        the pin rises
+``presetn``  ``pclk``  60 ns (three ``pclk`` periods)   two ``pclk`` edges after
+                                                        the pin rises
+===========  ========  ===============================  ==========================
+
+A reset of one domain alone is seen at the ports as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Ports
+     - ``rst_n`` alone
+     - ``presetn`` alone
+   * - ``edge_ready``, ``span_valid``
+     - 0 while ``rst_n`` is low and for two ``clk`` cycles after it rises.
+     - No effect.
+   * - Edge and span streams
+     - The band being received, the stored bands, the lanes and the merger
+       are cleared, and spans of unfinished bands are lost. Records are
+       taken and dropped until one with ``edge_first`` high. Each lane then
+       clears its cell SRAMs in 512 cycles before the first band is
+       rasterized.
+     - No effect. The core runs on with its configuration.
+   * - ``CONFIG``, counters
+     - Cleared to 0.
+     - Kept. A write to ``CONFIG`` or ``COUNTER_CLEAR`` cut by the reset
+       lands whole or not at all.
+   * - APB access to a core register
+     - Completes with ``apb_pslverr`` from the second ``pclk`` edge after
+       ``rst_n`` falls. An access waiting when ``rst_n`` falls completes
+       within four ``pclk`` cycles, normally if the core took it before the
+       reset. ``STATUS`` bit 0 is 1 over the same time and falls within
+       three ``pclk`` cycles after ``rst_n`` rises.
+     - The APB slave returns to idle. An access in the first ``pclk`` cycle
+       after ``presetn`` rises completes normally, with wait states until a
+       handshake cut by the reset has settled.
+
+6. Scan
+=======
+
+The block has full scan with mux-D flops (``sg13g2_sdfrbpq_1``) in eight
+chains, stitched by the flow after placement. Chain ``n`` runs from
+``scan_in[n]`` to ``scan_out[n]``, and no chain crosses a clock domain. The
+chains are listed below (build report ``scan_chains.rpt`` of run 025).
+
+=======  ========  ===========
+Chain    Clock     Flops
+=======  ========  ===========
+0 to 5   ``clk``   1,525 each
+6        ``clk``   1,522
+7        ``pclk``  50
+=======  ========  ===========
+
+Shift runs at 25 MHz on both clocks with ``scan_en`` and ``scan_mode`` at 1,
+so that a load of the longest chain takes 1,525 cycles (61 us). ``scan_in``
+and ``scan_out`` are gated by ``scan_en``, and ``scan_out`` is 0 while
+``scan_en`` is 0. ``scan_en`` also opens every clock gate and holds the SRAM
+enables off. ``scan_mode`` passes ``rst_n`` and ``presetn`` straight to the
+flops, so both must be high while shifting. ``func`` and ``shift`` are the
+only modes signed off, and a capture cycle with ``scan_mode`` at 1 and
+``scan_en`` at 0 is not timed. The SRAMs are not on the chains.
+
+7. Supply grid figures
+======================
+
+The static IR drop of each rail is given below. Sign-off run 026 analysed it
+at peak power, fed at the ten taps, and the 1.25 times figures scale it. The
+limit is 2% of 1.32 V per rail at 1.25 times peak power. The chip's own drop
+to the taps adds to these figures.
+
+======  ================  ================  =============================  ========
+Rail    At peak           At 1.25 x peak    Worst place (um)               Run
+======  ================  ================  =============================  ========
+VDD     3.44 mV (0.26%)   4.30 mV (0.33%)   1,204.3, 1,084.9 (Metal1)      026
+VSS     4.20 mV (0.32%)   5.24 mV (0.40%)   1,192.1, 1,081.5 (Metal1)      026
+======  ================  ================  =============================  ========
+
+The worst DC current density of each layer and via type at 1.25 times peak
+power is given below as a share of the technology LEF's limit. The limit is
+70%. ``scripts/check_current_density.py`` read the current files of run 026
+on the final database of run 025. It adds the currents across each stretch of
+metal and shares each via array's current evenly over its cuts.
+
+==========================  =======  ======================  =======  ======================
+Layer or via                VDD      Place (um)              VSS      Place (um)
+==========================  =======  ======================  =======  ======================
+Metal1 (rails, 0.44 um)     26.9%    1,241.5, 1,606.5        21.9%    936.1, 1,602.7
+Via1 to Via4 (4 cuts)       5.8%     1,392.5, 774.9          4.4%     1,173.9, 1,081.1
+Metal4 (SRAM pins)          4.8%     1,443.6, 61.5           3.2%     1,527.8, 1,887.5
+Metal5 (3 um straps)        9.1%     1,330.3, 61.4           5.3%     1,517.2, 1,971.7
+TopVia1                     2.0%     1,493.3, 61.4           1.4%     1,526.7, 1,971.7
+TopMetal1                   3.6%     1,644.5, 2,009.5        5.9%     1,610.8, 2,023.9
+TopVia2                     1.4%     1,795.7, 2,011.5        3.8%     1,307.6, 3.4
+TopMetal2                   6.1%     1,830.6, 2,011.5        5.7%     1,616.3, 1,994.5
+TopMetal2, keep-out north   0.1%     587.5, 522.5            0.2%     574.5, 550.5
+TopMetal1, keep-out east    0.4%     624.1, 319.4            0.7%     652.1, 288.5
+TopVia2, keep-out east      0.1%     623.4, 410.1            0.1%     651.4, 385.1
+==========================  =======  ======================  =======  ======================
+
+The keep-out rows are the loads of the same script read at the 23 um ring
+segments along the keep-out, which carry 0.5 to 2.6 mA at 1.25 times peak
+power.
+
+8. What the block leaves to the chip
+====================================
+
+The chip takes over the items below, which the block does not cover.
+
+- Metal fill and density. The block holds filler cells only, with no metal
+  or active fill, and the kit's density rules were not run on it. The chip's
+  fill and density check must cover the block's area and the keep-out.
+- Memory test of the ten SRAMs. Their BIST inputs are tied inactive inside
+  the SRAM wrappers and reach no port, and the SRAMs are not on the scan
+  chains, so the block offers no access for a memory test as built.
+- The kit's extra DRC rules, which the sign-off run leaves out for a design
+  of over 10,000 cells, and DRC and LVS inside the SRAMs, which sign-off
+  treats as black boxes.
+- The reset bound. The block holds the path from ``rst_n`` and ``presetn``
+  to the first synchronizer stage to one core period (8.417 ns) without
+  clock latency, and the models cannot state such a bound (section 9).
+
+9. Timing model accuracy
+========================
+
+``scripts/check_timing_model.tcl`` (``make check-timing-model``) holds each
+model to the flat netlist at its corner, each side in a session of its own.
+The flat side reads the netlist with the kit's Liberty and the corner's SPEF
+under ``constraints/func.sdc``. The model side instantiates the model in a
+generated top under the same constraints, with each port budget moved by the
+clock arrival at the reference register that the flat side counts from. Both
+sides leave out the driving cells, as the models are written without them.
+The check compares the worst setup and hold slack of every port, and fails
+where they differ by more than 20 ps. For ``rst_n`` and ``presetn`` the flat
+bound slack gets the capture register's clock arrival added, since the
+model states them as setup arcs against the clock pin.
+
+The largest differences, model minus netlist, are given below in ns, from
+the check on the views of run 025 with the 5% derates on both sides.
+
+=======  ================  ================  ==============  ==========
+Corner   Input setup       Input hold        Outputs         Resets
+=======  ================  ================  ==============  ==========
+slow     +0.212            +0.197            0.001           +0.039
+typical  +0.133            +0.127            0.001           +0.024
+fast     +0.091            +0.089            0.001           +0.016
+=======  ================  ================  ==============  ==========
+
+The models carry no OCV. OpenSTA's ``write_timing_model`` ignores
+``set_timing_derate``, so that a model written with the 5% derates is the
+same as one written without them. An output arc is a clock-to-output delay,
+which the chip's own 5% derate scales exactly, so the outputs agree within
+1 ps. The setup and hold constraints of the inputs combine a late data path
+with an early clock, or the reverse, which no derate of the model recovers,
+so they are optimistic by about 5% of the data path and the clock latency.
+Until the models carry the derates, the chip must allow the input figures of
+the table as margin. With the derates left out on both sides
+(``MODEL_OCV=0``), every port agrees within 1 ps at all three corners.
+
+The check is seen to fail on a damaged model. ``make check-timing-model
+MODEL_OCV=0 MODEL_FAULT=edited_arc`` writes a copy of the typical model into
+``build/integration/timing_model/fault/`` with 0.1 ns added to the rising
+clock-to-output delay of ``span_valid``, and the check fails on that port
+alone, by -0.099 ns. ``MODEL_FAULT=slow_as_fast`` gives the slow model as the
+fast one, and the check fails on every timed port, by up to 2.07 ns. A
+missing file, a port on one side only, an unparsed line or a session that
+crashes fails the check as well.
+
+10. Limits of the views
+=======================
+
+The views of run 025 have the limits below, none of which sign-off judges.
+
+- The timing models carry no OCV (section 9).
+- The abstract obstructs every layer over the whole outline, the keep-out
+  included, so a placer or router that reads it keeps the monitor out of
+  the keep-out. Its obstruction must be cut back to the block's outline
+  less the keep-out before the monitor is placed.
+- The models list the supplies as plain inputs, and the netlist without
+  supplies omits the antenna diodes that the SPEF names (section 1).
