@@ -24,6 +24,12 @@ with 30 checks passed and none open (run 026, `runs/026_signoff.txt`).
 The figures below come from that layout (run 025, flow of `32ca58d`) and
 its sign-off runs, unless a row says otherwise.
 
+Since then the floorplan has been drawn again for four lanes, each unit in
+a region sized from its measured area (`doc/plan.rst` section 8.2), and the
+first ECO round searches each pin's own limits. The layout of the new
+floorplan has not yet been through the whole sign-off, so the signed-off
+state is still the layout of run 025, built by the flow of `32ca58d`.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Setup, `func`, slow corner | 0 ns or better | +0.128 ns | sign-off, 025 |
