@@ -551,9 +551,10 @@ Keep-out ring segment, 23 um                60 mA of 241 mA allowed
 SRAM strap, Metal5 3 um                     1 mA of 4.2 mA allowed
 ==========================================  ==========================
 
-OpenROAD's static analysis of the placed design at the same current, fed at
-the ten taps, gives 15 mV on ``VDD`` and 16 mV on ``VSS`` at the worst cell
-(about 1.2%). These figures rest on the estimated power, not on the bench's
+OpenROAD's static analysis of the placed design of run 029 at the same
+current and a 1.32 V supply, fed at the ten taps (``make grid-estimate``),
+gives 12.1 mV on ``VDD`` and 12.7 mV on ``VSS`` at the worst cell (about
+0.95%). These figures rest on the estimated power, not on the bench's
 activity. The sign-off figures at the locked fast corner come with the routed
 design.
 

@@ -134,6 +134,7 @@ if {[string match *.def $::env(GRID_DATABASE)]} {
 set block [ord::get_db_block]
 set out [open $::env(GRID_DUMP) w]
 puts $out "dbu [[ord::get_db_tech] getDbUnitsPerMicron]"
+puts $out "die [[$block getDieArea] xMax] [[$block getDieArea] yMax]"
 
 foreach name $::env(GRID_NETS) {
     set net [$block findNet $name]
@@ -205,7 +206,7 @@ def dump_grid(database, lef_files, rails, folder):
 def parse_dump(path):
     if not os.path.isfile(path):
         raise CheckError("openroad wrote no grid dump")
-    grid = {"dbu": None, "wires": collections.defaultdict(list),
+    grid = {"dbu": None, "die": None, "wires": collections.defaultdict(list),
             "pins": collections.defaultdict(list), "cuts": collections.defaultdict(list),
             "missing": []}
     complete = False
@@ -216,6 +217,8 @@ def parse_dump(path):
                 continue
             if words[0] == "dbu":
                 grid["dbu"] = int(words[1])
+            elif words[0] == "die" and len(words) == 3:
+                grid["die"] = (int(words[1]), int(words[2]))
             elif words[0] == "missing":
                 grid["missing"].append(words[1])
             elif words[0] in ("wire", "pin", "cut") and len(words) == 7:
@@ -225,7 +228,7 @@ def parse_dump(path):
                 complete = True
             else:
                 raise CheckError(f"grid dump line {number} unreadable: {line.strip()}")
-    if not complete or grid["dbu"] is None:
+    if not complete or grid["dbu"] is None or grid["die"] is None:
         raise CheckError("grid dump is incomplete")
     return grid
 
@@ -563,6 +566,31 @@ def describe(load, dbu):
             f"shape ({box[0] / dbu:.3f} {box[1] / dbu:.3f} {box[2] / dbu:.3f} {box[3] / dbu:.3f})")
 
 
+# The ring's segments along the keep-out's north and east edges lie in the
+# band of the core's notch, a fifth of the die's width by a quarter of its
+# height plus the 60 um notch margin. The worst element of each layer there
+# is reported by name.
+NOTCH_MARGIN_UM = 60.0
+
+
+def keepout_ring(loads, grid):
+    dbu = grid["dbu"]
+    width, height = grid["die"]
+    keepout_x, keepout_y = width // 5, height // 4
+    margin = round(NOTCH_MARGIN_UM * dbu)
+    worst = {}
+    for load in loads:
+        box = load["box"]
+        north = box[2] <= keepout_x + margin and keepout_y <= box[1] and box[3] <= keepout_y + margin
+        east = keepout_x <= box[0] and box[2] <= keepout_x + margin and box[3] <= keepout_y + margin
+        if not (north or east):
+            continue
+        best = worst.get(load["layer"])
+        if best is None or load["ratio"] > best["ratio"]:
+            worst[load["layer"]] = load
+    return worst
+
+
 def check_rail(rail, path, grid, limits, kinds, cut_between, factor):
     if rail in grid["missing"]:
         raise CheckError(f"the database has no net {rail}")
@@ -589,6 +617,11 @@ def check_rail(rail, path, grid, limits, kinds, cut_between, factor):
     order = list(kinds)
     for layer in sorted(worst_by_layer, key=order.index):
         print(f"{rail} layer  {describe(worst_by_layer[layer], dbu)}")
+    ring = keepout_ring(loads, grid)
+    if not ring:
+        raise CheckError(f"{rail}: no grid element carries current along the keep-out")
+    for layer in sorted(ring, key=order.index):
+        print(f"{rail} keep-out ring  {describe(ring[layer], dbu)}")
     for load in over[:20]:
         print(f"{rail} over   {describe(load, dbu)}")
     if len(over) > 20:
