@@ -25,7 +25,8 @@ View                      Contents                                            Co
 ``monoceros_rast.gds``    layout with the kit's cell and SRAM layouts, the    none
                           power grid and filler cells, no metal fill
 ``monoceros_rast.lef``    abstract with the outline, signal pins, supply      none
-                          taps and an obstruction on every layer
+                          taps and an obstruction on every layer, cut
+                          around the keep-out
 ``monoceros_rast.v``      final netlist without supplies, filler cells and    none
                           antenna diodes left out
 ``monoceros_rast.pg.v``   the same netlist with supply connections            none
@@ -84,8 +85,8 @@ Outside the keep-out the chip routes nothing over the block. Metal1 to
 Metal5 carry the block's cell rails, signals and SRAM straps, and TopMetal1
 and TopMetal2 its ring and mesh over the whole core. The ring is 23 um wide along the
 keep-out, on TopMetal2 along its north edge and on TopMetal1 along its east
-edge. Note that the abstract of run 025 obstructs the keep-out as well
-(section 10).
+edge. The abstract obstructs every layer over the outline less the keep-out,
+so the chip may place its monitor and route to it there.
 
 5. Clocks and resets
 ====================
@@ -313,9 +314,5 @@ crashes fails the check as well.
 The views of run 025 have the limits below, none of which sign-off judges.
 
 - The timing models carry no OCV (section 9).
-- The abstract obstructs every layer over the whole outline, the keep-out
-  included, so a placer or router that reads it keeps the monitor out of
-  the keep-out. Its obstruction must be cut back to the block's outline
-  less the keep-out before the monitor is placed.
 - The models list the supplies as plain inputs, and the netlist without
   supplies omits the antenna diodes that the SPEF names (section 1).

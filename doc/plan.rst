@@ -519,6 +519,33 @@ the placed and the routed database. A cell at a region's edge may be pushed
 a few sites over it by later legalization, so the check takes the cell's
 centre and allows it 10 um outside.
 
+8.3 Links between units
+-----------------------
+
+Every link between units is registered at both ends and has one core cycle
+of wire, with no multicycle path. The table below gives each link's longest
+distance from its launching to its capturing register and its worst setup
+slack at the slow corner, measured by ``scripts/report_links.tcl`` on the
+routed database of run 029 with its extraction.
+
+=================================  ==============  ==============
+Link                               Longest (um)    Slack (ns)
+=================================  ==============  ==============
+Broadcast, setup to lanes          2,234           4.596
+Credits, lanes to setup            1,398           4.990
+Spans, lanes to merger             1,650           3.860
+Span credits, merger to lanes      1,309           5.710
+Band start, setup to merger        2,283           4.093
+Band done, merger to setup         2,463           1.284
+=================================  ==============  ==============
+
+The broadcast runs further than the 1.8 mm of the first estimate, because
+the setup column lies west of both lane columns, and still keeps 4.6 ns.
+``band_done`` crosses the die from the merger to the setup and has the
+least slack of the links. At global route, on placement estimates, the SRAM
+read paths kept 0.87 ns or more (run 027) and the edge SRAM inputs 6.08 ns of
+setup (run 029).
+
 9. Power grid
 =============
 

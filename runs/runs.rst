@@ -40,6 +40,9 @@ Run   Commit     Stage reached   WNS (ns)   TNS (ns)   Hold    Overflow  DRC    
 024   8e23b94    ECO round 3     +0.110     0.0        +0.076  n/a       0      n/a           ``009_hold_rounds.rst``
 025   32ca58d    sign-off        +0.128     0.0        +0.080  0         0      1,402,758     ``009_hold_rounds.rst``
 026   c2576c2    sign-off        +0.128     0.0        +0.080  0         0      1,402,758     ``009_hold_rounds.rst``
+027   2affb9f    global route    -0.037     -0.0       n/a     0         n/a    1,384,839     ``010_floorplan.rst``
+028   2affb9f    placement       -1.585     -12.5      n/a     n/a       n/a    1,275,224     ``010_floorplan.rst``
+029   c6b7348    detailed route  +0.049     0.0        n/a     0         0      1,387,951     ``010_floorplan.rst``
 ====  =========  ==============  =========  =========  ======  ========  =====  ============  ======================================
 
 Hold in run 004 is the ``shift`` mode's worst hold slack at the fast corner
@@ -54,4 +57,9 @@ named, with the scripts that their record describes. Run 024 is a third ECO
 round on run 023's database and ``signoff run --only`` on the timing,
 electrical and clock checks. Run 025 is ``make signoff`` from a clean
 checkout, and run 026 the whole sign-off run again on its layout with the
-figures recorded from it.
+figures recorded from it. Runs 027 to 029 are on the floorplan of four lanes
+(``doc/plan.rst`` section 8.2): run 027 is a set of trials at global route
+from the working tree before the commit named (the row gives the variant
+with the core reset region), run 028 a trial placement, and run 029
+``make signoff`` on the flow of the commit named, whose WNS is its global
+route's after repair.

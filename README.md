@@ -25,10 +25,14 @@ The figures below come from that layout (run 025, flow of `32ca58d`) and
 its sign-off runs, unless a row says otherwise.
 
 Since then the floorplan has been drawn again for four lanes, each unit in
-a region sized from its measured area (`doc/plan.rst` section 8.2), and the
-first ECO round searches each pin's own limits. The layout of the new
-floorplan has not yet been through the whole sign-off, so the signed-off
-state is still the layout of run 025, built by the flow of `32ca58d`.
+a region sized from its measured area (`doc/plan.rst` section 8.2,
+`runs/010_floorplan.rst`), and the first ECO round searches each pin's own
+limits. Run 029, `make signoff` on the flow of `c6b7348`, beat run 025 at
+global route (worst slack after repair +0.049 ns against -0.003 ns, 4.2%
+less wire, lanes held to their regions) and was routed with no violation;
+its ECO rounds and its whole sign-off run had not ended when this README
+was written, so the signed-off state is still the layout of run 025, built
+by the flow of `32ca58d`, and every figure below is from that layout.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -43,7 +47,7 @@ state is still the layout of run 025, built by the flow of `32ca58d`.
 | Power, dense band, fast corner | none set | 144 mW (window of the sustained run) | sign-off, 025 |
 | Rate, record-dense band | at least 834 px per 1,000 cycles | 1,013 | bench `test=sustained` |
 | Rate, span-dense band | at least 834 px per 1,000 cycles | 947 | bench `test=sustained` |
-| Cells | 66,000 planned (1.5 times at most) | 61,595 synthesized, 85,594 placed without fill | sign-off, 025 |
+| Cells | about 33,000 estimated, 66,000 at most | 61,595 synthesized, 85,594 in the final layout without fill (23,999 added: 12,400 tie cells, 7,023 repair buffers, 2,791 clock-tree cells, 970 hold cells, 388 ECO cells, 218 port buffers, 201 antenna diodes, 16 scan port gates, less 8 pass buffers) | sign-off and `scripts/report_cells.tcl`, 025 |
 | Utilization, routed | 53% | 53.1% (1,402,758 um2 of cells, 1,505,406 um2 of SRAM) | `scripts/check_floorplan.tcl`, 025 |
 | Outline | 1.5:1, fixed at RTL freeze | 3,048 x 2,032 um, keep-out 609.6 x 508 um, empty | `scripts/check_floorplan.tcl`, 025 |
 | SRAM clock lead | about 0.5 ns | 0.43 to 0.80 ns | 020 (the same clock-tree database as 025), `cts_sram_clocks.rpt` |
@@ -67,7 +71,9 @@ limits no clock-path transition, so no own clock-pin slew check is needed;
 `signoff` holds clock pins to its limit. No item is pending, so
 `signoff/pending` has been removed.
 
-Open: no sign-off item. Left out of the sign-off run, as its notes say:
+Open: the sign-off of the new floorplan (run 029 above); the release run
+and the release sign-off (`--release`); the timing models' missing OCV
+(weaknesses below). Left out of the sign-off run, as its notes say:
 the kit's extra DRC rules and metal density (the flow draws no metal or
 active fill, only filler cells, so density is not judged here), the SRAMs'
 insides (black boxes in DRC and LVS), and 43 of 35,428 compare points of
@@ -95,16 +101,24 @@ delay cells for the misses alone and left endpoints between 0 and 0.08 ns,
 one of which a later edit pushed to -9 ps (run 023).
 
 Known weaknesses that no check fails: three surviving mutants, which the
-bars allow and no test can show (`runs/002_mutants.rst`); the lanes are not
-fenced and spill east of their SRAMs; cells of the setup's edge input
-lie up to 1.5 mm apart (one net of `write_data[23]` runs from x = 400 to
-x = 1,890 um), and such nets need ECO buffers; the first ECO round's search
-for nets near their limits uses one slew and one capacitance limit for every
-cell (80% of 2.507 ns and 300 fF), not each cell's own, so it also buffers
-some nets of strong drivers; the ECO's own fanout report counts more loads
-than sign-off does (10 against 6 on one buffer of run 023; sign-off counts
-no antenna diode as fanout), so it lists buffers that sign-off passes; and the current-density figures rest on signoff's current file,
-with each via array's current shared evenly over its cuts.
+bars allow (`runs/002_mutants.rst`; 91 and 110 are proved equal to the
+design by `make prove-mutants`, 13 is argued only); on the layout of run 025
+the lanes are not fenced and spill east of their SRAMs, and its first ECO
+round searched one slew and one capacitance limit for every cell (both
+fixed in the flow since, not yet signed off); the edge SRAMs' shared write
+register lies up to 1,171 um from the far SRAM's pins on run 029 (6 ns of
+setup slack, buffered at placement); the ECO's own fanout report counts more
+loads than sign-off does (antenna diodes), so it lists buffers that
+sign-off passes; the current-density figures rest on signoff's current
+file, with each via array's current shared evenly over its cuts; the
+Liberty models carry no OCV derate, which `write_timing_model` ignores, so
+their input constraints are up to 0.212 ns optimistic at the slow corner
+against the flat netlist with the sign-off derates (`make
+check-timing-model` fails on that, and passes within 1 ps without the
+derates on both sides; `doc/integration.rst` section 9); and the power
+window keeps every lane accumulating in 55 to 57% of its cycles but
+sweeping in only 25% (`tb/check_lane_busy.sh`), so it is not the busiest a
+lane can be.
 
 
 ## RTL freeze
