@@ -115,3 +115,73 @@ into ``A_DIN`` is 6.08 ns at the slow corner at global route. A write
 register for each SRAM would halve the distance at the cost of 64 flops and
 an RTL change after freeze, for no timing gain, so the shared register
 stays.
+
+Run 029: ECO and final stage
+----------------------------
+
+=============  ==================  ==================  ============  =========  ===========
+ECO round      Start setup (ns)    Start hold (ns)     Delay cells   Buffers    Nets rerouted
+=============  ==================  ==================  ============  =========  ===========
+1              +0.430              -0.003              207           60         1,216
+2              +0.430              +0.014              19            4          352
+3              +0.430              +0.081              0             0          none
+=============  ==================  ==================  ============  =========  ===========
+
+The first round's search on each pin's own limits picked 60 nets (run 025's
+uniform search, 86). The rounds took 86, 45 and 2 minutes, most of it in
+three and two rounds of antenna repair, each of which reroutes. The final
+database has 84,998 cells without fill (23,403 more than synthesis: 12,400
+tie cells, 7,190 repair buffers, 2,656 clock-tree cells, 466 hold cells, 290
+ECO cells, 218 port buffers, 175 antenna diodes and 16 scan port gates,
+less 8 pass buffers, from ``make report-cells``), against 85,594 on run 025.
+
+Run 030: the whole sign-off on run 029's layout
+-----------------------------------------------
+
+``runs/signoff.csv`` was recorded from run 029's layout while the whole run
+went on (``runs/030_signoff.txt``). The run passed 29 checks and failed
+one::
+
+    FAIL  clocks       15 of 16 items passed, 760 s
+            fail port_skew/func/slow_1p08V_125C/clk: 0.56142 ns (at most 0.5),
+            u_merge.band_done$_DFF_PN0_/CLK at 2.917, mean 2.355; 3 of 220 port registers over
+
+Three registers on port paths in the merger's region are clocked 0.56 ns
+after the mean arrival of the port registers at the slow corner (0.39 ns at
+typical and 0.29 ns at fast, both within the bar). The clock pin now lies
+in the north-east above the APB side, and the tree reaches the merger's
+registers, among them ``band_done`` (x 2,898, y 1,036), later than the
+west and centre of the die where most port registers sit. The flow builds
+the tree with no balance among the port registers, so nothing held them.
+This is the one open item of the new layout. It must be fixed in the clock
+tree stage (the port registers balanced to the mean after the tree), and
+the layout routed, repaired and signed off again.
+
+The table below compares the two layouts at sign-off.
+
+==============================  ========================  ========================
+Figure                          Run 025 (sign-off 026)    Run 029 (sign-off 030)
+==============================  ========================  ========================
+Lane logic, largest box (um)    2,757 x 1,005             688 x 476
+Wire length (m)                 3.590                     3.438
+Setup, slow corner (ns)         +0.128                    +0.430
+Hold, fast corner (ns)          +0.080                    +0.063
+Port skew, slow corner (ns)     0.315                     0.561 (bar 0.5)
+Clock pin slew (ps)             78                        68
+Cells without fill              85,594                    84,998
+Cell area (um2)                 1,402,758                 1,392,661
+Power, dense band (mW)          144.0                     142.7
+IR drop VDD / VSS (mV)          3.44 / 4.20               3.48 / 4.86
+Verdict                         SIGNOFF PASS              SIGNOFF FAIL (clocks)
+==============================  ========================  ========================
+
+The kit's extra DRC rules, a first trial
+----------------------------------------
+
+The kit's deck with its extra rules (``run_drc.py --mp 3 --no_density``,
+density left to the chip, which draws the fill) was started on run 025's
+GDS at 04:38 beside the runs above. When this record was written, the
+tables it had finished held no marker except 1,024 ``metal1_pin_Offgrid``
+markers (the report's cap), all in cell ``RM_IHPSG13_1P_512x64_c2_bm_bist``,
+that is inside the kit's own edge SRAM layout, and the run had not ended.
+It is to be run to its end on the release layout.

@@ -42,7 +42,8 @@ Run   Commit     Stage reached   WNS (ns)   TNS (ns)   Hold    Overflow  DRC    
 026   c2576c2    sign-off        +0.128     0.0        +0.080  0         0      1,402,758     ``009_hold_rounds.rst``
 027   2affb9f    global route    -0.037     -0.0       n/a     0         n/a    1,384,839     ``010_floorplan.rst``
 028   2affb9f    placement       -1.585     -12.5      n/a     n/a       n/a    1,275,224     ``010_floorplan.rst``
-029   c6b7348    detailed route  +0.049     0.0        n/a     0         0      1,387,951     ``010_floorplan.rst``
+029   c6b7348    final           +0.430     0.0        +0.081  0         0      1,392,661     ``010_floorplan.rst``
+030   41f38fd    sign-off        +0.430     0.0        +0.063  0         0      1,392,661     ``010_floorplan.rst``
 ====  =========  ==============  =========  =========  ======  ========  =====  ============  ======================================
 
 Hold in run 004 is the ``shift`` mode's worst hold slack at the fast corner
@@ -60,6 +61,8 @@ checkout, and run 026 the whole sign-off run again on its layout with the
 figures recorded from it. Runs 027 to 029 are on the floorplan of four lanes
 (``doc/plan.rst`` section 8.2): run 027 is a set of trials at global route
 from the working tree before the commit named (the row gives the variant
-with the core reset region), run 028 a trial placement, and run 029
-``make signoff`` on the flow of the commit named, whose WNS is its global
-route's after repair.
+with the core reset region), run 028 a trial placement, run 029
+``make signoff`` on the flow of the commit named (its WNS and hold are the
+final stage's own, on the extraction), and run 030 the whole sign-off run on
+run 029's layout, which failed one check (port skew, 0.561 ns against
+0.5 ns).

@@ -27,12 +27,17 @@ its sign-off runs, unless a row says otherwise.
 Since then the floorplan has been drawn again for four lanes, each unit in
 a region sized from its measured area (`doc/plan.rst` section 8.2,
 `runs/010_floorplan.rst`), and the first ECO round searches each pin's own
-limits. Run 029, `make signoff` on the flow of `c6b7348`, beat run 025 at
-global route (worst slack after repair +0.049 ns against -0.003 ns, 4.2%
-less wire, lanes held to their regions) and was routed with no violation;
-its ECO rounds and its whole sign-off run had not ended when this README
-was written, so the signed-off state is still the layout of run 025, built
-by the flow of `32ca58d`, and every figure below is from that layout.
+limits. Run 029 is `make signoff` on that flow (commit `c6b7348`), and run
+030 its whole sign-off run at commit `41f38fd`, with `runs/signoff.csv`
+recorded from run 029's layout. Run 030 ends in **SIGNOFF FAIL** with 29
+checks passed and one failed: `clocks`, whose port skew at the slow corner
+is 0.561 ns against 0.5 ns (three of 220 port registers in the merger,
+`runs/030_signoff.txt`). Everything else on the new layout passes, with
+setup +0.430 ns, hold +0.063 ns, 3.438 m of wire and lanes held to their
+regions. Until that item is fixed and a whole run passes, the signed-off
+state is the layout of run 025 (flow of `32ca58d`, sign-off run 026 at
+`c2576c2`), and every figure in the table below is from that layout. The
+picture shows the new layout of run 029.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -71,9 +76,11 @@ limits no clock-path transition, so no own clock-pin slew check is needed;
 `signoff` holds clock pins to its limit. No item is pending, so
 `signoff/pending` has been removed.
 
-Open: the sign-off of the new floorplan (run 029 above); the release run
-and the release sign-off (`--release`); the timing models' missing OCV
-(weaknesses below). Left out of the sign-off run, as its notes say:
+Open: the port skew of the new layout (run 030), and with it the whole
+sign-off of the new floorplan; the release run and the release sign-off
+(`--release`); the timing models' missing OCV (weaknesses below). The
+kit's extra DRC rules were run once on run 025's GDS outside the sign-off
+(`runs/010_floorplan.rst`). Left out of the sign-off run, as its notes say:
 the kit's extra DRC rules and metal density (the flow draws no metal or
 active fill, only filler cells, so density is not judged here), the SRAMs'
 insides (black boxes in DRC and LVS), and 43 of 35,428 compare points of
