@@ -157,6 +157,14 @@ This is the one open item of the new layout. It must be fixed in the clock
 tree stage (the port registers balanced to the mean after the tree), and
 the layout routed, repaired and signed off again.
 
+Every own check passes on run 029's layout: the scan flush (8 chains,
+10,722 flops), the four-state reset, the lane activity, the routed floorplan
+rules (every lane cell in its region, 52.9% utilization), TopMetal2 spacing
+and current density at 1.25 times peak power, whose worst element is a
+Metal1 rail at 27.7% (VDD) and 27.6% (VSS) of the limit. The ring segments
+along the keep-out carry at most 0.3% (TopMetal1 and TopMetal2, VDD) and
+0.5% (TopMetal1, VSS) of theirs.
+
 The table below compares the two layouts at sign-off.
 
 ==============================  ========================  ========================
