@@ -47,6 +47,17 @@ estimate_parasitics -placement
 # the read path.
 report_sram_clocks $report_dir/cts_sram_clocks_built.rpt
 advance_sram_clocks 0.5 sg13g2_buf_8 0.12 $clock_cluster_size
+
+# The edge and span port budgets count from the mean clock arrival at their
+# registers, and sign-off holds each register within 0.5 ns of that mean
+# (3% of the period, or 500 ps, with macros). A register more than 0.25 ns
+# off at the slow corner, on placement estimates, moves nearer the mean
+# (clock.tcl, balance_port_registers); run 030 had band_done 0.56 ns late.
+estimate_parasitics -placement
+balance_port_registers {edge_valid edge_first edge_last edge_data[*] span_ready} \
+    {edge_ready span_valid span_last span_data[*]} 0.25 300 $clock_cluster_size 0.1 \
+    sg13g2_buf_8 0.12 \
+    $report_dir/cts_port_registers.rpt
 check_clock_fanout $clock_cluster_size
 estimate_parasitics -placement
 detailed_placement
