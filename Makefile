@@ -21,7 +21,7 @@ cases:
 check-cases:
 	rm -rf build/cases && mkdir -p build/cases
 	$(PYTHON) model/scenes.py --out build/cases
-	diff -r -q -x README.rst tests/cases build/cases
+	diff -r -q -x README.rst -x extra_drc tests/cases build/cases
 
 # -----------------------------------------------------------------------------
 # Bench through the sign-off command
@@ -98,6 +98,34 @@ check-timing-model: $(FLOW_BUILD)/final.odb
 doc-pins: $(FLOW_BUILD)/final.odb
 	$(PYTHON) scripts/pin_table.py $(VIEWS)/monoceros_rast.lef --ir build/signoff/full/ir \
 	    --out doc/integration_pins.rst
+
+# The kit's DRC deck with its extra rules on the final GDS, outside the
+# sign-off run (about an hour on this die), and its markers by rule and cell.
+# Density is left to the chip, which draws the fill. Markers inside the
+# kit's SRAM layouts are listed as open; any other marker fails.
+EXTRA_DRC_OUT   ?= build/extra_drc
+EXTRA_DRC_PARTS ?= 3
+EXTRA_DRC_CORES ?= 0-5
+KIT_DRC         := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+KIT_CELLS       := --kit-cell RM_IHPSG13_1P_512x64_c2_bm_bist --kit-cell RM_IHPSG13_2P_512x32_c2_bm_bist
+.PHONY: extra-drc check-extra-drc-fault
+extra-drc: $(FLOW_BUILD)/final.odb
+	rm -rf $(EXTRA_DRC_OUT) && mkdir -p $(EXTRA_DRC_OUT)
+	taskset -c $(EXTRA_DRC_CORES) python3 $(KIT_DRC) --path=$(abspath $(FLOW_BUILD))/final.gds \
+	    --topcell=monoceros_rast --run_dir=$(abspath $(EXTRA_DRC_OUT)) --mp=$(EXTRA_DRC_PARTS) \
+	    --no_density > $(EXTRA_DRC_OUT)/run.out 2>&1 || true
+	$(PYTHON) scripts/extra_drc_summary.py $(EXTRA_DRC_OUT) $(KIT_CELLS) \
+	    --report $(EXTRA_DRC_OUT)/summary.rpt
+
+# The summary fails on a marker in the block's own cell and on a run that
+# did not end, and passes a marker in a kit cell (tests/cases/extra_drc).
+check-extra-drc-fault:
+	$(PYTHON) scripts/extra_drc_summary.py tests/cases/extra_drc/kit $(KIT_CELLS)
+	status=0; $(PYTHON) scripts/extra_drc_summary.py tests/cases/extra_drc/block $(KIT_CELLS) || status=$$?; \
+	    test $$status -eq 1 || { echo "summary gave $$status on a block marker, 1 expected"; exit 1; }
+	status=0; $(PYTHON) scripts/extra_drc_summary.py tests/cases/extra_drc/unfinished $(KIT_CELLS) || status=$$?; \
+	    test $$status -eq 2 || { echo "summary gave $$status on an unfinished run, 2 expected"; exit 1; }
+	@echo "check-extra-drc-fault: the summary failed on both bad inputs"
 
 # Outside CI and the own checks. PROVE_OPTIONS=--mutant=wrong_constant gives
 # a mutation that must fail.

@@ -372,7 +372,20 @@ is then clocked through a buffer of its own beside the macro, whose input is
 taken from the tree at the net whose arrival lies nearest 0.5 ns ahead of the
 registers that take the macro's read data. The lead takes most of the SRAMs'
 input hold of about 1.0 ns at the slow corner off the hold repair, and adds to
-the read path. Hold is repaired at the slow and the fast corner after the
+the read path. A buffer or inverter that the builder leaves on a clock net
+(its long-wire buffers too) counts as part of the tree, never as a sink.
+
+The edge and span port budgets count from the mean clock arrival at the
+registers on those ports, and each of these must lie within 0.5 ns of the
+mean at every corner (3% of the period, or 500 ps, with macros). The tree
+builder balances every sink alike, and the merger's few ungated registers
+lie about 850 um from their branch of the register tree. A port register
+more than 0.25 ns from the mean at the slow corner, on placement estimates,
+therefore moves to a leaf net nearby whose arrival lies nearer the mean, or
+its leaf buffer to a nearby net, through a chain of buffers where the only
+net near enough is an earlier one. The move stays under the register's own
+clock gate or port, and the stage reports each move (``cts_port_registers.rpt``).
+Hold is repaired at the slow and the fast corner after the
 tree, and again after routing, in three ECO rounds that time the extracted
 wires at each corner's capacitance scale. Each round plans from its start
 extraction, before any edit: delay cells ahead of every hold endpoint within
