@@ -109,7 +109,9 @@ EXTRA_DRC_CORES ?= 0-5
 KIT_DRC         := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
 KIT_CELLS       := --kit-cell RM_IHPSG13_1P_512x64_c2_bm_bist --kit-cell RM_IHPSG13_2P_512x32_c2_bm_bist
 .PHONY: extra-drc check-extra-drc-fault
-extra-drc: $(FLOW_BUILD)/final.odb
+# It reads the GDS as built and never rebuilds it.
+extra-drc:
+	test -f $(FLOW_BUILD)/final.gds
 	rm -rf $(EXTRA_DRC_OUT) && mkdir -p $(EXTRA_DRC_OUT)
 	taskset -c $(EXTRA_DRC_CORES) python3 $(KIT_DRC) --path=$(abspath $(FLOW_BUILD))/final.gds \
 	    --topcell=monoceros_rast --run_dir=$(abspath $(EXTRA_DRC_OUT)) --mp=$(EXTRA_DRC_PARTS) \
