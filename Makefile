@@ -88,10 +88,24 @@ check-tm2: $(FLOW_BUILD)/final.odb
 
 .PHONY: check-timing-model doc-pins
 
-# Liberty models against the flat netlist at each corner. MODEL_OCV=0 and
-# MODEL_FAULT=edited_arc or slow_as_fast give the fail test.
-check-timing-model: $(FLOW_BUILD)/final.odb
-	MODEL_BUILD=$(FLOW_BUILD) sta -no_init -no_splash -exit scripts/check_timing_model.tcl
+# Liberty models whose input constraints carry the OCV derates, written
+# beside the flow's models from the views as built (never rebuilds them)
+.PHONY: views-ocv
+views-ocv:
+	test -f $(VIEWS)/monoceros_rast_slow.lib
+	$(PYTHON) scripts/derate_timing_model.py --build $(FLOW_BUILD) --out build/integration/derate
+
+# Liberty models against the flat netlist at each corner: by default the
+# derated models of views-ocv. MODEL_PLAIN=1 checks the flow's models, which
+# carry no OCV and fail by up to about 0.2 ns at the slow corner; MODEL_OCV=0
+# and MODEL_FAULT=edited_arc or slow_as_fast give the other fail tests.
+MODEL_SUFFIX := $(if $(MODEL_PLAIN),,_ocv)
+check-timing-model:
+	test -f $(VIEWS)/monoceros_rast_slow$(MODEL_SUFFIX).lib
+	MODEL_BUILD=$(FLOW_BUILD) MODEL_LIB_SLOW=$(VIEWS)/monoceros_rast_slow$(MODEL_SUFFIX).lib \
+	    MODEL_LIB_TYP=$(VIEWS)/monoceros_rast_typ$(MODEL_SUFFIX).lib \
+	    MODEL_LIB_FAST=$(VIEWS)/monoceros_rast_fast$(MODEL_SUFFIX).lib \
+	    sta -no_init -no_splash -exit scripts/check_timing_model.tcl
 
 # Pin and tap tables of the integration datasheet, with the tap currents of
 # the last whole sign-off run

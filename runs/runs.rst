@@ -44,6 +44,7 @@ Run   Commit     Stage reached   WNS (ns)   TNS (ns)   Hold    Overflow  DRC    
 028   2affb9f    placement       -1.585     -12.5      n/a     n/a       n/a    1,275,224     ``010_floorplan.rst``
 029   c6b7348    final           +0.430     0.0        +0.081  0         0      1,392,661     ``010_floorplan.rst``
 030   41f38fd    sign-off        +0.430     0.0        +0.063  0         0      1,392,661     ``010_floorplan.rst``
+031   2fbd5fe    global route    +0.049     0.0        n/a     0         n/a    1,387,639     ``011_release.rst``
 ====  =========  ==============  =========  =========  ======  ========  =====  ============  ======================================
 
 Hold in run 004 is the ``shift`` mode's worst hold slack at the fast corner
@@ -65,4 +66,5 @@ with the core reset region), run 028 a trial placement, run 029
 ``make signoff`` on the flow of the commit named (its WNS and hold are the
 final stage's own, on the extraction), and run 030 the whole sign-off run on
 run 029's layout, which failed one check (port skew, 0.561 ns against
-0.5 ns).
+0.5 ns). Run 031 is the clock-tree and global-route stages of ``2fbd5fe``
+on run 029's placement, with the port registers balanced.
