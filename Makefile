@@ -130,8 +130,8 @@ extra-drc:
 	taskset -c $(EXTRA_DRC_CORES) python3 $(KIT_DRC) --path=$(abspath $(FLOW_BUILD))/final.gds \
 	    --topcell=monoceros_rast --run_dir=$(abspath $(EXTRA_DRC_OUT)) --mp=$(EXTRA_DRC_PARTS) \
 	    --no_density > $(EXTRA_DRC_OUT)/run.out 2>&1 || true
-	$(PYTHON) scripts/extra_drc_summary.py $(EXTRA_DRC_OUT) $(KIT_CELLS) \
-	    --report $(EXTRA_DRC_OUT)/summary.rpt
+	$(PYTHON_EXE) scripts/extra_drc_summary.py $(EXTRA_DRC_OUT) $(KIT_CELLS) \
+	    --gds $(FLOW_BUILD)/final.gds --report $(EXTRA_DRC_OUT)/summary.rpt
 
 # The summary fails on a marker in the block's own cell and on a run that
 # did not end, and passes a marker in a kit cell (tests/cases/extra_drc).

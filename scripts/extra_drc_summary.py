@@ -12,12 +12,20 @@ with markers, the cells they lie in and their count.
 Exit status: 0 when every marker lies in one of the cells given by
 ``--kit-cell`` (the kit's own macro layouts, which the block cannot change;
 they are listed as open), 1 when a marker lies in any other cell, and 2 when
-the run cannot be read: no log with the run time, no merged database, or a
-database that does not parse.
+the run cannot be read: no log with the run time, no merged database, a
+database that does not parse, or a marker whose place does not parse.
+
+The deck reports a marker in the top cell when it depends on where an
+instance sits, such as a kit cell's pin off the drawing grid. With
+``--gds``, a marker of the top cell that lies inside the outline of a kit
+cell's instance is listed with that kit cell, marked as found in the top
+cell, and the rule's name says whether it could be the block's own drawing
+over the macro. Reading the GDS needs KLayout's Python module.
 """
 
 import argparse
 import collections
+import re
 import sys
 import xml.etree.ElementTree as ET
 from pathlib import Path
@@ -37,7 +45,32 @@ def run_ended(run_dir):
     return False
 
 
-def markers(database):
+PLACE = re.compile(r"\(\s*(-?[0-9.]+)\s*,\s*(-?[0-9.]+)")
+
+
+def kit_outlines(gds, kit_cells):
+    """[(cell, x1, y1, x2, y2)] in um: each instance of a kit cell in the top"""
+    try:
+        import klayout.db as kdb
+    except ImportError:
+        fail("--gds needs KLayout's Python module (run with $PYTHON_EXE)")
+    if not gds.is_file():
+        fail(f"{gds} does not exist")
+    layout = kdb.Layout()
+    layout.read(str(gds))
+    top = layout.top_cell()
+    outlines = []
+    for instance in top.each_inst():
+        name = instance.cell.name
+        if name in kit_cells:
+            box = instance.bbox().to_dtype(layout.dbu)
+            outlines.append((name, box.left, box.bottom, box.right, box.top))
+    if not outlines:
+        fail(f"{gds}: no instance of a kit cell in the top cell")
+    return outlines
+
+
+def markers(database, top, outlines):
     """(rule, cell) -> count, from one results database"""
     try:
         root = ET.parse(database).getroot()
@@ -55,6 +88,15 @@ def markers(database):
         if not rule or not cell:
             fail(f"{database}: a marker without rule or cell")
         multiplicity = item.findtext("multiplicity") or "1"
+        if cell == top and outlines:
+            place = PLACE.search(item.findtext("values/value") or "")
+            if not place:
+                fail(f"{database}: a marker of {rule} without a place")
+            x, y = float(place.group(1)), float(place.group(2))
+            for name, x1, y1, x2, y2 in outlines:
+                if x1 <= x <= x2 and y1 <= y <= y2:
+                    cell = f"{name} (found in {top})"
+                    break
         counts[(rule.strip("'"), cell)] += int(multiplicity)
     return counts
 
@@ -65,6 +107,8 @@ def main():
     parser.add_argument("--kit-cell", action="append", default=[],
                         help="a kit macro cell whose markers are listed as open")
     parser.add_argument("--report", type=Path, help="also write the summary here")
+    parser.add_argument("--gds", type=Path, help="the GDS checked, for the kit cells' outlines")
+    parser.add_argument("--top", default="monoceros_rast")
     args = parser.parse_args()
 
     if not args.run_dir.is_dir():
@@ -75,18 +119,20 @@ def main():
     if len(merged) != 1:
         fail(f"{len(merged)} merged results databases in {args.run_dir}, one expected")
 
-    counts = markers(merged[0])
+    outlines = kit_outlines(args.gds, set(args.kit_cell)) if args.gds else []
+    counts = markers(merged[0], args.top, outlines)
     lines = [f"database: {merged[0].name}",
-             f"{'rule':40s} {'cell':40s} {'markers':>8s}  kind"]
+             f"{'rule':40s} {'cell':60s} {'markers':>8s}  kind"]
     own = 0
     kit = 0
     for (rule, cell), count in sorted(counts.items()):
-        kind = "kit cell, open" if cell in args.kit_cell else "block"
-        if cell in args.kit_cell:
+        in_kit = cell.split(" ")[0] in args.kit_cell
+        kind = "kit cell, open" if in_kit else "block"
+        if in_kit:
             kit += count
         else:
             own += count
-        lines.append(f"{rule:40s} {cell:40s} {count:8d}  {kind}")
+        lines.append(f"{rule:40s} {cell:60s} {count:8d}  {kind}")
     lines.append(f"markers: {own} in the block's own cells, {kit} in the kit's cells")
     text = "\n".join(lines) + "\n"
     print(text, end="")
