@@ -31,7 +31,7 @@ set kind_table {
     repair "repair buffers"                   {{. . {^(fanout|wire|load_slew|max_cap|rebuffer)[0-9]+$}}}
     clock  "clock-tree buffers and inverters" {
         {. . {^(clkbuf_|clkload[0-9]|delaybuf_)}}
-        {. . {^(clksink_buf_|clktwin_buf_|sram_clkbuf_)[0-9]+$}}
+        {. . {^(clksink_buf_|clktwin_buf_|sram_clkbuf_|portclk_buf_)[0-9]+$}}
     }
     clone  "clock-tree gate clones"           {{^CORE$ {^sg13g2_s?lgcp_} {^clone_[0-9]+_}}}
     hold   "hold delay cells"                 {{. . {^hold[0-9]+$}}}
