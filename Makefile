@@ -109,9 +109,11 @@ check-timing-model:
 
 # Pin and tap tables of the integration datasheet, with the tap currents of
 # the last whole sign-off run
+DOC_PINS_IR      ?= build/signoff/full/ir
+DOC_PINS_IR_NAME ?=
 doc-pins: $(FLOW_BUILD)/final.odb
-	$(PYTHON) scripts/pin_table.py $(VIEWS)/monoceros_rast.lef --ir build/signoff/full/ir \
-	    --out doc/integration_pins.rst
+	$(PYTHON) scripts/pin_table.py $(VIEWS)/monoceros_rast.lef --ir $(DOC_PINS_IR) \
+	    $(if $(DOC_PINS_IR_NAME),--ir-name "$(DOC_PINS_IR_NAME)") --out doc/integration_pins.rst
 
 # The kit's DRC deck with its extra rules on the final GDS, outside the
 # sign-off run (about an hour on this die), and its markers by rule and cell.

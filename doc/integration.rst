@@ -9,15 +9,18 @@ and its APB slave at 50 MHz on ``pclk``. The ports, streams, registers and
 resets are specified in the interface specification, and the function in the
 plan.
 
-The figures below come from the layout of run 025 and its whole sign-off run
-026, which ended in SIGNOFF PASS. Every table of figures names the run that
-made them, so that a later layout replaces them row by row.
+The figures below come from the release layout: run 032, ``make signoff``
+from a clean checkout of commit ``2fbd5fe``, and run 034, the release
+sign-off run on that layout, which ended in SIGNOFF PASS with nothing open.
+Every table of figures names the run that made it, so that a later layout
+replaces them row by row.
 
 1. Views
 ========
 
-``make final`` writes the views below into ``build/flow/views/``. Each
-Liberty model is written in a session of its own.
+``make final`` writes the views below into ``build/flow/views/``, and
+``make views-ocv`` adds the derated timing models from them. Each Liberty
+model is written in a session of its own.
 
 ========================  ==================================================  ===========================
 View                      Contents                                            Corner or mode
@@ -37,14 +40,17 @@ View                      Contents                                            Co
 ``*_fast.lib``            timing model                                        ``func``, 1.32 V, -40 C
                                                                               (SRAMs at -55 C),
                                                                               capacitance times 0.88
+``*_ocv.lib``             each timing model above with the OCV margins on     as the model it comes from
+                          its input constraints (section 9), written by
+                          ``make views-ocv``; the models to integrate
 ``*.func.sdc``            block constraints as read on the final database     ``func``
 ``*.shift.sdc``           block constraints as read on the final database     ``shift``
 ========================  ==================================================  ===========================
 
 The models are written with ``scan_en`` and ``scan_mode`` held at 0, so the
 scan ports have no arcs, and with no driving cell on the inputs. They list
-``VDD`` and ``VSS`` as inputs without arcs. Their area of 5,197,992 um2 is not
-the outline, which the LEF gives. The SPEF names 201 antenna diodes that the
+``VDD`` and ``VSS`` as inputs without arcs. Their area of 5,199,594 um2 is not
+the outline, which the LEF gives. The SPEF names 202 antenna diodes that the
 netlists leave out, and a timer reading both warns and skips them.
 
 2. Outline and pins
@@ -63,10 +69,10 @@ pins are on the north edge. The south edge carries supply taps only.
 Each rail has five taps on TopMetal2 where the chip's straps enter the
 block's core ring, three on the north edge and two on the south edge east of
 the keep-out. The last table of section 2 gives their places, widths and
-currents. The currents come from the sign-off static analysis of run 026,
-which feeds each rail at its five tap shapes at the peak power of 144.0 mW
+currents. The currents come from the sign-off static analysis of run 034,
+which feeds each rail at its five tap shapes at the peak power of 142.6 mW
 (fast corner, 1.32 V, dense band of the sustained bench run). The ten taps
-together carry 109.1 mA per rail, which is that power over the supply
+together carry 108.0 mA per rail, which is that power over the supply
 voltage. Static current scales with power, so the 1.25 times column is the
 same figure scaled. The figures of section 7 hold for chip straps that land
 on all ten taps.
@@ -121,14 +127,14 @@ sign-off column includes the ``sg13g2_buf_2`` that the block's constraints
 put on every input, the clocks too.
 
 ========  =======  =====================  ========================
-Clock     Corner   Model (run 025 views)  Sign-off (run 026)
+Clock     Corner   Model (run 032 views)  Sign-off (run 034)
 ========  =======  =====================  ========================
-``clk``   slow     2.23                   2.81
-``clk``   typical  1.46                   1.78
-``clk``   fast     1.03                   1.20
-``pclk``  slow     0.35                   0.51
-``pclk``  typical  0.23                   0.33
-``pclk``  fast     0.16                   0.22
+``clk``   slow     2.08                   2.36
+``clk``   typical  1.37                   1.51
+``clk``   fast     0.97                   1.03
+``pclk``  slow     0.29                   0.44
+``pclk``  typical  0.19                   0.28
+``pclk``  fast     0.13                   0.18
 ========  =======  =====================  ========================
 
 Each clock domain has its own active-low reset, given in the table below.
@@ -184,7 +190,7 @@ A reset of one domain alone is seen at the ports as follows.
 The block has full scan with mux-D flops (``sg13g2_sdfrbpq_1``) in eight
 chains, stitched by the flow after placement. Chain ``n`` runs from
 ``scan_in[n]`` to ``scan_out[n]``, and no chain crosses a clock domain. The
-chains are listed below (build report ``scan_chains.rpt`` of run 025).
+chains are listed below (build report ``scan_chains.rpt`` of run 032).
 
 =======  ========  ===========
 Chain    Clock     Flops
@@ -206,7 +212,7 @@ only modes signed off, and a capture cycle with ``scan_mode`` at 1 and
 7. Supply grid figures
 ======================
 
-The static IR drop of each rail is given below. Sign-off run 026 analysed it
+The static IR drop of each rail is given below. Sign-off run 034 analysed it
 at peak power, fed at the ten taps, and the 1.25 times figures scale it. The
 limit is 2% of 1.32 V per rail at 1.25 times peak power. The chip's own drop
 to the taps adds to these figures.
@@ -214,34 +220,35 @@ to the taps adds to these figures.
 ======  ================  ================  =============================  ========
 Rail    At peak           At 1.25 x peak    Worst place (um)               Run
 ======  ================  ================  =============================  ========
-VDD     3.44 mV (0.26%)   4.30 mV (0.33%)   1,204.3, 1,084.9 (Metal1)      026
-VSS     4.20 mV (0.32%)   5.24 mV (0.40%)   1,192.1, 1,081.5 (Metal1)      026
+VDD     3.38 mV (0.26%)   4.23 mV (0.32%)   2,113.2, 1,017.3 (Metal1)      034
+VSS     4.87 mV (0.37%)   6.09 mV (0.46%)   855.0, 763.8 (Metal1)          034
 ======  ================  ================  =============================  ========
 
 The worst DC current density of each layer and via type at 1.25 times peak
 power is given below as a share of the technology LEF's limit. The limit is
-70%. ``scripts/check_current_density.py`` read the current files of run 026
-on the final database of run 025. It adds the currents across each stretch of
+70%. ``scripts/check_current_density.py`` read the current files of the
+sign-off step of run 032 on its final database, as an own check of that run.
+It adds the currents across each stretch of
 metal and shares each via array's current evenly over its cuts.
 
 ==========================  =======  ======================  =======  ======================
 Layer or via                VDD      Place (um)              VSS      Place (um)
 ==========================  =======  ======================  =======  ======================
-Metal1 (rails, 0.44 um)     26.9%    1,241.5, 1,606.5        21.9%    936.1, 1,602.7
-Via1 to Via4 (4 cuts)       5.8%     1,392.5, 774.9          4.4%     1,173.9, 1,081.1
-Metal4 (SRAM pins)          4.8%     1,443.6, 61.5           3.2%     1,527.8, 1,887.5
-Metal5 (3 um straps)        9.1%     1,330.3, 61.4           5.3%     1,517.2, 1,971.7
-TopVia1                     2.0%     1,493.3, 61.4           1.4%     1,526.7, 1,971.7
-TopMetal1                   3.6%     1,644.5, 2,009.5        5.9%     1,610.8, 2,023.9
-TopVia2                     1.4%     1,795.7, 2,011.5        3.8%     1,307.6, 3.4
-TopMetal2                   6.1%     1,830.6, 2,011.5        5.7%     1,616.3, 1,994.5
-TopMetal2, keep-out north   0.1%     587.5, 522.5            0.2%     574.5, 550.5
-TopMetal1, keep-out east    0.4%     624.1, 319.4            0.7%     652.1, 288.5
-TopVia2, keep-out east      0.1%     623.4, 410.1            0.1%     651.4, 385.1
+Metal1 (rails, 0.44 um)     25.3%    1,958.0, 752.2          26.8%    1,932.5, 756.0
+Via1 to Via4 (4 cuts)       5.9%     2,098.1, 1,016.8        7.0%     871.5, 763.6
+Metal4 (SRAM pins)          4.7%     1,285.8, 157.6          3.5%     1,577.9, 1,871.6
+Metal5 (3 um straps)        6.6%     1,286.1, 161.4          5.5%     2,325.8, 55.4
+TopVia1                     1.7%     2,098.1, 1,016.8        2.0%     871.5, 763.6
+TopMetal1                   3.3%     787.7, 1,916.8          5.4%     1,459.6, 2,023.9
+TopVia2                     1.6%     787.7, 2,011.5          3.7%     1,156.4, 3.4
+TopMetal2                   6.0%     639.7, 2,011.5          5.1%     608.3, 1,994.5
+TopMetal2, keep-out north   0.3%     587.5, 522.5            0.2%     574.5, 550.5
+TopMetal1, keep-out east    0.3%     624.1, 319.4            0.5%     652.1, 288.5
+TopVia2, keep-out east      0.1%     623.4, 521.8            0.1%     651.4, 85.1
 ==========================  =======  ======================  =======  ======================
 
 The keep-out rows are the loads of the same script read at the 23 um ring
-segments along the keep-out, which carry 0.5 to 2.6 mA at 1.25 times peak
+segments along the keep-out, which carry 0.8 to 1.6 mA at 1.25 times peak
 power.
 
 8. What the block leaves to the chip
@@ -256,8 +263,15 @@ The chip takes over the items below, which the block does not cover.
   the SRAM wrappers and reach no port, and the SRAMs are not on the scan
   chains, so the block offers no access for a memory test as built.
 - The kit's extra DRC rules, which the sign-off run leaves out for a design
-  of over 10,000 cells, and DRC and LVS inside the SRAMs, which sign-off
-  treats as black boxes.
+  of over 10,000 cells. ``make extra-drc`` runs the kit's deck with them on
+  the GDS, density aside; on the release GDS (run 035) it had not
+  ended at this revision. The 29 tables that had ended found no marker, and
+  the deck of extra rules had not ended; on run 029's GDS it ran 2 hours 45
+  minutes without ending. There, the off-grid table marked the edge SRAMs'
+  own Metal1 pins (2,048 markers along their pin rows, inside the kit's
+  cell, which the block cannot change). The chip's own run of the deck must
+  cover the block until run 035 is recorded.
+- DRC and LVS inside the SRAMs, which sign-off treats as black boxes.
 - The reset bound. The block holds the path from ``rst_n`` and ``presetn``
   to the first synchronizer stage to one core period (8.417 ns) without
   clock latency, and the models cannot state such a bound (section 9).
@@ -271,48 +285,75 @@ The flat side reads the netlist with the kit's Liberty and the corner's SPEF
 under ``constraints/func.sdc``. The model side instantiates the model in a
 generated top under the same constraints, with each port budget moved by the
 clock arrival at the reference register that the flat side counts from. Both
-sides leave out the driving cells, as the models are written without them.
-The check compares the worst setup and hold slack of every port, and fails
-where they differ by more than 20 ps. For ``rst_n`` and ``presetn`` the flat
-bound slack gets the capture register's clock arrival added, since the
-model states them as setup arcs against the clock pin.
+sides leave out the driving cells, as the models are written without them,
+and both keep the 5% derates. The check compares the worst setup and hold
+slack of every port, and fails where they differ by more than 20 ps. For
+``rst_n`` and ``presetn`` the flat bound slack gets the capture register's
+clock arrival added, since the model states them as setup arcs against the
+clock pin.
 
-The largest differences, model minus netlist, are given below in ns, from
-the check on the views of run 025 with the 5% derates on both sides.
-
-=======  ================  ================  ==============  ==========
-Corner   Input setup       Input hold        Outputs         Resets
-=======  ================  ================  ==============  ==========
-slow     +0.212            +0.197            0.001           +0.039
-typical  +0.133            +0.127            0.001           +0.024
-fast     +0.091            +0.089            0.001           +0.016
-=======  ================  ================  ==============  ==========
-
-The models carry no OCV. OpenSTA's ``write_timing_model`` ignores
+The flow's models carry no OCV. OpenSTA's ``write_timing_model`` ignores
 ``set_timing_derate``, so that a model written with the 5% derates is the
 same as one written without them. An output arc is a clock-to-output delay,
-which the chip's own 5% derate scales exactly, so the outputs agree within
-1 ps. The setup and hold constraints of the inputs combine a late data path
-with an early clock, or the reverse, which no derate of the model recovers,
-so they are optimistic by about 5% of the data path and the clock latency.
-Until the models carry the derates, the chip must allow the input figures of
-the table as margin. With the derates left out on both sides
-(``MODEL_OCV=0``), every port agrees within 1 ps at all three corners.
+which the chip's own 5% derate scales exactly. The setup and hold
+constraints of the inputs combine a late data path with an early clock, or
+the reverse, which no derate of the model reaches, so they come out
+optimistic by about 5% of the data path and the clock latency.
 
-The check is seen to fail on a damaged model. ``make check-timing-model
-MODEL_OCV=0 MODEL_FAULT=edited_arc`` writes a copy of the typical model into
+``make views-ocv`` (``scripts/derate_timing_model.py``) therefore writes a
+derated copy of each model. It times the flat netlist at the corner with the
+derates and without them, in the check's own flat sessions, and takes for
+each input the setup and hold slack that the derates cost. The chip's port
+budgets count from the mean clock arrival, which the derates move as well,
+so that share reaches the chip through its budgets. The margin added to each
+value of the input's constraint tables is therefore the cost less that
+shift of the arc's clock, and never below zero; ``rst_n`` and ``presetn``,
+held by a bound without clock latency, take their whole cost. The derated
+models are the ones to integrate, and ``make check-timing-model`` checks
+them. ``MODEL_PLAIN=1`` checks the flow's models instead.
+
+The largest differences, model minus netlist, are given below in ns, from
+the check on the views of the release layout (run 032), made after that run
+by ``make views-ocv`` and ``make check-timing-model`` (with
+``MODEL_PLAIN=1`` for the flow's models).
+
+=============  =======  ===========  ==========  =======  ======  =======
+Models         Corner   Input setup  Input hold  Outputs  Resets  Verdict
+=============  =======  ===========  ==========  =======  ======  =======
+derated        slow     0.000        0.000       -0.006   0.000   pass
+derated        typical  0.000        0.000       -0.003   0.000   pass
+derated        fast     0.000        0.000       -0.002   0.000   pass
+flow's         slow     +0.200       +0.178      -0.006   +0.045  fail
+flow's         typical  +0.124       +0.116      -0.003   +0.027  fail
+flow's         fast     +0.086       +0.081      -0.002   +0.017  fail
+=============  =======  ===========  ==========  =======  ======  =======
+
+The derated models' inputs agree to the picosecond by construction: their
+margins come from the same flat sessions that the check compares with, so
+for the inputs the check shows that each margin reached the right arcs, and
+no more. What bears the margins out independently is that the flow's models
+agree with the netlist within 6 ps at every port and corner once the
+derates are left out on both sides (``MODEL_OCV=0``, run 032's views), so
+that the difference of the inputs is the derates' alone, and that the
+outputs, which carry no margin, agree within 6 ps with the derates on.
+
+The check is seen to fail on a damaged model. The flow's models fail it
+(the rows above). ``make check-timing-model MODEL_PLAIN=1 MODEL_OCV=0
+MODEL_FAULT=edited_arc`` writes a copy of the typical model into
 ``build/integration/timing_model/fault/`` with 0.1 ns added to the rising
 clock-to-output delay of ``span_valid``, and the check fails on that port
 alone, by -0.099 ns. ``MODEL_FAULT=slow_as_fast`` gives the slow model as the
-fast one, and the check fails on every timed port, by up to 2.07 ns. A
-missing file, a port on one side only, an unparsed line or a session that
-crashes fails the check as well.
+fast one, and the check fails on every timed port, by up to 2.07 ns (both
+on run 025's views). A missing file, a port on one side only, an unparsed
+line or a session that crashes fails the check as well.
 
 10. Limits of the views
 =======================
 
-The views of run 025 have the limits below, none of which sign-off judges.
+The views of run 032 have the limits below, none of which sign-off judges.
 
-- The timing models carry no OCV (section 9).
+- The flow's timing models carry no OCV; the derated models of
+  ``make views-ocv`` carry it as margins on the input constraints, one per
+  input and check, the same for rising and falling data (section 9).
 - The models list the supplies as plain inputs, and the netlist without
   supplies omits the antenna diodes that the SPEF names (section 1).

@@ -45,6 +45,10 @@ Run   Commit     Stage reached   WNS (ns)   TNS (ns)   Hold    Overflow  DRC    
 029   c6b7348    final           +0.430     0.0        +0.081  0         0      1,392,661     ``010_floorplan.rst``
 030   41f38fd    sign-off        +0.430     0.0        +0.063  0         0      1,392,661     ``010_floorplan.rst``
 031   2fbd5fe    global route    +0.049     0.0        n/a     0         n/a    1,387,639     ``011_release.rst``
+032   2fbd5fe    final           +0.428     0.0        n/a     0         0      1,391,296     ``011_release.rst``
+033   2fbd5fe    sign-off        +0.428     0.0        +0.076  0         0      1,391,296     ``011_release.rst``
+034   af5af3e    sign-off        +0.428     0.0        +0.076  0         0      1,391,296     ``011_release.rst``
+035   af5af3e    extra DRC       n/a        n/a        n/a     n/a       n/a    n/a           ``011_release.rst``
 ====  =========  ==============  =========  =========  ======  ========  =====  ============  ======================================
 
 Hold in run 004 is the ``shift`` mode's worst hold slack at the fast corner
@@ -67,4 +71,10 @@ with the core reset region), run 028 a trial placement, run 029
 final stage's own, on the extraction), and run 030 the whole sign-off run on
 run 029's layout, which failed one check (port skew, 0.561 ns against
 0.5 ns). Run 031 is the clock-tree and global-route stages of ``2fbd5fe``
-on run 029's placement, with the port registers balanced.
+on run 029's placement, with the port registers balanced. Run 032 is
+``make signoff`` from a clean checkout of ``2fbd5fe``, whose flow ran
+uninterrupted to the views but whose sign-off step was killed for lack of
+memory (its WNS is the final stage's own); run 033 is
+``signoff run --release`` on its layout, which failed only ``record``; run
+034 is the release sign-off again after the figures were recorded from that
+layout; and run 035 is ``make extra-drc`` on its GDS.

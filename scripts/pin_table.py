@@ -241,7 +241,7 @@ def table(header, rows):
     return lines
 
 
-def render(lef_name, macro, width, height, pins, ir_folder):
+def render(lef_name, macro, width, height, pins, ir_folder, ir_name=None):
     rows, sizes = signal_rows(pins, width, height)
     taps = tap_rows(pins, width, height)
     currents = tap_currents(taps, ir_folder) if ir_folder else None
@@ -280,7 +280,8 @@ def render(lef_name, macro, width, height, pins, ir_folder):
                  f"extent into the block.")
     if currents is not None:
         lines[-1] += (f" The currents are those leaving each tap's {TAP_LAYER} shape in the "
-                      f"static analysis of ``{ir_folder}``, and the same times {POWER_FACTOR:g}.")
+                      f"static analysis of {ir_name or '``' + ir_folder + '``'}, and the same "
+                      f"times {POWER_FACTOR:g}.")
     lines.append("")
     header = ["Rail", "Edge", "Layer", "From (um)", "To (um)", "Width (um)", "Depth (um)"]
     if currents is not None:
@@ -312,10 +313,12 @@ def main():
     parser.add_argument("lef", help="LEF abstract of the block")
     parser.add_argument("--out", required=True, help="reStructuredText file to write")
     parser.add_argument("--ir", help="folder with NET.current.csv of a static IR analysis fed at the taps")
+    parser.add_argument("--ir-name", help="how the text names that analysis (default: its folder)")
     arguments = parser.parse_args()
     try:
         macro, width, height, pins = read_lef(arguments.lef)
-        text = render(os.path.basename(arguments.lef), macro, width, height, pins, arguments.ir)
+        text = render(os.path.basename(arguments.lef), macro, width, height, pins, arguments.ir,
+                      arguments.ir_name)
     except TableError as error:
         print(f"pin_table: FAIL: {error}")
         return 1
