@@ -167,21 +167,28 @@ along the keep-out carry at most 0.3% (TopMetal1 and TopMetal2, VDD) and
 
 The table below compares the two layouts at sign-off.
 
-==============================  ========================  ========================
-Figure                          Run 025 (sign-off 026)    Run 029 (sign-off 030)
-==============================  ========================  ========================
-Lane logic, largest box (um)    2,757 x 1,005             688 x 476
-Wire length (m)                 3.590                     3.438
-Setup, slow corner (ns)         +0.128                    +0.430
-Hold, fast corner (ns)          +0.080                    +0.063
-Port skew, slow corner (ns)     0.315                     0.561 (bar 0.5)
-Clock pin slew (ps)             78                        68
-Cells without fill              85,594                    84,998
-Cell area (um2)                 1,402,758                 1,392,661
-Power, dense band (mW)          144.0                     142.7
-IR drop VDD / VSS (mV)          3.44 / 4.20               3.48 / 4.86
-Verdict                         SIGNOFF PASS              SIGNOFF FAIL (clocks)
-==============================  ========================  ========================
+==============================  ======================  ======================  ======================
+Figure                          Run 025 (sign-off 026)  Run 029 (sign-off 030)  Run 032 (sign-off 034)
+==============================  ======================  ======================  ======================
+Lane logic, largest box (um)    2,757 x 1,005           688 x 476               688 x 476
+Wire length (m)                 3.590                   3.438                   3.436
+Setup, slow corner (ns)         +0.128                  +0.430                  +0.428
+Hold, fast corner (ns)          +0.080                  +0.063                  +0.076
+Port skew, slow corner (ns)     0.315                   0.561 (bar 0.5)         0.208
+Clock pin slew (ps)             78                      68                      66
+Cells without fill              85,594                  84,998                  84,927
+Cell area (um2)                 1,402,758               1,392,661               1,391,296
+Power, dense band (mW)          144.0                   142.7                   142.6
+IR drop VDD / VSS (mV)          3.44 / 4.20             3.48 / 4.86             3.38 / 4.87
+Current density, worst          26.9%                   27.7%                   26.8%
+Verdict                         SIGNOFF PASS            SIGNOFF FAIL (clocks)   SIGNOFF PASS
+==============================  ======================  ======================  ======================
+
+Run 032 is the layout of the same floorplan built again from a clean
+checkout after the port skew was mended in the clock-tree stage, and run
+034 its release sign-off (``runs/011_release.rst``). Its placement is run
+029's, so the lane boxes are the same. With run 034 the new floorplan is
+signed off, and the flow stays on it.
 
 The kit's extra DRC rules, a first trial
 ----------------------------------------

@@ -134,11 +134,12 @@ signed off.
 | `make own-checks` | the own checks alone, on a built layout |
 
 `make signoff` took 4 hours 21 minutes to the views at the default of 8
-threads on a 15-core machine (run 032): 19 minutes to global route, 56 minutes of detailed routing, 3 hours for three ECO rounds (the
-third, for two hold endpoints, ran its antenna repair three times), and 6
-minutes for the final stage and views. The whole sign-off run takes about
-40 minutes more, and the own checks about 15. Run nothing else beside it:
-two sign-off runs and the extra DRC together exhausted the machine's 47 GB.
+threads on a 15-core machine (run 032): 19 minutes to global route, 56
+minutes of detailed routing, 3 hours for three ECO rounds (the third, for
+two hold endpoints, ran its antenna repair three times), and 6 minutes for
+the final stage and views. The whole sign-off run takes about 40 minutes
+more, and the own checks about 15. Run nothing else beside it: two sign-off
+runs and the extra DRC together exhausted the machine's 47 GB.
 
 `build/` holds every product and is not committed; a stage reruns when the
 content of its inputs changes. The hand-off views are written to
