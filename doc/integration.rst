@@ -265,12 +265,12 @@ The chip takes over the items below, which the block does not cover.
 - The kit's extra DRC rules, which the sign-off run leaves out for a design
   of over 10,000 cells. ``make extra-drc`` runs the kit's deck with them on
   the GDS, density aside; on the release GDS (run 035) it had not
-  ended at this revision. The 29 tables that had ended found no marker, and
-  the deck of extra rules had not ended; on run 029's GDS it ran 2 hours 45
-  minutes without ending. There, the off-grid table marked the edge SRAMs'
-  own Metal1 pins (2,048 markers along their pin rows, inside the kit's
-  cell, which the block cannot change). The chip's own run of the deck must
-  cover the block until run 035 is recorded.
+  ended at this revision. Of its 37 tables, 36 had ended, and their only
+  markers were 2,048 ``metal1_pin_Offgrid`` on the edge SRAMs' own Metal1
+  pins, along their pin rows inside the kit's cell, which the block cannot
+  change. The angle table and the deck of extra rules had not ended; on run
+  029's GDS that deck ran 2 hours 45 minutes without ending. The chip's own
+  run of the deck must cover the block until run 035 is recorded.
 - DRC and LVS inside the SRAMs, which sign-off treats as black boxes.
 - The reset bound. The block holds the path from ``rst_n`` and ``presetn``
   to the first synchronizer stage to one core period (8.417 ns) without

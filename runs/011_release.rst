@@ -159,10 +159,12 @@ Run 035: the kit's extra DRC rules
 ----------------------------------
 
 ``make extra-drc`` (the kit's ``run_drc.py --mp=3 --no_density``, niced,
-beside runs 032 to 034) on run 032's GDS started at 13:43. When this record
-was written, 29 tables had ended with no marker, and eight (angle, copper
-pillar, forbidden, LBE, MIM, off-grid, pin, ViaN) and the deck of extra rules
-(``sg13g2_maximal``) had not.
+beside runs 032 to 034) on run 032's GDS started at 13:43. At 15:52, 36 of
+the 37 tables had ended. Their only markers were 2,048 ``metal1_pin_Offgrid``
+in the off-grid table, which the summary places inside the edge SRAMs'
+outlines (kit cell ``RM_IHPSG13_1P_512x64_c2_bm_bist``, open, the kit's).
+The angle table and the deck of extra rules (``sg13g2_maximal``) had not
+ended.
 A trial on run 029's GDS the same day ended every table but that deck in 2
 hours 10 minutes, on 6 cores beside the flow, and was stopped after 2 hours
 45 minutes with the deck still running; its only markers were 2,048

@@ -43,7 +43,7 @@ layout, with the run that measured it.
 | Port registers' clock skew | within 0.5 ns of their mean | 0.208 ns slow, 0.137 ns typical, 0.105 ns fast | sign-off, 034 |
 | Router violations, antennas | none | 0 violations, 0 antenna nets | sign-off, 034 |
 | DRC, LVS | clean | 0 markers in 590 rules, LVS pass | sign-off, 034 |
-| DRC, the kit's extra rules | clean | not finished: when this was written, 29 of its tables had ended with no marker; eight (angle, copper pillar, forbidden, LBE, MIM, off-grid, pin, ViaN) and the deck of extra rules had not. On run 029's GDS the off-grid table marked only the edge SRAMs' own Metal1 pins, inside the kit's cell | `make extra-drc`, 035 |
+| DRC, the kit's extra rules | clean | not finished: when this was written, 36 of its 37 tables had ended, and their only markers were 2,048 `metal1_pin_Offgrid` on the edge SRAMs' own Metal1 pins, inside the kit's cell (open, the kit's); the angle table and the deck of extra rules had not ended | `make extra-drc`, 035 |
 | Static IR drop at peak power | 1.6% per rail (2% at 1.25 x peak) | 3.38 mV on VDD, 4.87 mV on VSS (0.26%, 0.37%); 0.32% and 0.46% at 1.25 x peak | sign-off, 034 |
 | Current density at 1.25 x peak | under 70% of the LEF limit | worst 25.3% (VDD) and 26.8% (VSS), Metal1 rails; straps and vias 7.0% or less; keep-out ring segments 0.5% or less | `scripts/check_current_density.py`, 032 |
 | Power, dense band, fast corner | none set | 142.6 mW (window of the sustained run) | sign-off, 034 |
@@ -78,8 +78,9 @@ Open:
 
 - The uninterrupted release run and the `v1.0` tag (above).
 - The kit's extra DRC rules: `make extra-drc` on the release GDS (run 035)
-  had not ended when this was written; its deck of extra rules ran for 2
-  hours 45 minutes on run 029's GDS without ending.
+  had not ended when this was written (36 of 37 tables done, markers only
+  inside the kit's edge SRAM cell); its deck of extra rules ran for 2 hours
+  45 minutes on run 029's GDS without ending.
 - The flow writes timing models without OCV (`write_timing_model` ignores
   the derates); `make views-ocv` adds the derated models after the flow, so
   `make final` alone does not write them yet.
