@@ -46,15 +46,29 @@ VIEWS := $(FLOW_BUILD)/views
 .PHONY: prove-mutants report-cells
 
 # Everything from a clean checkout to GDS and the views, the whole sign-off
-# run and the own checks. Each part runs even if an earlier one fails.
+# run, the derated timing models and their check, and the own checks. The
+# models are written and checked beside the sign-off run (a few GB of flat
+# timing sessions); their output goes to build/signoff-model.log. Each part
+# runs even if an earlier one fails.
 signoff: final
 	status=0; \
+	$(MAKE) signoff-model > build/signoff-model.log 2>&1 & model=$$!; \
 	$(MAKE) signoff-run || status=1; \
+	wait $$model || { echo "timing models FAILED"; status=1; }; \
+	echo "--- build/signoff-model.log"; tail -n 40 build/signoff-model.log; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
+# Jobs of the sign-off run; the flow's THREADS stay pinned at 8
+SIGNOFF_JOBS ?= 12
 signoff-run:
-	signoff run $(CONFIG) -D flow=$(FLOW_BUILD) --out build/signoff/full -j $(THREADS)
+	signoff run $(CONFIG) -D flow=$(FLOW_BUILD) --out build/signoff/full -j $(SIGNOFF_JOBS)
+
+# The derated models from the views as built, then their check
+.PHONY: signoff-model
+signoff-model:
+	$(MAKE) views-ocv
+	$(MAKE) check-timing-model
 
 own-checks:
 	status=0; \
