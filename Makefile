@@ -130,34 +130,65 @@ doc-pins: $(FLOW_BUILD)/final.odb
 	    $(if $(DOC_PINS_IR_NAME),--ir-name "$(DOC_PINS_IR_NAME)") --out doc/integration_pins.rst
 
 # The kit's DRC deck with its extra rules on the final GDS, outside the
-# sign-off run (about an hour on this die), and its markers by rule and cell.
-# Density is left to the chip, which draws the fill. Markers inside the
-# kit's SRAM layouts are listed as open; any other marker fails.
+# sign-off run, and its markers by rule and cell. Density is left to the
+# chip, which draws the fill. Markers inside the kit's SRAM layouts are
+# listed as open; any other marker fails. Both parts read the GDS as built
+# and never rebuild it.
+#   extra-drc-tables   the deck's 37 tables through the kit's runner, three
+#                      at a time (about two hours on this die)
+#   extra-drc-maximal  the deck of extra rules (sg13g2_maximal), which on the
+#                      whole die runs on one core for an estimated ten hours,
+#                      in 4 x 2 tiles with a 60 um halo (about two hours)
 EXTRA_DRC_OUT   ?= build/extra_drc
 EXTRA_DRC_PARTS ?= 3
 EXTRA_DRC_CORES ?= 0-5
+EXTRA_DRC_TILES ?= --cols 4 --rows 2 --jobs 8
 KIT_DRC         := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
 KIT_CELLS       := --kit-cell RM_IHPSG13_1P_512x64_c2_bm_bist --kit-cell RM_IHPSG13_2P_512x32_c2_bm_bist
-.PHONY: extra-drc check-extra-drc-fault
-# It reads the GDS as built and never rebuilds it.
+.PHONY: extra-drc extra-drc-tables extra-drc-maximal check-extra-drc-fault
 extra-drc:
+	status=0; \
+	$(MAKE) extra-drc-tables || status=1; \
+	$(MAKE) extra-drc-maximal || status=1; \
+	exit $$status
+
+extra-drc-tables:
 	test -f $(FLOW_BUILD)/final.gds
-	rm -rf $(EXTRA_DRC_OUT) && mkdir -p $(EXTRA_DRC_OUT)
+	rm -rf $(EXTRA_DRC_OUT)/tables && mkdir -p $(EXTRA_DRC_OUT)/tables
 	taskset -c $(EXTRA_DRC_CORES) python3 $(KIT_DRC) --path=$(abspath $(FLOW_BUILD))/final.gds \
-	    --topcell=monoceros_rast --run_dir=$(abspath $(EXTRA_DRC_OUT)) --mp=$(EXTRA_DRC_PARTS) \
-	    --no_density > $(EXTRA_DRC_OUT)/run.out 2>&1 || true
-	$(PYTHON_EXE) scripts/extra_drc_summary.py $(EXTRA_DRC_OUT) $(KIT_CELLS) \
-	    --gds $(FLOW_BUILD)/final.gds --report $(EXTRA_DRC_OUT)/summary.rpt
+	    --topcell=monoceros_rast --run_dir=$(abspath $(EXTRA_DRC_OUT))/tables --mp=$(EXTRA_DRC_PARTS) \
+	    --no_density --disable_extra_rules > $(EXTRA_DRC_OUT)/tables/run.out 2>&1 || true
+	$(PYTHON_EXE) scripts/extra_drc_summary.py $(EXTRA_DRC_OUT)/tables $(KIT_CELLS) \
+	    --gds $(FLOW_BUILD)/final.gds --report $(EXTRA_DRC_OUT)/tables/summary.rpt
+
+extra-drc-maximal:
+	test -f $(FLOW_BUILD)/final.gds
+	$(PYTHON_EXE) scripts/extra_drc_tiles.py $(FLOW_BUILD)/final.gds --out $(EXTRA_DRC_OUT)/maximal \
+	    $(EXTRA_DRC_TILES) --verbose $(KIT_CELLS)
 
 # The summary fails on a marker in the block's own cell and on a run that
 # did not end, and passes a marker in a kit cell (tests/cases/extra_drc).
+# The tiled run does the same on small layouts that
+# scripts/extra_drc_tiles_case.py writes, and fails on a tile that times out.
+TILES_CASES := build/extra_drc_tiles_cases
+TILES_RUN   := $(PYTHON_EXE) scripts/extra_drc_tiles.py --top case_top --cols 2 --rows 1 --halo 20 --jobs 2 $(KIT_CELLS)
 check-extra-drc-fault:
 	$(PYTHON) scripts/extra_drc_summary.py tests/cases/extra_drc/kit $(KIT_CELLS)
 	status=0; $(PYTHON) scripts/extra_drc_summary.py tests/cases/extra_drc/block $(KIT_CELLS) || status=$$?; \
 	    test $$status -eq 1 || { echo "summary gave $$status on a block marker, 1 expected"; exit 1; }
 	status=0; $(PYTHON) scripts/extra_drc_summary.py tests/cases/extra_drc/unfinished $(KIT_CELLS) || status=$$?; \
 	    test $$status -eq 2 || { echo "summary gave $$status on an unfinished run, 2 expected"; exit 1; }
-	@echo "check-extra-drc-fault: the summary failed on both bad inputs"
+	rm -rf $(TILES_CASES) && mkdir -p $(TILES_CASES)
+	$(PYTHON_EXE) scripts/extra_drc_tiles_case.py kit $(TILES_CASES)/kit.gds
+	$(PYTHON_EXE) scripts/extra_drc_tiles_case.py block $(TILES_CASES)/block.gds
+	$(TILES_RUN) $(TILES_CASES)/kit.gds --out $(TILES_CASES)/kit
+	grep -q "markers: 0 in the block's own drawing, 1 inside kit cells" $(TILES_CASES)/kit/summary.rpt
+	status=0; $(TILES_RUN) $(TILES_CASES)/block.gds --out $(TILES_CASES)/block || status=$$?; \
+	    test $$status -eq 1 || { echo "tiled run gave $$status on a block marker, 1 expected"; exit 1; }
+	grep -q "markers: 1 in the block's own drawing, 0 inside kit cells" $(TILES_CASES)/block/summary.rpt
+	status=0; $(TILES_RUN) $(TILES_CASES)/block.gds --out $(TILES_CASES)/timeout --timeout 2 || status=$$?; \
+	    test $$status -eq 2 || { echo "tiled run gave $$status on a timed-out tile, 2 expected"; exit 1; }
+	@echo "check-extra-drc-fault: the summary and the tiled run failed on every bad input"
 
 # Outside CI and the own checks. PROVE_OPTIONS=--mutant=wrong_constant gives
 # a mutation that must fail.
