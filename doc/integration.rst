@@ -19,8 +19,9 @@ replaces them row by row.
 ========
 
 ``make final`` writes the views below into ``build/flow/views/``, and
-``make views-ocv`` adds the derated timing models from them. Each Liberty
-model is written in a session of its own.
+``make signoff`` adds the derated timing models from them beside its
+sign-off run (``make views-ocv`` does so alone on a built layout). Each
+Liberty model is written in a session of its own.
 
 ========================  ==================================================  ===========================
 View                      Contents                                            Corner or mode
@@ -42,7 +43,7 @@ View                      Contents                                            Co
                                                                               capacitance times 0.88
 ``*_ocv.lib``             each timing model above with the OCV margins on     as the model it comes from
                           its input constraints (section 9), written by
-                          ``make views-ocv``; the models to integrate
+                          ``make signoff``; the models to integrate
 ``*.func.sdc``            block constraints as read on the final database     ``func``
 ``*.shift.sdc``           block constraints as read on the final database     ``shift``
 ========================  ==================================================  ===========================

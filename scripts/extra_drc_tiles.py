@@ -26,9 +26,11 @@ on layers that the block draws (20 um of tie growth and the 50 um rules of
 LBE, which it does not draw). Markers of the halo are dropped; they include
 the cut's own artefacts.
 
-A marker whose centre lies inside the outline of a kit cell's instance
-(``--kit-cell``, the kit's SRAM layouts) is listed with that cell as open;
-any other marker is the block's own.
+A marker that the deck finds inside a kit cell's layout (``--kit-cell``,
+the kit's SRAM layouts), in that cell or a cell below it, is listed with
+that cell as open; any other marker is the block's own, and one of those
+that lies inside a kit cell's outline is listed as drawn over it. The
+report names the cell in which the deck found each marker.
 
 ``--verbose`` runs a copy of the deck with KLayout's verbose logging
 switched on, written into the output folder; the checks are the kit's.
@@ -86,8 +88,8 @@ def kit_paths():
     return deck, default_json, rules
 
 
-def cut_tiles(gds, top, cols, rows, halo, kit_cells, out):
-    """Writes one GDS a tile; returns the tiles and the kit outlines"""
+def cut_tiles(gds, top, cols, rows, halo, kit_cells, out, write=True):
+    """Writes one GDS a tile (unless not write); returns the tiles and the kit outlines"""
     try:
         import klayout.db as kdb
     except ImportError:
@@ -112,16 +114,17 @@ def cut_tiles(gds, top, cols, rows, halo, kit_cells, out):
         for col in range(cols):
             core = (die.left + col * width, die.bottom + row * height,
                     die.left + (col + 1) * width, die.bottom + (row + 1) * height)
-            cut = kdb.DBox(*core).enlarged(halo, halo) & die
-            index = layout.clip(top_cell.cell_index(), cut)
-            cell = layout.cell(index)
             name = f"tile_{row}_{col}"
-            cell.name = name
-            options = kdb.SaveLayoutOptions()
-            options.format = "GDS2"
-            options.select_cell(index)
             path = out / f"{name}.gds"
-            layout.write(str(path), options)
+            if write:
+                cut = kdb.DBox(*core).enlarged(halo, halo) & die
+                index = layout.clip(top_cell.cell_index(), cut)
+                cell = layout.cell(index)
+                cell.name = name
+                options = kdb.SaveLayoutOptions()
+                options.format = "GDS2"
+                options.select_cell(index)
+                layout.write(str(path), options)
             tiles.append({"name": name, "gds": path, "core": core,
                           "last_col": col == cols - 1, "last_row": row == rows - 1})
     return tiles, outlines
@@ -153,8 +156,13 @@ def run_tile(tile, deck, default_json, rules, out, timeout):
     return name, "ended", seconds, ""
 
 
+def base_name(key):
+    """A cell's layout name without the database's variant or the clip's suffix"""
+    return key.split(":")[0].split("$")[0]
+
+
 def cell_placements(root, database, top):
-    """{cell key: [DCplxTrans into the top]} from the database's cell references"""
+    """{cell key: [(DCplxTrans into the top, kit cell above or None)]}"""
     import klayout.db as kdb
     cells = root.find("cells")
     if cells is None:
@@ -182,12 +190,13 @@ def cell_placements(root, database, top):
         if depth > 64:
             fail(f"{database}: references of {key} do not reach {top}")
         if key == top:
-            result = [kdb.DCplxTrans()]
+            result = [(kdb.DCplxTrans(), None)]
         else:
             if key not in parents or not parents[key]:
                 fail(f"{database}: cell {key} has no placement in {top}")
-            result = [upper * trans for parent, trans in parents[key]
-                      for upper in place(parent, depth + 1)]
+            own = base_name(key) if base_name(key) in KIT_NAMES else None
+            result = [(upper * trans, kit or own) for parent, trans in parents[key]
+                      for upper, kit in place(parent, depth + 1)]
         placements[key] = result
         return result
 
@@ -197,7 +206,7 @@ def cell_placements(root, database, top):
 
 
 def tile_markers(tile, out, outlines):
-    """{(rule, kit cell or None, x, y)} of the markers in the tile's own rectangle"""
+    """{(rule, where, found in, x, y)} of the markers in the tile's own rectangle"""
     import klayout.db as kdb
     database = out / f"{tile['name']}.lyrdb"
     try:
@@ -226,21 +235,22 @@ def tile_markers(tile, out, outlines):
         xs = [x for x, _ in points]
         ys = [y for _, y in points]
         centre = kdb.DPoint((min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2)
-        for trans in placements[cell]:
+        for trans, kit in placements[cell]:
             point = trans * centre
             x, y = round(point.x, 3), round(point.y, 3)
             inside_x = x1 <= x < x2 or (tile["last_col"] and x == x2)
             inside_y = y1 <= y < y2 or (tile["last_row"] and y == y2)
             if not (inside_x and inside_y):
                 continue
-            kit = None
-            for kit_name, kx1, ky1, kx2, ky2 in outlines:
-                if kx1 <= x <= kx2 and ky1 <= y <= ky2:
-                    kit = kit_name
-                    break
-            if kit is None and cell.split(":")[0].split("$")[0] in KIT_NAMES:
-                kit = cell.split(":")[0].split("$")[0]
-            found.add((rule, kit, x, y))
+            where = kit
+            if where is None:
+                where = "block"
+                for kit_name, kx1, ky1, kx2, ky2 in outlines:
+                    if kx1 <= x <= kx2 and ky1 <= y <= ky2:
+                        where = f"block, over {kit_name}"
+                        break
+            found_in = "top" if cell == tile["name"] else base_name(cell)
+            found.add((rule, where, found_in, x, y))
     return found
 
 
@@ -257,12 +267,16 @@ def main():
     parser.add_argument("--kit-cell", action="append", default=[])
     parser.add_argument("--verbose", action="store_true",
                         help="run a copy of the deck with KLayout's verbose logging")
+    parser.add_argument("--judge-only", action="store_true",
+                        help="judge the tiles of an earlier run in --out again, without running")
     args = parser.parse_args()
 
     deck, default_json, rules = kit_paths()
     # The deck takes relative paths from the input's folder
     args.out = args.out.resolve()
     args.gds = args.gds.resolve()
+    if args.judge_only:
+        judge_only(args)
     args.out.mkdir(parents=True, exist_ok=True)
     for old in list(args.out.glob("tile_*")) + list(args.out.glob("summary.rpt")):
         old.unlink()
@@ -290,7 +304,28 @@ def main():
             results[name] = (status, seconds, message)
             print(f"extra_drc_tiles: {name} {status} in {seconds:.0f} s {message}", flush=True)
 
-    lines = [f"gds: {args.gds}", f"deck: {deck.name} (the kit's"
+    judge(args, deck.name, tiles, outlines, results)
+
+
+def judge_only(args):
+    """Judges the tiles of an earlier run: each must have logged the deck's end"""
+    if not args.out.is_dir():
+        fail(f"{args.out} is no folder")
+    tiles, outlines = cut_tiles(args.gds, args.top, args.cols, args.rows, args.halo,
+                                set(args.kit_cell), args.out, write=False)
+    results = {}
+    for tile in tiles:
+        log = args.out / f"{tile['name']}.log"
+        text = log.read_text(errors="replace") if log.is_file() else ""
+        ended = re.search(r"DRC run for maximum ruleSet completed in ([0-9.]+) seconds", text)
+        results[tile["name"]] = (("ended", float(ended.group(1)), "") if ended
+                                 else ("failed", 0.0, f"{log.name} shows no end of the deck"))
+    deck = next(args.out.glob("sg13g2_maximal*.drc"), None)
+    judge(args, deck.name if deck else "sg13g2_maximal.drc", tiles, outlines, results)
+
+
+def judge(args, deck_name, tiles, outlines, results):
+    lines = [f"gds: {args.gds}", f"deck: {deck_name} (the kit's"
              + (", with verbose logging)" if args.verbose else ")"),
              f"tiles: {args.cols} x {args.rows}, halo {args.halo} um, one core each"]
     broken = [name for name, (status, _, _) in results.items() if status != "ended"]
@@ -308,13 +343,13 @@ def main():
     KIT_NAMES.update(args.kit_cell)
     counts = collections.Counter()
     for tile in tiles:
-        for rule, kit, _, _ in tile_markers(tile, args.out, outlines):
-            counts[(rule, kit or "block")] += 1
-    lines.append(f"{'rule':40s} {'where':40s} {'markers':>8s}")
+        for rule, where, found_in, _, _ in tile_markers(tile, args.out, outlines):
+            counts[(rule, where, found_in)] += 1
+    lines.append(f"{'rule':16s} {'where':48s} {'found in cell':32s} {'markers':>8s}")
     own = kit = 0
-    for (rule, where), count in sorted(counts.items()):
-        lines.append(f"{rule:40s} {where:40s} {count:8d}")
-        if where == "block":
+    for (rule, where, found_in), count in sorted(counts.items()):
+        lines.append(f"{rule:16s} {where:48s} {found_in:32s} {count:8d}")
+        if where.startswith("block"):
             own += count
         else:
             kit += count

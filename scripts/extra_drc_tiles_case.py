@@ -8,7 +8,9 @@ square of 0.2 x 0.2 um, under the deck's least Metal1 area (M1.d, 0.09 um2).
 ``block``: the square lies in the top cell, 10 um left of the cut between
 two tiles of a 2 x 1 run, so that it falls in the halo of the right-hand
 tile too and must count once. ``kit``: the square lies inside an instance of
-a cell named as a kit SRAM. Every other shape is a legal Metal1 square of
+a cell named as a kit SRAM. ``over``: the square lies in the top cell,
+inside the outline of that instance, as the block's own drawing over the
+kit cell. Every other shape is a legal Metal1 square of
 1 um, which gives the layout its extent. Run with $PYTHON_EXE.
 """
 
@@ -23,7 +25,7 @@ KIT_CELL = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("case", choices=["block", "kit"])
+    parser.add_argument("case", choices=["block", "kit", "over"])
     parser.add_argument("gds")
     args = parser.parse_args()
 
@@ -40,7 +42,10 @@ def main():
         kit = layout.create_cell(KIT_CELL)
         kit.shapes(metal1).insert(kdb.DBox(0, 0, 1, 1))
         kit.shapes(metal1).insert(kdb.DBox(4, 4, 5, 5))
-        kit.shapes(metal1).insert(small.moved(2, 2))
+        if args.case == "kit":
+            kit.shapes(metal1).insert(small.moved(2, 2))
+        else:
+            top.shapes(metal1).insert(small.moved(42, 42))
         top.insert(kdb.DCellInstArray(kit.cell_index(), kdb.DTrans(kdb.DVector(40, 40))))
     layout.write(args.gds)
     return 0
