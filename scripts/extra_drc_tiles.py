@@ -27,10 +27,13 @@ LBE, which it does not draw). Markers of the halo are dropped; they include
 the cut's own artefacts.
 
 A marker that the deck finds inside a kit cell's layout (``--kit-cell``,
-the kit's SRAM layouts), in that cell or a cell below it, is listed with
-that cell as open; any other marker is the block's own, and one of those
-that lies inside a kit cell's outline is listed as drawn over it. The
-report names the cell in which the deck found each marker.
+the kit's SRAM layouts), in that cell or a cell that only kit cells place
+(read from the GDS), is listed with that kit cell as open. A marker in a
+cell that both a kit cell and the block place is the kit's where it lies
+inside the outline of an instance of a kit cell that holds it. Any other
+marker is the block's own, and one of those that lies inside a kit cell's
+outline is listed as drawn over it. The report names the cell in which the
+deck found each marker.
 
 ``--verbose`` runs a copy of the deck with KLayout's verbose logging
 switched on, written into the output folder; the checks are the kit's.
@@ -65,6 +68,8 @@ SWITCHES = {
 
 
 KIT_NAMES = set()
+KIT_TREE = {}        # cell name: kit cells that hold it
+BLOCK_PLACED = set()  # cells that the top places other than through a kit cell
 
 
 def fail(message):
@@ -107,6 +112,21 @@ def cut_tiles(gds, top, cols, rows, halo, kit_cells, out, write=True):
         if instance.cell.name in kit_cells:
             box = instance.dbbox()
             outlines.append((instance.cell.name, box.left, box.bottom, box.right, box.top))
+    # Which kit cells hold each cell, and which cells the block places itself
+    for name in kit_cells:
+        kit = layout.cell(name)
+        if kit is None:
+            continue
+        for index in [kit.cell_index()] + list(kit.called_cells()):
+            KIT_TREE.setdefault(layout.cell(index).name, set()).add(name)
+    pending = [top_cell.cell_index()]
+    while pending:
+        cell = layout.cell(pending.pop())
+        for index in cell.each_child_cell():
+            child = layout.cell(index)
+            if child.name not in kit_cells and child.name not in BLOCK_PLACED:
+                BLOCK_PLACED.add(child.name)
+                pending.append(index)
     tiles = []
     width = die.width() / cols
     height = die.height() / rows
@@ -162,7 +182,7 @@ def base_name(key):
 
 
 def cell_placements(root, database, top):
-    """{cell key: [(DCplxTrans into the top, kit cell above or None)]}"""
+    """{cell key: [DCplxTrans into the top]} from the database's cell references"""
     import klayout.db as kdb
     cells = root.find("cells")
     if cells is None:
@@ -190,13 +210,12 @@ def cell_placements(root, database, top):
         if depth > 64:
             fail(f"{database}: references of {key} do not reach {top}")
         if key == top:
-            result = [(kdb.DCplxTrans(), None)]
+            result = [kdb.DCplxTrans()]
         else:
             if key not in parents or not parents[key]:
                 fail(f"{database}: cell {key} has no placement in {top}")
-            own = base_name(key) if base_name(key) in KIT_NAMES else None
-            result = [(upper * trans, kit or own) for parent, trans in parents[key]
-                      for upper, kit in place(parent, depth + 1)]
+            result = [upper * trans for parent, trans in parents[key]
+                      for upper in place(parent, depth + 1)]
         placements[key] = result
         return result
 
@@ -235,20 +254,26 @@ def tile_markers(tile, out, outlines):
         xs = [x for x, _ in points]
         ys = [y for _, y in points]
         centre = kdb.DPoint((min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2)
-        for trans, kit in placements[cell]:
+        name = base_name(cell) if cell != tile["name"] else None
+        holders = KIT_TREE.get(name, set())
+        for trans in placements[cell]:
             point = trans * centre
             x, y = round(point.x, 3), round(point.y, 3)
             inside_x = x1 <= x < x2 or (tile["last_col"] and x == x2)
             inside_y = y1 <= y < y2 or (tile["last_row"] and y == y2)
             if not (inside_x and inside_y):
                 continue
-            where = kit
-            if where is None:
+            over = [kit_name for kit_name, kx1, ky1, kx2, ky2 in outlines
+                    if kx1 <= x <= kx2 and ky1 <= y <= ky2]
+            if holders and name not in BLOCK_PLACED:
+                where = sorted(holders)[0] if len(holders) == 1 else (
+                    over[0] if over and over[0] in holders else " or ".join(sorted(holders)))
+            elif holders and over and over[0] in holders:
+                where = over[0]
+            elif over:
+                where = f"block, over {over[0]}"
+            else:
                 where = "block"
-                for kit_name, kx1, ky1, kx2, ky2 in outlines:
-                    if kx1 <= x <= kx2 and ky1 <= y <= ky2:
-                        where = f"block, over {kit_name}"
-                        break
             found_in = "top" if cell == tile["name"] else base_name(cell)
             found.add((rule, where, found_in, x, y))
     return found
