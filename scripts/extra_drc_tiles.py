@@ -67,6 +67,7 @@ SWITCHES = {
 }
 
 
+ORIENTATION = re.compile(r"^[rm](0|45|90|135|180|225|270|315)$")
 KIT_NAMES = set()
 KIT_TREE = {}        # cell name: kit cells that hold it
 BLOCK_PLACED = set()  # cells that the top places other than through a kit cell
@@ -181,46 +182,60 @@ def base_name(key):
     return key.split(":")[0].split("$")[0]
 
 
-def cell_placements(root, database, top):
-    """{cell key: [DCplxTrans into the top]} from the database's cell references"""
+def cell_placements(root, database, tile_gds, top):
+    """{cell key: [DCplxTrans into the top]} for each cell of the database
+
+    The database names one example placement of each cell; the placements
+    are read from the tile's GDS instead, every one of them. A cell variant
+    of the database that names an orientation (such as m90) keeps the
+    placements of that orientation; one of another kind (a number) keeps
+    them all, which can place a marker where there is none but never
+    misses one.
+    """
     import klayout.db as kdb
     cells = root.find("cells")
     if cells is None:
         fail(f"{database} has no cells section")
-    parents = {}
+    keys = {}
     for cell in cells.findall("cell"):
         name = cell.findtext("name")
-        variant = cell.findtext("variant") or ""
-        key = f"{name}:{variant}" if variant else name
-        refs = []
-        for ref in cell.findall("references/ref"):
-            parent = ref.findtext("parent")
-            trans = ref.findtext("trans")
-            if not parent or not trans:
-                fail(f"{database}: a reference of {key} without parent or placement")
-            refs.append((parent, kdb.DCplxTrans.from_s(trans)))
-        parents[key] = refs
-    if top not in parents:
-        fail(f"{database}: no cell {top}")
+        variant = (cell.findtext("variant") or "").strip()
+        if not name:
+            fail(f"{database}: a cell without a name")
+        keys[f"{name}:{variant}" if variant else name] = (name, variant)
+    layout = kdb.Layout()
+    layout.read(str(tile_gds))
+    top_cell = layout.cell(top)
+    if top_cell is None:
+        fail(f"{tile_gds} has no cell {top}")
+    wanted = {}
+    for name, _ in keys.values():
+        if name == top:
+            continue
+        cell = layout.cell(name)
+        if cell is None:
+            fail(f"{database}: cell {name} is not in {tile_gds.name}")
+        wanted[cell.cell_index()] = name
+    found = collections.defaultdict(list)
+    if wanted:
+        walk = kdb.RecursiveInstanceIterator(layout, top_cell)
+        walk.targets = list(wanted)
+        while not walk.at_end():
+            index = walk.inst_cell().cell_index()
+            if index in wanted:
+                found[wanted[index]].append(walk.dtrans() * walk.inst_dtrans())
+            walk.next()
     placements = {}
-
-    def place(key, depth=0):
-        if key in placements:
-            return placements[key]
-        if depth > 64:
-            fail(f"{database}: references of {key} do not reach {top}")
-        if key == top:
-            result = [kdb.DCplxTrans()]
-        else:
-            if key not in parents or not parents[key]:
-                fail(f"{database}: cell {key} has no placement in {top}")
-            result = [upper * trans for parent, trans in parents[key]
-                      for upper in place(parent, depth + 1)]
-        placements[key] = result
-        return result
-
-    for key in parents:
-        place(key)
+    for key, (name, variant) in keys.items():
+        if name == top:
+            placements[key] = [kdb.DCplxTrans()]
+            continue
+        every = found[name]
+        if ORIENTATION.match(variant):
+            every = [trans for trans in every if trans.to_s().split()[0] == variant]
+        if not every:
+            fail(f"{database}: no placement of cell {key} in {tile_gds.name}")
+        placements[key] = every
     return placements
 
 
@@ -237,7 +252,7 @@ def tile_markers(tile, out, outlines):
     items = root.find("items")
     if items is None:
         fail(f"{database} has no items section")
-    placements = cell_placements(root, database, tile["name"])
+    placements = cell_placements(root, database, out / f"{tile['name']}.gds", tile["name"])
     x1, y1, x2, y2 = tile["core"]
     found = set()
     for item in items.findall("item"):
