@@ -169,8 +169,9 @@ extra-drc-maximal:
 # The summary fails on a marker in the block's own cell and on a run that
 # did not end, and passes a marker in a kit cell (tests/cases/extra_drc).
 # The tiled run does the same on small layouts that
-# scripts/extra_drc_tiles_case.py writes, fails on the block's own drawing
-# over a kit cell, and fails on a tile that times out.
+# scripts/extra_drc_tiles_case.py writes, counts a marker of a cell at each
+# of its placements, fails on the block's own drawing over a kit cell, and
+# fails on a tile that times out.
 TILES_CASES := build/extra_drc_tiles_cases
 TILES_RUN   := $(PYTHON_EXE) scripts/extra_drc_tiles.py --top case_top --cols 2 --rows 1 --halo 20 --jobs 2 $(KIT_CELLS)
 check-extra-drc-fault:
@@ -183,6 +184,7 @@ check-extra-drc-fault:
 	$(PYTHON_EXE) scripts/extra_drc_tiles_case.py kit $(TILES_CASES)/kit.gds
 	$(PYTHON_EXE) scripts/extra_drc_tiles_case.py block $(TILES_CASES)/block.gds
 	$(PYTHON_EXE) scripts/extra_drc_tiles_case.py over $(TILES_CASES)/over.gds
+	$(PYTHON_EXE) scripts/extra_drc_tiles_case.py many $(TILES_CASES)/many.gds
 	$(TILES_RUN) $(TILES_CASES)/kit.gds --out $(TILES_CASES)/kit
 	grep -q "markers: 0 in the block's own drawing, 1 inside kit cells" $(TILES_CASES)/kit/summary.rpt
 	status=0; $(TILES_RUN) $(TILES_CASES)/block.gds --out $(TILES_CASES)/block || status=$$?; \
@@ -191,6 +193,9 @@ check-extra-drc-fault:
 	status=0; $(TILES_RUN) $(TILES_CASES)/over.gds --out $(TILES_CASES)/over || status=$$?; \
 	    test $$status -eq 1 || { echo "tiled run gave $$status on a marker over a kit cell, 1 expected"; exit 1; }
 	grep -q "block, over RM_IHPSG13_1P_512x64_c2_bm_bist" $(TILES_CASES)/over/summary.rpt
+	status=0; $(TILES_RUN) $(TILES_CASES)/many.gds --out $(TILES_CASES)/many || status=$$?; \
+	    test $$status -eq 1 || { echo "tiled run gave $$status on a cell placed three times, 1 expected"; exit 1; }
+	grep -q "markers: 3 in the block's own drawing, 0 inside kit cells" $(TILES_CASES)/many/summary.rpt
 	status=0; $(TILES_RUN) $(TILES_CASES)/block.gds --out $(TILES_CASES)/timeout --timeout 2 || status=$$?; \
 	    test $$status -eq 2 || { echo "tiled run gave $$status on a timed-out tile, 2 expected"; exit 1; }
 	@echo "check-extra-drc-fault: the summary and the tiled run failed on every bad input"

@@ -10,7 +10,9 @@ two tiles of a 2 x 1 run, so that it falls in the halo of the right-hand
 tile too and must count once. ``kit``: the square lies inside an instance of
 a cell named as a kit SRAM. ``over``: the square lies in the top cell,
 inside the outline of that instance, as the block's own drawing over the
-kit cell. Every other shape is a legal Metal1 square of
+kit cell. ``many``: the square lies in a cell of the block that the top
+places three times, twice in the left-hand tile and once in the right-hand
+one, and must count three times. Every other shape is a legal Metal1 square of
 1 um, which gives the layout its extent. Run with $PYTHON_EXE.
 """
 
@@ -25,7 +27,7 @@ KIT_CELL = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("case", choices=["block", "kit", "over"])
+    parser.add_argument("case", choices=["block", "kit", "over", "many"])
     parser.add_argument("gds")
     args = parser.parse_args()
 
@@ -38,6 +40,12 @@ def main():
     small = kdb.DBox(0, 0, 0.2, 0.2)
     if args.case == "block":
         top.shapes(metal1).insert(small.moved(90, 50))
+    elif args.case == "many":
+        cell = layout.create_cell("case_cell")
+        cell.shapes(metal1).insert(kdb.DBox(0, 0, 1, 1))
+        cell.shapes(metal1).insert(small.moved(2, 2))
+        for x in (20, 60, 150):
+            top.insert(kdb.DCellInstArray(cell.cell_index(), kdb.DTrans(kdb.DVector(x, 50))))
     else:
         kit = layout.create_cell(KIT_CELL)
         kit.shapes(metal1).insert(kdb.DBox(0, 0, 1, 1))
