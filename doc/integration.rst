@@ -264,14 +264,18 @@ The chip takes over the items below, which the block does not cover.
   the SRAM wrappers and reach no port, and the SRAMs are not on the scan
   chains, so the block offers no access for a memory test as built.
 - The kit's extra DRC rules, which the sign-off run leaves out for a design
-  of over 10,000 cells. ``make extra-drc`` runs the kit's deck with them on
-  the GDS, density aside; on the release GDS (run 035) it had not
-  ended at this revision. Of its 37 tables, 36 had ended, and their only
-  markers were 2,048 ``metal1_pin_Offgrid`` on the edge SRAMs' own Metal1
-  pins, along their pin rows inside the kit's cell, which the block cannot
-  change. The angle table and the deck of extra rules had not ended; on run
-  029's GDS that deck ran 2 hours 45 minutes without ending. The chip's own
-  run of the deck must cover the block until run 035 is recorded.
+  of over 10,000 cells. ``make extra-drc`` runs them on the GDS, density
+  aside, in two parts: the deck's 37 tables through the kit's runner, and
+  its deck of extra rules (``sg13g2_maximal``) in 4 x 2 tiles with a 60 um
+  halo, since on the whole die that deck runs on one core for an estimated
+  ten hours (about two minutes for each of its 316 growth steps). On the
+  release GDS (runs 035 and 037) the only markers lie inside the kit's SRAM
+  layouts, which the block cannot change: 2,048 ``metal1_pin_Offgrid`` on
+  the edge SRAMs' Metal1 pin rows (``RM_IHPSG13_1P_512x64_c2_bm_bist``),
+  and 14 ``M2.c1`` (Metal2 end-cap enclosure of Via1) in the row decoder
+  cell ``RM_IHPSG13_2P_ROWDEC7`` of six of the eight two-port SRAMs
+  (``RM_IHPSG13_2P_512x32_c2_bm_bist``). The chip's own run of the deck
+  meets them again.
 - DRC and LVS inside the SRAMs, which sign-off treats as black boxes.
 - The reset bound. The block holds the path from ``rst_n`` and ``presetn``
   to the first synchronizer stage to one core period (8.417 ns) without
