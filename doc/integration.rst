@@ -9,9 +9,13 @@ and its APB slave at 50 MHz on ``pclk``. The ports, streams, registers and
 resets are specified in the interface specification, and the function in the
 plan.
 
-The figures below come from the release layout: run 032, ``make signoff``
-from a clean checkout of commit ``2fbd5fe``, and run 034, the release
-sign-off run on that layout, which ended in SIGNOFF PASS with nothing open.
+The figures below come from the release layout of release 1.0. Run 036,
+``make signoff`` from a clean checkout of commit ``6f74fee``, built it and
+signed it off (SIGNOFF PASS, with the derated timing models' check and the
+own checks passing). It is the layout that run 032 had built from
+``2fbd5fe`` (the same DEF, and a GDS that compares equal), on which run 034,
+the release sign-off run, ended in SIGNOFF PASS with nothing open; run 036
+gave the same figures.
 Every table of figures names the run that made it, so that a later layout
 replaces them row by row.
 
@@ -320,7 +324,9 @@ them. ``MODEL_PLAIN=1`` checks the flow's models instead.
 The largest differences, model minus netlist, are given below in ns, from
 the check on the views of the release layout (run 032), made after that run
 by ``make views-ocv`` and ``make check-timing-model`` (with
-``MODEL_PLAIN=1`` for the flow's models).
+``MODEL_PLAIN=1`` for the flow's models). In run 036, ``make signoff``
+wrote the derated models from its own views, whose models equal run 032's,
+and checked them with the same differences.
 
 =============  =======  ===========  ==========  =======  ======  =======
 Models         Corner   Input setup  Input hold  Outputs  Resets  Verdict

@@ -5,7 +5,58 @@ Runs 036 and 037: the release run, and the extra DRC
 Run 036: ``make signoff`` from a clean checkout
 -----------------------------------------------
 
-@@RUN036@@
+Commit ``6f74fee`` has the flow, RTL, constraints, bench, model and
+sign-off configuration of ``2fbd5fe`` (run 032), the figures recorded from
+run 032's layout (``af5af3e``), and a ``make signoff`` that also writes the
+derated timing models and checks them beside the sign-off run, whose jobs
+(12) are set apart from the flow's pinned 8 threads.
+
+It was cloned into an empty folder with ``build/`` linked to an empty
+folder, and ``make signoff`` ran from 16:27:20 to 21:23:07 UTC with status
+0, uninterrupted, with nothing taken from an earlier build. Beside its flow
+stages ran, at the lowest priority, the CI run of ``6f74fee`` and
+``0539d9f`` and the extra DRC of run 037; nothing ran beside its sign-off
+step.
+
+=============================  ===========  ========
+Stage                          Ended (UTC)  Took
+=============================  ===========  ========
+synthesis, floorplan, grid     16:29:12     2 min
+placement                      16:38:09     9 min
+clock tree                     16:42:25     4 min
+global route                   16:45:03     3 min
+detailed route                 17:38:37     54 min
+ECO rounds 1, 2 and 3          20:33:33     2 h 55 min (83, 13 and 79 min)
+final stage and views          20:39:29     6 min
+sign-off run (models beside)   21:12:51     33 min
+own checks                     21:23:07     10 min
+=============================  ===========  ========
+
+The layout is run 032's. Every stage report in ``build/flow/reports/``
+equals run 032's byte for byte except the global router's run time
+(30 s against 28 s), ``final.def`` is the same, and ``final.gds`` compares
+equal to run 032's in KLayout's layout compare (348 cells, 36 layers; the
+files differ in their time stamps). The same compare gives not equal
+against an older layout. The views differ from run 032's only in the GDS
+and in the SPEF's date line.
+
+**Sign-off.** SIGNOFF PASS, 29 checks passed (``runs/036_signoff.txt``).
+``lock`` did not apply, since the locked limits were not at hand in the
+clean checkout; every figure equals run 034's: setup +0.428 ns, hold
++0.076 ns (fast), port skew 0.208 / 0.137 / 0.105 ns, clock pin slew
+65.7 ps, power 142.6 mW, IR drop 3.38 and 4.87 mV, 3,092 excepted
+endpoints, and ``record`` passed 20 of 20 against ``runs/signoff.csv``.
+
+**Timing models.** The derated models were written from the views, and
+the check passed at every corner; the largest differences, model minus
+netlist, were -0.006 ns on setup and +0.005 ns on hold at the slow corner,
+both at ``span_data[102]``.
+
+**Own checks.** All passed: four-state reset, lane activity, scan flush
+(8 chains, 10,722 flops), floorplan rules on the routed layout (52.9%
+utilization), current density (worst 25.3% on VDD and 26.8% on VSS,
+Metal1 rails) and TopMetal2 spacing.
+
 
 Run 037: the kit's extra DRC rules to their end
 -----------------------------------------------

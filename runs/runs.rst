@@ -49,6 +49,8 @@ Run   Commit     Stage reached   WNS (ns)   TNS (ns)   Hold    Overflow  DRC    
 033   2fbd5fe    sign-off        +0.428     0.0        +0.076  0         0      1,391,296     ``011_release.rst``
 034   af5af3e    sign-off        +0.428     0.0        +0.076  0         0      1,391,296     ``011_release.rst``
 035   af5af3e    extra DRC       n/a        n/a        n/a     n/a       n/a    n/a           ``011_release.rst``
+036   6f74fee    sign-off        +0.428     0.0        +0.076  0         0      1,391,296     ``012_release.rst``
+037   7299e81    extra DRC       n/a        n/a        n/a     n/a       n/a    n/a           ``012_release.rst``
 ====  =========  ==============  =========  =========  ======  ========  =====  ============  ======================================
 
 Hold in run 004 is the ``shift`` mode's worst hold slack at the fast corner
@@ -77,4 +79,8 @@ uninterrupted to the views but whose sign-off step was killed for lack of
 memory (its WNS is the final stage's own); run 033 is
 ``signoff run --release`` on its layout, which failed only ``record``; run
 034 is the release sign-off again after the figures were recorded from that
-layout; and run 035 is ``make extra-drc`` on its GDS.
+layout; and run 035 is ``make extra-drc`` on its GDS. Run 036 is the
+release run, ``make signoff`` from a clean checkout of ``6f74fee`` with
+nothing taken from an earlier build, whose layout is run 032's; run 037 is
+the kit's angle table and its deck of extra rules (in tiles) on that
+layout's GDS.

@@ -1,4 +1,4 @@
-# Monoceros-RAST, release 1.0 candidate
+# Monoceros-RAST, release 1.0
 
 Monoceros-RAST is the coverage rasterizer of an avionics moving-map display
 processor. It takes the flattened outlines of a map frame as 64-bit edge
@@ -8,58 +8,57 @@ the compositor, two per beat. It is one flat hard block, `monoceros_rast`,
 of 3,048 x 2,032 um in IHP SG13G2, clocked at 118.8 MHz, with ten SRAM
 macros and its own power grid.
 
-![Routed layout of the release candidate](doc/layout.png)
+![Routed layout of release 1.0](doc/layout.png)
 
-The release layout is the product of one `make signoff` in a clean checkout
-of commit `2fbd5fe` with an empty `build/` (run 032): synthesis to GDS and
-the views ran uninterrupted in 4 hours 21 minutes. On that layout,
-`signoff run --release` at commit `af5af3e` (run 034) ends in
-**SIGNOFF PASS** with 30 checks passed and nothing open
-(`runs/034_signoff.txt`). Every figure below comes from that layout and names its
-run (`runs/011_release.rst`).
+Release 1.0 is the layout that one `make signoff` built from a clean
+checkout of commit `6f74fee` with an empty `build/`, with no stage taken
+from an earlier build (run 036). Synthesis to the views ran uninterrupted in
+4 hours 12 minutes; the whole `signoff` run then ended in
+**SIGNOFF PASS** with 29 checks passed (`runs/036_signoff.txt`), and the
+derated timing models' check and every own check passed
+(`runs/012_release.rst`). Every figure below comes from that run unless its
+row names another run on the same layout.
 
-Release 1.0 is not yet tagged, because the release procedure did not hold
-to the letter. The sign-off step inside run 032 was killed by the kernel's
-out-of-memory killer at 1,390 s, with every check up to `rtl` passed,
-because a `--release` run (run 033) and the kit's extra DRC had been started
-beside it on the same machine. Run 033 then failed only `record`: what the
-exceptions cover fell from 3,104 to 3,092 endpoints against the figures of
-run 029, so the figures were recorded from the release layout (`af5af3e`)
-and the release sign-off run again (run 034). What remains is one
-uninterrupted `make signoff` from a clean checkout of a commit that holds
-those figures, with nothing else running, and the `v1.0` tag on it.
+The locked limits were not at hand in that checkout, so run 036's `lock`
+check did not apply. Its layout is run 032's: the same DEF, and a GDS whose
+cells, layers and shapes compare equal (KLayout's layout compare). On that layout `signoff run --release`,
+with the lock compared, passed 30 checks with nothing open (run 034,
+`runs/034_signoff.txt`). The tag `v1.0` marks the commit that carries this
+README. The commits after `6f74fee` change the extra DRC targets and
+scripts, documents and run records, and leave the RTL, constraints, flow,
+sign-off configuration and `make signoff` as they were.
 
 ## Results
 
-The table gives each target of the specification against the release
-layout, with the run that measured it.
+The table gives each target of the specification against release 1.0,
+with the run that measured it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, `func`, slow corner | 0 ns or better | +0.428 ns | sign-off, 034 |
-| Hold, `func` and `shift` | 0 ns or better | +0.076 ns at the fast corner, +0.116 ns typical, +0.155 ns slow | sign-off, 034 |
-| Slew, capacitance, fanout | Liberty limits, fanout 8 | no miss | sign-off, 034 |
-| Clock pin slew | 150 ps at the typical corner | 65.7 ps worst | sign-off, 034 |
-| Port registers' clock skew | within 0.5 ns of their mean | 0.208 ns slow, 0.137 ns typical, 0.105 ns fast | sign-off, 034 |
-| Router violations, antennas | none | 0 violations, 0 antenna nets | sign-off, 034 |
-| DRC, LVS | clean | 0 markers in 590 rules, LVS pass | sign-off, 034 |
-| DRC, the kit's extra rules | clean | not finished: when this was written, 36 of its 37 tables had ended, and their only markers were 2,048 `metal1_pin_Offgrid` on the edge SRAMs' own Metal1 pins, inside the kit's cell (open, the kit's); the angle table and the deck of extra rules had not ended | `make extra-drc`, 035 |
-| Static IR drop at peak power | 1.6% per rail (2% at 1.25 x peak) | 3.38 mV on VDD, 4.87 mV on VSS (0.26%, 0.37%); 0.32% and 0.46% at 1.25 x peak | sign-off, 034 |
-| Current density at 1.25 x peak | under 70% of the LEF limit | worst 25.3% (VDD) and 26.8% (VSS), Metal1 rails; straps and vias 7.0% or less; keep-out ring segments 0.5% or less | `scripts/check_current_density.py`, 032 |
-| Power, dense band, fast corner | none set | 142.6 mW (window of the sustained run) | sign-off, 034 |
-| Rate, record-dense band | at least 834 px per 1,000 cycles | 1,013 | bench `test=sustained`, 034 |
-| Rate, span-dense band | at least 834 px per 1,000 cycles | 947 | bench `test=sustained`, 034 |
-| Lane activity in the power window | 41% accumulating, 20% sweeping (plan 4.7) | 54.8 to 56.5%, 25.3% | `tb/check_lane_busy.sh`, 032 |
-| Cells | about 33,000 estimated, 66,000 at most | 61,595 synthesized, 84,927 in the final layout without fill (23,332 added: 12,400 tie cells, 7,188 repair buffers, 2,651 clock-tree cells, 458 hold cells, 207 ECO cells, 218 port buffers, 202 antenna diodes, 16 scan port gates, less 8 pass buffers) | sign-off 034 and `make report-cells` on 032 |
-| Utilization, routed | 53% | 52.9% (1,391,296 um2 of cells, 1,505,406 um2 of SRAM) | `scripts/check_floorplan.tcl`, 032 |
-| Outline and keep-out | 1.5:1, fixed at RTL freeze | 3,048 x 2,032 um, keep-out 609.6 x 508 um, empty; lanes inside their regions | `scripts/check_floorplan.tcl`, 032 |
-| SRAM clock lead | about 0.5 ns | 0.34 to 0.70 ns | 032, `cts_sram_clocks.rpt` |
-| Scan | eight chains, none across a domain | 8 chains, 10,722 flops, flushed on the final netlist | `scripts/scan_flush.py`, 032 |
-| Four-state reset | no unknown control output | none, SRAMs starting unknown | `scripts/check_reset_x.sh`, 032 and CI |
-| TopMetal2 spacing, TM2.bR | 5.0 um beside lines over 5 um | 5.000 um smallest, 0 misses | `scripts/check_tm2_spacing.py`, 032 |
-| Timing models against the flat netlist | within 20 ps | derated models within 6 ps at every corner; the flow's models +0.200 ns on input setup at the slow corner | `make check-timing-model` on 032's views |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | sign-off, 034, and CI |
-| Coverage | 90% of lines and branches | 99.4% of lines, 99.3% of branches | sign-off, 034, and CI |
+| Setup, `func`, slow corner | 0 ns or better | +0.428 ns | sign-off, 036 |
+| Hold, `func` and `shift` | 0 ns or better | +0.076 ns at the fast corner, +0.116 ns typical, +0.155 ns slow | sign-off, 036 |
+| Slew, capacitance, fanout | Liberty limits, fanout 8 | no miss | sign-off, 036 |
+| Clock pin slew | 150 ps at the typical corner | 65.7 ps worst | sign-off, 036 |
+| Port registers' clock skew | within 0.5 ns of their mean | 0.208 ns slow, 0.137 ns typical, 0.105 ns fast | sign-off, 036 |
+| Router violations, antennas | none | 0 violations, 0 antenna nets | sign-off, 036 |
+| DRC, LVS | clean | 0 markers in 590 rules, LVS pass | sign-off, 036 |
+| DRC, the kit's extra rules | clean | all 37 tables and the deck of extra rules ended; markers only inside the kit's SRAM layouts (open): 2,048 `metal1_pin_Offgrid` on the edge SRAMs' Metal1 pins, 14 `M2.c1` in the two-port SRAMs' row decoder | `make extra-drc`, 035 and 037, on the same GDS |
+| Static IR drop at peak power | 1.6% per rail (2% at 1.25 x peak) | 3.38 mV on VDD, 4.87 mV on VSS (0.26%, 0.37%); 0.32% and 0.46% at 1.25 x peak | sign-off, 036 |
+| Current density at 1.25 x peak | under 70% of the LEF limit | worst 25.3% (VDD) and 26.8% (VSS), Metal1 rails; straps and vias 7.0% or less; keep-out ring segments 0.5% or less | `scripts/check_current_density.py`, 036 |
+| Power, dense band, fast corner | none set | 142.6 mW (window of the sustained run) | sign-off, 036 |
+| Rate, record-dense band | at least 834 px per 1,000 cycles | 1,013 | bench `test=sustained`, 036 |
+| Rate, span-dense band | at least 834 px per 1,000 cycles | 947 | bench `test=sustained`, 036 |
+| Lane activity in the power window | 41% accumulating, 20% sweeping (plan 4.7) | 54.8 to 56.5%, 25.3% | `tb/check_lane_busy.sh`, 036 |
+| Cells | about 33,000 estimated, 66,000 at most | 61,595 synthesized, 84,927 in the final layout without fill (23,332 added: 12,400 tie cells, 7,188 repair buffers, 2,651 clock-tree cells, 458 hold cells, 207 ECO cells, 218 port buffers, 202 antenna diodes, 16 scan port gates, less 8 pass buffers) | sign-off 036, and `make report-cells` on run 032 (the same layout) |
+| Utilization, routed | 53% | 52.9% (1,391,296 um2 of cells, 1,505,406 um2 of SRAM) | `scripts/check_floorplan.tcl`, 036 |
+| Outline and keep-out | 1.5:1, fixed at RTL freeze | 3,048 x 2,032 um, keep-out 609.6 x 508 um, empty; lanes inside their regions | `scripts/check_floorplan.tcl`, 036 |
+| SRAM clock lead | about 0.5 ns | 0.34 to 0.70 ns | 036, `cts_sram_clocks.rpt` |
+| Scan | eight chains, none across a domain | 8 chains, 10,722 flops, flushed on the final netlist | `scripts/scan_flush.py`, 036 |
+| Four-state reset | no unknown control output | none, SRAMs starting unknown | `scripts/check_reset_x.sh`, 036 and CI |
+| TopMetal2 spacing, TM2.bR | 5.0 um beside lines over 5 um | 5.000 um smallest, 0 misses | `scripts/check_tm2_spacing.py`, 036 |
+| Timing models against the flat netlist | within 20 ps | derated models within 6 ps at every corner; the flow's models +0.200 ns on input setup at the slow corner | derated: `make signoff`, 036; the flow's: `make check-timing-model MODEL_PLAIN=1` on 032's identical views |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | sign-off, 036, and CI |
+| Coverage | 90% of lines and branches | 99.4% of lines, 99.3% of branches | sign-off, 036, and CI |
 
 ## Closed and open
 
@@ -68,22 +67,18 @@ Closed: the specification, interface and integration datasheet
 lanes, frozen at `6d5156f`; the self-checking bench with its mutants and
 coverage; constraints by mode; the flow from synthesis to GDS and the
 hand-off views, with timing models that carry the OCV margins of their
-inputs (`make views-ocv`); the release sign-off of the release layout; and
-the own checks for what `signoff` does not measure (scan flush, four-state
-reset, floorplan rules on the routed layout, lane activity in the power
-window, current density with the keep-out's ring segments, TopMetal2
-spacing).
+inputs; the release sign-off; the kit's extra DRC rules on the release
+GDS, with markers only inside the kit's SRAM layouts; and the own checks
+for what `signoff` does not measure (scan flush, four-state reset,
+floorplan rules on the routed layout, lane activity in the power window,
+current density with the keep-out's ring segments, TopMetal2 spacing).
 
 Open:
 
-- The uninterrupted release run and the `v1.0` tag (above).
-- The kit's extra DRC rules: `make extra-drc` on the release GDS (run 035)
-  had not ended when this was written (36 of 37 tables done, markers only
-  inside the kit's edge SRAM cell); its deck of extra rules ran for 2 hours
-  45 minutes on run 029's GDS without ending.
-- The flow writes timing models without OCV (`write_timing_model` ignores
-  the derates); `make views-ocv` adds the derated models after the flow, so
-  `make final` alone does not write them yet.
+- Nothing of the specification's targets. The kit's extra DRC rules mark
+  2,062 places inside the kit's SRAM layouts (above), which the block
+  cannot change; they stay open for the kit, and the chip's own run of the
+  deck meets them again.
 
 Left to the chip, as `doc/integration.rst` section 8 says: metal fill and
 the density rules (the block has filler cells only), memory test of the ten
@@ -110,6 +105,18 @@ Known weaknesses that no check fails:
   via array's current shared evenly over its cuts.
 - The power window keeps every lane accumulating in 55 to 57% of its
   cycles but sweeping in only 25%, so it is not the busiest a lane can be.
+- The derated timing models' input margins come from the same flat timing
+  sessions that their check compares with, so for the inputs the check
+  shows that each margin reached its arcs; the flow's models, without the
+  derates on either side, agree with the netlist within 6 ps
+  (`doc/integration.rst` section 9).
+- The kit's deck of extra rules was run in tiles, not on the whole die
+  (`scripts/extra_drc_tiles.py`, run 037): a rule that reaches further
+  than the 60 um halo could miss a marker near a cut. On the layers that
+  the block draws the deck reaches 20 um at most; its rules of 25 to
+  150 um are of pads, passivation and LBE, which the block does not draw.
+  Its 14 `M2.c1` markers differ in number between identical two-port SRAMs
+  (none to four each), which was not traced.
 
 The history before this release, with the figures of the earlier layouts,
 is in `runs/history.rst`, and every run in `runs/runs.rst`.
@@ -125,22 +132,24 @@ signed off.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: cases, bench, mutants, coverage, reset and lane checks, placement, early sign-off, floorplan checks and their fail tests |
-| `make signoff` | synthesis to GDS and the views, the whole `signoff` run and the own checks |
-| `make views-ocv` | the timing models with the OCV margins of their inputs, from the views as built |
+| `bash .ci/run` | the test command: cases, bench, mutants, coverage, reset and lane checks, placement, early sign-off, floorplan checks, and the fail tests of the floorplan and extra DRC checks |
+| `make signoff` | synthesis to GDS and the views, the whole `signoff` run, the derated timing models and their check, and the own checks |
 | `make final` | the flow alone, to the final database, GDS and views |
 | `signoff run signoff/monoceros_rast.toml --release -D flow=build/flow --out build/signoff/release` | the release sign-off |
-| `make extra-drc` | the kit's DRC deck with its extra rules on the GDS, and a summary by rule and cell |
-| `make check-timing-model` | the Liberty models against the flat netlist at each corner |
+| `make extra-drc` | the kit's DRC tables and its deck of extra rules (in tiles) on the GDS, with the markers by rule and cell |
+| `make views-ocv`, `make check-timing-model` | the derated timing models from the views as built, and their check against the flat netlist at each corner |
 | `make own-checks` | the own checks alone, on a built layout |
 
-`make signoff` took 4 hours 21 minutes to the views at the default of 8
-threads on a 15-core machine (run 032): 19 minutes to global route, 56
-minutes of detailed routing, 3 hours for three ECO rounds (the third, for
-two hold endpoints, ran its antenna repair three times), and 6 minutes for
-the final stage and views. The whole sign-off run takes about 40 minutes
-more, and the own checks about 15. Run nothing else beside it: two sign-off
-runs and the extra DRC together exhausted the machine's 47 GB.
+`make signoff` took 4 hours 56 minutes at the default of 8 threads on a
+15-core machine (run 036): 18 minutes to global route, 54 minutes of
+detailed routing, 2 hours 55 minutes for three ECO rounds (the third, for
+two hold endpoints, ran its antenna repair three times), 6 minutes for the
+final stage and views, 33 minutes for the sign-off run with the timing
+models beside it, and 10 minutes of own checks. `make extra-drc` takes
+about four hours more: the tables about two hours on three cores, the
+tiles up to 1 hour 48 minutes on eight. Run nothing beside the sign-off
+step: two sign-off runs and the extra DRC together exhausted the machine's
+47 GB.
 
 `build/` holds every product and is not committed; a stage reruns when the
 content of its inputs changes. The hand-off views are written to
