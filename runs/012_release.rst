@@ -100,11 +100,11 @@ them lies inside a tile's own rectangle; the other 14 are in the kit's row
 decoder cell. The
 report (``runs/037_extra_drc.txt``):
 
-============  ==================================  =========================  =======
-Rule          Kit cell                            Found in cell              Markers
-============  ==================================  =========================  =======
+============  ===================================  =========================  =======
+Rule          Kit cell                             Found in cell              Markers
+============  ===================================  =========================  =======
 ``M2.c1``     ``RM_IHPSG13_2P_512x32_c2_bm_bist``  ``RM_IHPSG13_2P_ROWDEC7``  14
-============  ==================================  =========================  =======
+============  ===================================  =========================  =======
 
 ``M2.c1`` is the least Metal2 end-cap enclosure of Via1 (0.05 um). The
 markers lie at the same places of the row decoder cell, 333 and 353 um
