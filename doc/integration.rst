@@ -15,7 +15,8 @@ signed it off (SIGNOFF PASS, with the derated timing models' check and the
 own checks passing). It is the layout that run 032 had built from
 ``2fbd5fe`` (the same DEF, and a GDS that compares equal), on which run 034,
 the release sign-off run, ended in SIGNOFF PASS with nothing open; run 036
-gave the same figures.
+gave the same figures, and run 038, the release sign-off of run 036's
+build, passed with nothing open.
 Every table of figures names the run that made it, so that a later layout
 replaces them row by row.
 

@@ -57,6 +57,15 @@ both at ``span_data[102]``.
 utilization), current density (worst 25.3% on VDD and 26.8% on VSS,
 Metal1 rails) and TopMetal2 spacing.
 
+Run 038: the release sign-off on run 036's build
+------------------------------------------------
+
+``signoff run signoff/monoceros_rast.toml --release`` on run 036's build,
+with its own output folder and the locked limits compared, at commit
+``0539d9f`` (same sign-off configuration), with nothing else running, ended
+in **SIGNOFF PASS**: 30 checks passed, ``lock`` among them, and nothing
+open (``runs/038_signoff.txt``), with the same figures as run 036.
+
 
 Run 037: the kit's extra DRC rules to their end
 -----------------------------------------------

@@ -51,6 +51,7 @@ Run   Commit     Stage reached   WNS (ns)   TNS (ns)   Hold    Overflow  DRC    
 035   af5af3e    extra DRC       n/a        n/a        n/a     n/a       n/a    n/a           ``011_release.rst``
 036   6f74fee    sign-off        +0.428     0.0        +0.076  0         0      1,391,296     ``012_release.rst``
 037   7299e81    extra DRC       n/a        n/a        n/a     n/a       n/a    n/a           ``012_release.rst``
+038   0539d9f    sign-off        +0.428     0.0        +0.076  0         0      1,391,296     ``012_release.rst``
 ====  =========  ==============  =========  =========  ======  ========  =====  ============  ======================================
 
 Hold in run 004 is the ``shift`` mode's worst hold slack at the fast corner
@@ -83,4 +84,4 @@ layout; and run 035 is ``make extra-drc`` on its GDS. Run 036 is the
 release run, ``make signoff`` from a clean checkout of ``6f74fee`` with
 nothing taken from an earlier build, whose layout is run 032's; run 037 is
 the kit's angle table and its deck of extra rules (in tiles) on that
-layout's GDS.
+layout's GDS; run 038 is ``signoff run --release`` on run 036's build.

@@ -20,10 +20,11 @@ derated timing models' check and every own check passed
 row names another run on the same layout.
 
 The locked limits were not at hand in that checkout, so run 036's `lock`
-check did not apply. Its layout is run 032's: the same DEF, and a GDS whose
-cells, layers and shapes compare equal (KLayout's layout compare). On that layout `signoff run --release`,
-with the lock compared, passed 30 checks with nothing open (run 034,
-`runs/034_signoff.txt`). The tag `v1.0` marks the commit that carries this
+check did not apply. `signoff run --release` on run 036's build, with the
+lock compared, then passed 30 checks with nothing open (run 038,
+`runs/038_signoff.txt`). The layout is run 032's: the same DEF, and a GDS
+whose cells, layers and shapes compare equal (KLayout's layout compare),
+which the release sign-off of run 034 had passed as well. The tag `v1.0` marks the commit that carries this
 README. The commits after `6f74fee` change the extra DRC targets and
 scripts, documents and run records, and leave the RTL, constraints, flow,
 sign-off configuration and `make signoff` as they were.
