@@ -166,6 +166,42 @@ extra-drc-maximal:
 	$(PYTHON_EXE) scripts/extra_drc_tiles.py $(FLOW_BUILD)/final.gds --out $(EXTRA_DRC_OUT)/maximal \
 	    $(EXTRA_DRC_TILES) --verbose $(KIT_CELLS)
 
+# Each kit SRAM alone, placed once in an empty top in each orientation that
+# the block gives it, through the same tables and deck of extra rules, so that
+# a marker of the kit's layout shows without the block around it (about
+# twelve minutes on twelve cores, the four layouts side by side). Judge only with the kit
+# cells named, as for the block.
+SRAM_ALONE_OUT := build/extra_drc_sram
+SRAM_ALONE     := 1P_512x64:R0 1P_512x64:MX 2P_512x32:R0 2P_512x32:MX
+.PHONY: extra-drc-sram
+extra-drc-sram:
+	rm -rf $(SRAM_ALONE_OUT) && mkdir -p $(SRAM_ALONE_OUT)
+	for case in $(SRAM_ALONE); do \
+	    macro=RM_IHPSG13_$${case%%:*}_c2_bm_bist; name=$${case%%:*}_$${case##*:}; \
+	    $(PYTHON_EXE) scripts/extra_drc_sram_alone.py $$macro $${case##*:} $(SRAM_ALONE_OUT)/$$name.gds || exit 2; \
+	done
+	status=0; \
+	for case in $(SRAM_ALONE); do \
+	    name=$${case%%:*}_$${case##*:}; \
+	    ( mkdir -p $(SRAM_ALONE_OUT)/$$name/tables; \
+	      python3 $(KIT_DRC) --path=$(abspath $(SRAM_ALONE_OUT))/$$name.gds --topcell=sram_alone \
+	          --run_dir=$(abspath $(SRAM_ALONE_OUT))/$$name/tables --mp=2 --no_density --disable_extra_rules \
+	          > $(SRAM_ALONE_OUT)/$$name/tables/run.out 2>&1; \
+	      $(PYTHON_EXE) scripts/extra_drc_summary.py $(SRAM_ALONE_OUT)/$$name/tables $(KIT_CELLS) \
+	          --gds $(SRAM_ALONE_OUT)/$$name.gds --report $(SRAM_ALONE_OUT)/$$name/tables/summary.rpt \
+	          > /dev/null ) & \
+	    ( $(PYTHON_EXE) scripts/extra_drc_tiles.py $(SRAM_ALONE_OUT)/$$name.gds --top sram_alone \
+	          --out $(SRAM_ALONE_OUT)/$$name/maximal --cols 1 --rows 1 --halo 0 --jobs 1 $(KIT_CELLS) \
+	          > /dev/null ) & \
+	done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for case in $(SRAM_ALONE); do \
+	    name=$${case%%:*}_$${case##*:}; \
+	    echo "== $$name, tables"; tail -n +2 $(SRAM_ALONE_OUT)/$$name/tables/summary.rpt || status=2; \
+	    echo "== $$name, deck of extra rules"; grep -A100 "^rule" $(SRAM_ALONE_OUT)/$$name/maximal/summary.rpt || status=2; \
+	done; \
+	exit $$status
+
 # The summary fails on a marker in the block's own cell and on a run that
 # did not end, and passes a marker in a kit cell (tests/cases/extra_drc).
 # The tiled run does the same on small layouts that
@@ -196,6 +232,10 @@ check-extra-drc-fault:
 	status=0; $(TILES_RUN) $(TILES_CASES)/many.gds --out $(TILES_CASES)/many || status=$$?; \
 	    test $$status -eq 1 || { echo "tiled run gave $$status on a cell placed three times, 1 expected"; exit 1; }
 	grep -q "markers: 3 in the block's own drawing, 0 inside kit cells" $(TILES_CASES)/many/summary.rpt
+	status=0; $(TILES_RUN) $(TILES_CASES)/block.gds --out $(TILES_CASES)/flat --flat || status=$$?; \
+	    test $$status -eq 1 || { echo "flat tiled run gave $$status on a block marker, 1 expected"; exit 1; }
+	grep -q "markers: 1 in the block's own drawing, 0 inside kit cells" $(TILES_CASES)/flat/summary.rpt
+	grep -q "one core each, flat mode" $(TILES_CASES)/flat/summary.rpt
 	status=0; $(TILES_RUN) $(TILES_CASES)/block.gds --out $(TILES_CASES)/timeout --timeout 2 || status=$$?; \
 	    test $$status -eq 2 || { echo "tiled run gave $$status on a timed-out tile, 2 expected"; exit 1; }
 	@echo "check-extra-drc-fault: the summary and the tiled run failed on every bad input"

@@ -16,7 +16,8 @@ own checks passing). It is the layout that run 032 had built from
 ``2fbd5fe`` (the same DEF, and a GDS that compares equal), on which run 034,
 the release sign-off run, ended in SIGNOFF PASS with nothing open; run 036
 gave the same figures, and run 038, the release sign-off of run 036's
-build, passed with nothing open.
+build, passed with nothing open. Release 1.0 is named by its commits:
+``6f74fee`` for the sources of its layout and ``f5992c1`` for its records.
 Every table of figures names the run that made it, so that a later layout
 replaces them row by row.
 
@@ -274,13 +275,17 @@ The chip takes over the items below, which the block does not cover.
   its deck of extra rules (``sg13g2_maximal``) in 4 x 2 tiles with a 60 um
   halo, since on the whole die that deck runs on one core for an estimated
   ten hours (about two minutes for each of its 316 growth steps). On the
-  release GDS (runs 035 and 037) the only markers lie inside the kit's SRAM
-  layouts, which the block cannot change: 2,048 ``metal1_pin_Offgrid`` on
-  the edge SRAMs' Metal1 pin rows (``RM_IHPSG13_1P_512x64_c2_bm_bist``),
-  and 14 ``M2.c1`` (Metal2 end-cap enclosure of Via1) in the row decoder
-  cell ``RM_IHPSG13_2P_ROWDEC7`` of six of the eight two-port SRAMs
-  (``RM_IHPSG13_2P_512x32_c2_bm_bist``). The chip's own run of the deck
-  meets them again.
+  release GDS (runs 035 and 037) the only markers lie inside the SRAMs,
+  which the block cannot change. The 2,048 ``metal1_pin_Offgrid`` markers
+  on the edge SRAMs' Metal1 pin rows (``RM_IHPSG13_1P_512x64_c2_bm_bist``)
+  are the kit's layout: the macro alone, in either orientation, has 1,024 at
+  the same places (run 039, ``make extra-drc-sram``). The 14 ``M2.c1``
+  markers (Metal2 end-cap enclosure of Via1) in the row decoder cell
+  ``RM_IHPSG13_2P_ROWDEC7`` of six of the eight two-port SRAMs
+  (``RM_IHPSG13_2P_512x32_c2_bm_bist``) come from the deck's deep mode. The
+  macro alone has none, the deck's flat mode marks none on the block around
+  two of the SRAMs, and the shapes at the marked vias meet the rule (run
+  040). The chip's own run of the deck meets both again.
 - DRC and LVS inside the SRAMs, which sign-off treats as black boxes.
 - The reset bound. The block holds the path from ``rst_n`` and ``presetn``
   to the first synchronizer stage to one core period (8.417 ns) without

@@ -1,6 +1,6 @@
-===================================
-Run 003 and 004: placed timing
-===================================
+================================
+Runs 003 and 004: placed timing
+================================
 
 Run 003 placed the first full RTL at four lanes (``make place``: synthesis,
 scan swap, floorplan, power grid, global placement, scan stitching,

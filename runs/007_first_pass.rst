@@ -55,19 +55,19 @@ view, and the whole ``signoff`` run was made on that layout twice: first with
 ``--record``, before ``signoff/pending`` existed (SIGNOFF FAIL), then with the
 pending list in place (SIGNOFF OPEN, 26 checks passed, ``016_signoff.txt``).
 
-===========================  ============================================
-Sign-off check               Run 016
-===========================  ============================================
-Setup, slow, ``func``        -0.739 ns, 23 endpoints, -8.98 ns in all
-Hold, ``func`` and ``shift`` -0.332 ns slow, -0.267 ns fast, 128 to 169
-                             endpoints
-Electrical                   23 slew, 12 capacitance and 2 fanout misses
-Clock pin slew               7 pins over 150 ps at the typical corner
-Antenna                      1 net, ratio 455 of 200
-Routing, LVS                 pass
-Power, dense band            143 mW at the fast corner
-Static IR drop               3.4 mV on VDD, 4.2 mV on VSS (0.26%, 0.32%)
-===========================  ============================================
+============================  ============================================
+Sign-off check                Run 016
+============================  ============================================
+Setup, slow, ``func``         -0.739 ns, 23 endpoints, -8.98 ns in all
+Hold, ``func`` and ``shift``  -0.332 ns slow, -0.267 ns fast, 128 to 169
+                              endpoints
+Electrical                    23 slew, 12 capacitance and 2 fanout misses
+Clock pin slew                7 pins over 150 ps at the typical corner
+Antenna                       1 net, ratio 455 of 200
+Routing, LVS                  pass
+Power, dense band             143 mW at the fast corner
+Static IR drop                3.4 mV on VDD, 4.2 mV on VSS (0.26%, 0.32%)
+============================  ============================================
 
 All setup misses sit in the setup's edge input, where two nets of the
 routed design carry 405 to 435 fF against a limit of 300 fF and slews of

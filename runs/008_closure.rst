@@ -1,5 +1,5 @@
 =====================================
-Runs 018 to 022: closing the misses
+Runs 018 to 023: closing the misses
 =====================================
 
 Run 018: the ECO that was never signed off
@@ -118,8 +118,9 @@ Run 022: a second round with the resizer
 
 The second round ran the whole first-round script again: 8 delay cells, 22
 buffers on nets within 80% of a limit, ``repair_design`` and setup repair,
-387 nets routed again. The final stage then read -0.307 ns of setup (-4.4 ns in all),
-the worst path, into the setup's edge input, through one net:
+387 nets routed again. The final stage then read -0.307 ns of setup
+(-4.4 ns in all), the worst path, into the setup's edge input, through one
+net:
 
 ::
 
@@ -140,26 +141,27 @@ buffers on nets over a limit, 347 nets routed again, 0 violations, and no
 antenna net after two antenna rounds. The final stage read +0.081 ns of
 setup. The whole sign-off run on this layout, with ``--record``:
 
-===========================  ============================================
-Sign-off check               Run 023
-===========================  ============================================
-Setup, slow, ``func``        +0.081 ns
-Hold, ``func`` and ``shift`` -0.009 ns at the fast corner on one endpoint;
-                             +0.023 ns slow, +0.027 ns typical
-Electrical                   no miss
-Clock pin slew               77 ps worst, of 150 ps
-Antenna                      no net
-Routing, DRC, LVS            pass (the kit's extra rules left out)
-Power, dense band            144 mW at the fast corner
-Static IR drop               3.4 mV on VDD, 4.2 mV on VSS (0.26%, 0.32%)
-===========================  ============================================
+============================  ============================================
+Sign-off check                Run 023
+============================  ============================================
+Setup, slow, ``func``         +0.081 ns
+Hold, ``func`` and ``shift``  -0.009 ns at the fast corner on one endpoint;
+                              +0.023 ns slow, +0.027 ns typical
+Electrical                    no miss
+Clock pin slew                77 ps worst, of 150 ps
+Antenna                       no net
+Routing, DRC, LVS             pass (the kit's extra rules left out)
+Power, dense band             144 mW at the fast corner
+Static IR drop                3.4 mV on VDD, 4.2 mV on VSS (0.26%, 0.32%)
+============================  ============================================
 
 The one hold miss is ``gen_lane[0].u_lane.u_accum.merge_area[8]`` to the
 scan data pin of ``gen_lane[0].u_lane.store_capture[0][14]``, a scan path
 that one of the second round's buffers made faster after the round's hold
 plan was taken. That run ended SIGNOFF FAIL only because four rows of the
-old pending list no longer failed; with the list cut to the hold row, a
-second whole run on the same layout (``023_signoff.txt``) gave the verdict
-in the README. Own checks on this layout: scan flush of all 8 chains
-(10,722 flops), routed floorplan rules (53.1% utilization), current density
-(worst 26.9% on a VDD Metal1 rail), TopMetal2 spacing (5.000 um, 0 misses).
+old pending list no longer failed. With the list cut to the hold row, a
+second whole run on the same layout (``023_signoff.txt``) gave SIGNOFF OPEN,
+with 29 checks passed and ``slack`` open on that hold miss. Own checks on
+this layout: scan flush of all 8 chains (10,722 flops), routed floorplan
+rules (53.1% utilization), current density (worst 26.9% on a VDD Metal1
+rail), TopMetal2 spacing (5.000 um, 0 misses).

@@ -1,5 +1,5 @@
 ======================================================
-Runs 024 and 025: the hold plan's margin, a third round
+Runs 024 to 026: the hold plan's margin, a third round
 ======================================================
 
 Finding: the hold plan took only the misses

@@ -199,5 +199,5 @@ GDS at 04:38 beside the runs above. When this record was written, the
 tables it had finished held no marker except 1,024 ``metal1_pin_Offgrid``
 markers (the report's cap), all in cell ``RM_IHPSG13_1P_512x64_c2_bm_bist``,
 that is inside the kit's own edge SRAM layout, and the run had not ended.
-It is to be run to its end on the release layout; that was done in runs
-035 and 037 (``012_release.rst``).
+It is to be run to its end on the release layout, which was done in runs
+035 and 037 (``011_release.rst`` and ``012_release.rst``).

@@ -1,5 +1,5 @@
 =================================================
-Runs 031 to 033: port skew, and the release runs
+Runs 031 to 035: port skew, and the release runs
 =================================================
 
 Cause
@@ -115,9 +115,9 @@ SIGNOFF FAIL, 28 checks passed and one failed, ``record``. What the
 exceptions cover fell from 3,104 endpoints, recorded from run 029's layout,
 to 3,092; every other recorded figure lay within its 2%. The lock was not
 compared in that checkout (no locked files beside it). The figures were
-then recorded from run 032's layout (``--only placement,slack,power,routing,
-constrained,exceptions --record``, commit ``af5af3e``). Which 12 endpoints
-left the exceptions was not traced.
+then recorded from run 032's layout
+(``--only placement,slack,power,routing,constrained,exceptions --record``,
+commit ``af5af3e``). Which 12 endpoints left the exceptions was not traced.
 
 Run 034: the release sign-off
 -----------------------------
@@ -165,12 +165,14 @@ in the off-grid table, which the summary places inside the edge SRAMs'
 outlines (kit cell ``RM_IHPSG13_1P_512x64_c2_bm_bist``, open, the kit's).
 The angle table and the deck of extra rules (``sg13g2_maximal``) had not
 ended.
-A trial on run 029's GDS the same day ended every table but that deck in 2
-hours 10 minutes, on 6 cores beside the flow, and was stopped after 2 hours
-45 minutes with the deck still running; its only markers were 2,048
+
+A trial on run 029's GDS the same day ended every table but that deck in
+2 hours 10 minutes, on 6 cores beside the flow, and was stopped after
+2 hours 45 minutes with the deck still running. Its only markers were 2,048
 ``metal1_pin_Offgrid`` at the two edge SRAMs' pin rows, which the summary
 places inside the kit's cell (``scripts/extra_drc_summary.py --gds``). The
-run is to be recorded when it ends; until then the extra rules are open.
+run is to be recorded when it ends, and until then the extra rules are
+open.
 
 Timing models
 -------------

@@ -1,6 +1,6 @@
-=====================================================
-Runs 036 and 037: the release run, and the extra DRC
-=====================================================
+============================================================
+Runs 036 to 038: the release run, its sign-off and extra DRC
+============================================================
 
 Run 036: ``make signoff`` from a clean checkout
 -----------------------------------------------
@@ -66,7 +66,6 @@ with its own output folder and the locked limits compared, at commit
 in **SIGNOFF PASS**: 30 checks passed, ``lock`` among them, and nothing
 open (``runs/038_signoff.txt``), with the same figures as run 036.
 
-
 Run 037: the kit's extra DRC rules to their end
 -----------------------------------------------
 
@@ -82,12 +81,12 @@ in 2,653 s with no marker. With it, all 37 tables have ended on the
 release GDS.
 
 **Deck of extra rules, whole die.** With KLayout's verbose logging, the
-deck on the whole die showed why it had not ended in runs 029 and 035: it
-runs on one core (100% CPU with three threads given), and its latch-up
-rules grow each contact inside active in 0.21 um steps to 6 um (four rules
-of 29 steps) and each N-well tie inside the N-well in 0.1 um steps to
-20 um (200 steps). Each step is a sizing and a boolean over about 3.5
-million polygons (300,000 to 650,000 in the hierarchy), which took about
+deck on the whole die showed why it had not ended on run 029's GDS or in
+run 035. It runs on one core (100% CPU with three threads given), and its
+latch-up rules grow each contact inside active in 0.21 um steps to 6 um
+(four rules of 29 steps) and each N-well tie inside the N-well in 0.1 um
+steps to 20 um (200 steps). Each step is a sizing and a boolean over about
+3.5 million polygons (300,000 to 650,000 in the hierarchy), which took about
 two minutes. The 316 steps alone come to an estimated ten hours, longer
 than a session. The run was stopped after 50 minutes, in the first rule of
 29 steps.
@@ -105,9 +104,8 @@ The eight tiles ended in 2,679 to 6,479 s, 8 processes beside the flow.
 Each tile's results database holds 1,146 to 2,925 markers. All 6,353 in
 the tiles' top cells lie within 1 um of a cut, and all 9,153 in cells of
 the block lie in copies of cells that a cut had clipped, so that none of
-them lies inside a tile's own rectangle; the other 14 are in the kit's row
-decoder cell. The
-report (``runs/037_extra_drc.txt``):
+them lies inside a tile's own rectangle. The other 14 are in the kit's row
+decoder cell. The report (``runs/037_extra_drc.txt``) gives them below.
 
 ============  ===================================  =========================  =======
 Rule          Kit cell                             Found in cell              Markers

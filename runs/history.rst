@@ -5,8 +5,8 @@ History: the state before release 1.0
 This record keeps what the README said before release 1.0, when the
 signed-off layout was run 025's (flow of ``32ca58d``, whole sign-off run 026
 at ``c2576c2``) and the floorplan of four lanes had run to a whole sign-off
-(run 030) that failed on port skew. Release 1.0 (``runs/011_release.rst``)
-supersedes its figures.
+(run 030) that failed on port skew. Release 1.0 (``runs/011_release.rst``
+and ``runs/012_release.rst``) supersedes its figures.
 
 Status before release 1.0
 -------------------------
@@ -82,8 +82,8 @@ the kit's extra DRC rules and metal density (the flow draws no metal or
 active fill, only filler cells, so density is not judged here), the SRAMs'
 insides (black boxes in DRC and LVS), and 43 of 35,428 compare points of
 the RTL-to-netlist check, which rest on 20,000 random cycles rather than a
-proof. Memory test of the SRAMs
-is left to the chip (section 6 of ``doc/plan.rst``).
+proof. Memory test of the SRAMs is left to the chip (section 6 of
+``doc/plan.rst``).
 
 Run 025 was one ``make signoff`` in a clean checkout of ``32ca58d`` with an
 empty ``build/``, except that synthesis to detailed routing had been built a

@@ -52,36 +52,61 @@ Run   Commit     Stage reached   WNS (ns)   TNS (ns)   Hold    Overflow  DRC    
 036   6f74fee    sign-off        +0.428     0.0        +0.076  0         0      1,391,296     ``012_release.rst``
 037   7299e81    extra DRC       n/a        n/a        n/a     n/a       n/a    n/a           ``012_release.rst``
 038   0539d9f    sign-off        +0.428     0.0        +0.076  0         0      1,391,296     ``012_release.rst``
+039   f5992c1    extra DRC       n/a        n/a        n/a     n/a       n/a    n/a           ``013_sram_drc.rst``
+040   f5992c1    extra DRC       n/a        n/a        n/a     n/a       n/a    n/a           ``013_sram_drc.rst``
 ====  =========  ==============  =========  =========  ======  ========  =====  ============  ======================================
 
-Hold in run 004 is the ``shift`` mode's worst hold slack at the fast corner
-with ideal clocks. Run 016 signed off the routed database without its ECO
-(the final stage opened ``route.odb``, found by run 018). Runs 018 and 019
-are ``signoff run --only`` on the timing, electrical, clock and antenna
-checks, and run 021 a whole run stopped after its timing checks; run 020's WNS is its global route's, and run 022's the final
-stage's own timing on extracted parasitics. Runs 005 to 011 were made at
-3,030 x 2,020 um, and runs 012 on at the frozen outline of 3,048 x 2,032 um.
-Runs 006, 007 and 019 were made from the working tree before the commit
-named, with the scripts that their record describes. Run 024 is a third ECO
-round on run 023's database and ``signoff run --only`` on the timing,
-electrical and clock checks. Run 025 is ``make signoff`` from a clean
-checkout, and run 026 the whole sign-off run again on its layout with the
-figures recorded from it. Runs 027 to 029 are on the floorplan of four lanes
-(``doc/plan.rst`` section 8.2): run 027 is a set of trials at global route
-from the working tree before the commit named (the row gives the variant
-with the core reset region), run 028 a trial placement, run 029
-``make signoff`` on the flow of the commit named (its WNS and hold are the
-final stage's own, on the extraction), and run 030 the whole sign-off run on
-run 029's layout, which failed one check (port skew, 0.561 ns against
-0.5 ns). Run 031 is the clock-tree and global-route stages of ``2fbd5fe``
-on run 029's placement, with the port registers balanced. Run 032 is
-``make signoff`` from a clean checkout of ``2fbd5fe``, whose flow ran
-uninterrupted to the views but whose sign-off step was killed for lack of
-memory (its WNS is the final stage's own); run 033 is
-``signoff run --release`` on its layout, which failed only ``record``; run
-034 is the release sign-off again after the figures were recorded from that
-layout; and run 035 is ``make extra-drc`` on its GDS. Run 036 is the
-release run, ``make signoff`` from a clean checkout of ``6f74fee`` with
-nothing taken from an earlier build, whose layout is run 032's; run 037 is
-the kit's angle table and its deck of extra rules (in tiles) on that
-layout's GDS; run 038 is ``signoff run --release`` on run 036's build.
+Runs 005 to 011 were made at 3,030 x 2,020 um, and runs 012 on at the
+frozen outline of 3,048 x 2,032 um. Runs 027 to 029 are on the floorplan of
+four lanes (``doc/plan.rst`` section 8.2). Runs 006, 007 and 019 were made
+from the working tree before the commit named, with the scripts that their
+record describes.
+
+The table below adds a note to each row that needs one.
+
+========  =====================================================================
+Run       Note
+========  =====================================================================
+004       Hold is the ``shift`` mode's worst hold slack at the fast corner,
+          with ideal clocks.
+016       The routed database without its ECO was signed off, since the final
+          stage opened ``route.odb`` (found by run 018).
+018, 019  ``signoff run --only`` on the timing, electrical, clock and antenna
+          checks.
+020       WNS is the global route's.
+021       A whole sign-off run, stopped after its timing checks.
+022       WNS is the final stage's own timing on extracted parasitics.
+024       A third ECO round on run 023's database, and ``signoff run --only``
+          on the timing, electrical and clock checks.
+025       ``make signoff`` from a clean checkout.
+026       The whole sign-off run again on run 025's layout, with the figures
+          recorded from that layout.
+027       A set of trials at global route from the working tree before the
+          commit named. The row gives the variant with the core reset region.
+028       A trial placement.
+029       ``make signoff`` on the flow of the commit named. WNS and hold are
+          the final stage's own, on the extraction.
+030       The whole sign-off run on run 029's layout. It failed one check, port
+          skew (0.561 ns against 0.5 ns).
+031       The clock-tree and global-route stages of ``2fbd5fe`` on run 029's
+          placement, with the port registers balanced.
+032       ``make signoff`` from a clean checkout of ``2fbd5fe``. The flow ran
+          uninterrupted to the views, but the sign-off step was killed for
+          lack of memory. WNS is the final stage's own.
+033       ``signoff run --release`` on run 032's layout, which failed only
+          ``record``.
+034       The release sign-off again, after the figures were recorded from run
+          032's layout.
+035       ``make extra-drc`` on run 032's GDS.
+036       The release run, ``make signoff`` from a clean checkout of
+          ``6f74fee`` with nothing taken from an earlier build. Its layout is
+          run 032's.
+037       The kit's angle table and its deck of extra rules (in tiles) on the
+          GDS of run 032's layout.
+038       ``signoff run --release`` on run 036's build.
+039       The kit's tables and deck of extra rules on each SRAM alone
+          (``make extra-drc-sram``), from the working tree of the commit
+          named with the scripts that its record describes.
+040       The deck of extra rules on windows of run 032's GDS around two
+          SRAMs, in deep and flat mode, from the same working tree.
+========  =====================================================================

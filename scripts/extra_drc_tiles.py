@@ -112,7 +112,8 @@ def cut_tiles(gds, top, cols, rows, halo, kit_cells, out, write=True):
     for instance in top_cell.each_inst():
         if instance.cell.name in kit_cells:
             box = instance.dbbox()
-            outlines.append((instance.cell.name, box.left, box.bottom, box.right, box.top))
+            outlines.append((instance.cell.name, box.left, box.bottom, box.right, box.top,
+                             instance.dcplx_trans))
     # Which kit cells hold each cell, and which cells the block places itself
     for name in kit_cells:
         kit = layout.cell(name)
@@ -151,12 +152,13 @@ def cut_tiles(gds, top, cols, rows, halo, kit_cells, out, write=True):
     return tiles, outlines
 
 
-def run_tile(tile, deck, default_json, rules, out, timeout):
+def run_tile(tile, deck, default_json, rules, out, timeout, flat=False):
     """Runs the deck on one tile; returns (name, status, seconds, message)"""
     name = tile["name"]
     report = out / f"{name}.lyrdb"
     log = out / f"{name}.log"
     switches = dict(SWITCHES, threads="1", drc_json_default=default_json, drc_json=rules,
+                    run_mode="flat" if flat else "deep",
                     input=tile["gds"], topcell=name, report=report, log=log,
                     tables="sg13g2_maximal")
     command = ["klayout", "-b", "-r", str(deck)]
@@ -278,8 +280,9 @@ def tile_markers(tile, out, outlines):
             inside_y = y1 <= y < y2 or (tile["last_row"] and y == y2)
             if not (inside_x and inside_y):
                 continue
-            over = [kit_name for kit_name, kx1, ky1, kx2, ky2 in outlines
-                    if kx1 <= x <= kx2 and ky1 <= y <= ky2]
+            holding = [(kit_name, trans) for kit_name, kx1, ky1, kx2, ky2, trans in outlines
+                       if kx1 <= x <= kx2 and ky1 <= y <= ky2]
+            over = [kit_name for kit_name, _ in holding]
             if holders and name not in BLOCK_PLACED:
                 where = sorted(holders)[0] if len(holders) == 1 else (
                     over[0] if over and over[0] in holders else " or ".join(sorted(holders)))
@@ -290,7 +293,13 @@ def tile_markers(tile, out, outlines):
             else:
                 where = "block"
             found_in = "top" if cell == tile["name"] else base_name(cell)
-            found.add((rule, where, found_in, x, y))
+            # Place inside the kit instance, in the macro's own frame
+            local = ""
+            if holding:
+                inside = holding[0][1].inverted() * kdb.DPoint(x, y)
+                local = (f"{holding[0][1].to_s().split()[0]} {holding[0][1].disp.x:.3f},"
+                         f"{holding[0][1].disp.y:.3f} {inside.x:.3f},{inside.y:.3f}")
+            found.add((rule, where, found_in, x, y, local))
     return found
 
 
@@ -305,6 +314,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=8)
     parser.add_argument("--timeout", type=float, default=6 * 3600, help="seconds a tile")
     parser.add_argument("--kit-cell", action="append", default=[])
+    parser.add_argument("--flat", action="store_true",
+                        help="run the deck in its flat mode instead of its deep (hierarchical) mode")
     parser.add_argument("--verbose", action="store_true",
                         help="run a copy of the deck with KLayout's verbose logging")
     parser.add_argument("--judge-only", action="store_true",
@@ -337,7 +348,8 @@ def main():
 
     results = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        futures = [pool.submit(run_tile, tile, deck, default_json, rules, args.out, args.timeout)
+        futures = [pool.submit(run_tile, tile, deck, default_json, rules, args.out, args.timeout,
+                               args.flat)
                    for tile in tiles]
         for future in concurrent.futures.as_completed(futures):
             name, status, seconds, message = future.result()
@@ -367,7 +379,8 @@ def judge_only(args):
 def judge(args, deck_name, tiles, outlines, results):
     lines = [f"gds: {args.gds}", f"deck: {deck_name} (the kit's"
              + (", with verbose logging)" if args.verbose else ")"),
-             f"tiles: {args.cols} x {args.rows}, halo {args.halo} um, one core each"]
+             f"tiles: {args.cols} x {args.rows}, halo {args.halo} um, one core each, "
+             f"{'flat' if getattr(args, 'flat', False) else 'deep'} mode"]
     broken = [name for name, (status, _, _) in results.items() if status != "ended"]
     for tile in tiles:
         status, seconds, message = results[tile["name"]]
@@ -382,9 +395,15 @@ def judge(args, deck_name, tiles, outlines, results):
 
     KIT_NAMES.update(args.kit_cell)
     counts = collections.Counter()
+    places = []
     for tile in tiles:
-        for rule, where, found_in, _, _ in tile_markers(tile, args.out, outlines):
+        for rule, where, found_in, x, y, local in tile_markers(tile, args.out, outlines):
             counts[(rule, where, found_in)] += 1
+            places.append(f"{rule:16s} {x:10.3f} {y:10.3f} {found_in:32s} {local}".rstrip())
+    # One line a marker: die place, cell, and the kit instance with the place in it
+    (args.out / "markers.rpt").write_text(
+        f"{'rule':16s} {'x':>10s} {'y':>10s} {'found in cell':32s} instance, place inside\n"
+        + "".join(line + "\n" for line in sorted(places)))
     lines.append(f"{'rule':16s} {'where':48s} {'found in cell':32s} {'markers':>8s}")
     own = kit = 0
     for (rule, where, found_in), count in sorted(counts.items()):

@@ -13,7 +13,7 @@ macros and its own power grid.
 Release 1.0 is the layout that one `make signoff` built from a clean
 checkout of commit `6f74fee` with an empty `build/`, with no stage taken
 from an earlier build (run 036). Synthesis to the views ran uninterrupted in
-4 hours 12 minutes; the whole `signoff` run then ended in
+4 hours 12 minutes on that run's machine; the whole `signoff` run then ended in
 **SIGNOFF PASS** with 29 checks passed (`runs/036_signoff.txt`), and the
 derated timing models' check and every own check passed
 (`runs/012_release.rst`). Every figure below comes from that run unless its
@@ -24,10 +24,11 @@ check did not apply. `signoff run --release` on run 036's build, with the
 lock compared, then passed 30 checks with nothing open (run 038,
 `runs/038_signoff.txt`). The layout is run 032's: the same DEF, and a GDS
 whose cells, layers and shapes compare equal (KLayout's layout compare),
-which the release sign-off of run 034 had passed as well. The tag `v1.0` marks the commit that carries this
-README. The commits after `6f74fee` change the extra DRC targets and
-scripts, documents and run records, and leave the RTL, constraints, flow,
-sign-off configuration and `make signoff` as they were.
+which the release sign-off of run 034 had passed as well. Release 1.0 is
+named by its commits: `6f74fee` holds the sources of its layout, and
+`f5992c1` its records. The commits between them change the extra DRC
+targets and scripts, documents and run records, and leave the RTL,
+constraints, flow, sign-off configuration and `make signoff` as they were.
 
 ## Results
 
@@ -43,7 +44,7 @@ with the run that measured it.
 | Port registers' clock skew | within 0.5 ns of their mean | 0.208 ns slow, 0.137 ns typical, 0.105 ns fast | sign-off, 036 |
 | Router violations, antennas | none | 0 violations, 0 antenna nets | sign-off, 036 |
 | DRC, LVS | clean | 0 markers in 590 rules, LVS pass | sign-off, 036 |
-| DRC, the kit's extra rules | clean | all 37 tables and the deck of extra rules ended; markers only inside the kit's SRAM layouts (open): 2,048 `metal1_pin_Offgrid` on the edge SRAMs' Metal1 pins, 14 `M2.c1` in the two-port SRAMs' row decoder | `make extra-drc`, 035 and 037, on the same GDS |
+| DRC, the kit's extra rules | clean | all 37 tables and the deck of extra rules ended; markers only inside the SRAMs (open): 2,048 `metal1_pin_Offgrid`, which the single-port SRAM alone has at the same places (the kit's layout), and 14 `M2.c1` in the two-port SRAMs' row decoder, which only the deck's deep mode gives and its flat mode does not | `make extra-drc`, 035 and 037, on the same GDS; `make extra-drc-sram`, 039 and 040 |
 | Static IR drop at peak power | 1.6% per rail (2% at 1.25 x peak) | 3.38 mV on VDD, 4.87 mV on VSS (0.26%, 0.37%); 0.32% and 0.46% at 1.25 x peak | sign-off, 036 |
 | Current density at 1.25 x peak | under 70% of the LEF limit | worst 25.3% (VDD) and 26.8% (VSS), Metal1 rails; straps and vias 7.0% or less; keep-out ring segments 0.5% or less | `scripts/check_current_density.py`, 036 |
 | Power, dense band, fast corner | none set | 142.6 mW (window of the sustained run) | sign-off, 036 |
@@ -77,9 +78,11 @@ current density with the keep-out's ring segments, TopMetal2 spacing).
 Open:
 
 - Nothing of the specification's targets. The kit's extra DRC rules mark
-  2,062 places inside the kit's SRAM layouts (above), which the block
-  cannot change; they stay open for the kit, and the chip's own run of the
-  deck meets them again.
+  2,062 places inside the SRAMs (above), which the block cannot change: the
+  2,048 offgrid pins are the kit's layout, and the 14 `M2.c1` markers come
+  from the deck's deep mode, whose count depends on the extent of the
+  layout run (`runs/013_sram_drc.rst`). Both stay open, and the chip's own
+  run of the deck meets them again.
 
 Left to the chip, as `doc/integration.rst` section 8 says: metal fill and
 the density rules (the block has filler cells only), memory test of the ten
@@ -117,7 +120,9 @@ Known weaknesses that no check fails:
   the block draws the deck reaches 20 um at most; its rules of 25 to
   150 um are of pads, passivation and LBE, which the block does not draw.
   Its 14 `M2.c1` markers differ in number between identical two-port SRAMs
-  (none to four each), which was not traced.
+  (none to four each): the deck's deep mode gives them, its flat mode and
+  the SRAM alone do not, and a window around one SRAM gives another count
+  (runs 039 and 040). The flat deck was not run on the whole die.
 
 The history before this release, with the figures of the earlier layouts,
 is in `runs/history.rst`, and every run in `runs/runs.rst`.
@@ -138,11 +143,12 @@ signed off.
 | `make final` | the flow alone, to the final database, GDS and views |
 | `signoff run signoff/monoceros_rast.toml --release -D flow=build/flow --out build/signoff/release` | the release sign-off |
 | `make extra-drc` | the kit's DRC tables and its deck of extra rules (in tiles) on the GDS, with the markers by rule and cell |
+| `make extra-drc-sram` | the same tables and deck on each kit SRAM alone, in each orientation that the block uses |
 | `make views-ocv`, `make check-timing-model` | the derated timing models from the views as built, and their check against the flat netlist at each corner |
 | `make own-checks` | the own checks alone, on a built layout |
 
-`make signoff` took 4 hours 56 minutes at the default of 8 threads on a
-15-core machine (run 036): 18 minutes to global route, 54 minutes of
+Run times depend on the machine. On the 15-core machine of run 036, at the
+default of 8 threads, `make signoff` took 4 hours 56 minutes: 18 minutes to global route, 54 minutes of
 detailed routing, 2 hours 55 minutes for three ECO rounds (the third, for
 two hold endpoints, ran its antenna repair three times), 6 minutes for the
 final stage and views, 33 minutes for the sign-off run with the timing
