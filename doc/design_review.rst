@@ -254,3 +254,82 @@ found are given in the table below.
        routed design.
      - Run 028, sign-off timing.
 
+
+4. Memory test review
+=====================
+
+The memory test of plan section 11 was read against the requirements and the
+design of release 1.0, for faults in operation, at mode changes and against
+the timing, area and floorplan budgets, before its RTL was written. The cases
+that held are the broadcast's reach from the corridor to the farthest edge
+SRAM (about 2.1 mm, within the 2.3 mm of the edge broadcast), the cell count
+(about 63,000 against the specification's 66,000), the cell SRAMs' capture
+registers (they load in every cycle), the bit masks (all ones), the BIST pins
+(on the same macro edge as the functional pins) and the test's SRAM power
+(about 70 to 120 mW from the Liberty energies, under the peak workload's
+measured 142.6 mW). The faults found are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A fault-free test flags both edge SRAMs. Their capture registers in
+       the setup are clock-gated and open only for an edge read of the
+       reader, which is idle during a test, so every compare sees the last
+       band's record.
+     - high
+     - The link's read strobe, delayed to the DOUT cycle, is ORed into both
+       capture gate enables (plan section 11.1).
+     - Bench: fault-free test flags no SRAM, and a stuck-at fault in each
+       edge SRAM flags exactly that SRAM, on RTL and on the netlists of gate
+       simulation.
+   * - M2
+     - Checkers inside the lane regions would grow each lane channel by
+       rows. The tiers fill the core height but for a 44.8 um gap, and the
+       floorplan stops below 40 um, so the outline fixed at RTL freeze would
+       no longer take the floorplan.
+     - high
+     - Only the compare and the fail bit sit in a lane region. The links,
+       with their delays, and the controller's records sit outside
+       (plan section 11.4).
+     - Floorplan stage on the new netlist, which prints the lane channel
+       rows and the tier gap; placement and global route against release
+       1.0 on slack, overflow and wire length.
+   * - M3
+     - A ``*_BIST_CLK`` left on a register leaf arrives about 0.5 ns after
+       ``*_CLK``, but DOUT has arcs only from ``*_CLK``, so a test read is
+       timed from the wrong edge, and the BIST inputs meet their whole hold
+       of 0.85 to 1.38 ns.
+     - high
+     - Both clock pins of a port are on one net, and the SRAM clock lead
+       moves both. The SRAM clock report fails where the two pins of a port
+       differ by more than 20 ps.
+     - SRAM clock report on the routed layout at every corner, seen to fail
+       once on a layout with the pins apart.
+   * - M4
+     - ``edge_ready`` is a register, so a record (an empty band, say) is
+       taken in the cycle that a start arrives. The reader starts, the lanes
+       sweep with their functional enables high while ``BIST_EN`` is 1, and
+       spans of test data leave after the test.
+     - high
+     - A start first lowers ``edge_ready`` and holds the reader, judges the
+       idle condition one cycle later, and is refused with ``apb_pslverr``
+       if a record was taken (interface section 8.1).
+     - Bench: a start in the cycle a record is taken, and one just after an
+       empty band, each followed by frames against the model.
+   * - M5
+     - ``BIST_EN`` has no timing arc and gets no hold repair. Lowered at the
+       edge after the last access, it reaches the macro inside the hold
+       window of that access's delayed address, so the last operation takes
+       the functional address.
+     - medium
+     - ``BIST_EN`` changes only at an edge where both enables were low in
+       the cycle before and stay low in the cycle after (plan section
+       11.2).
+     - Bench assertion at every macro over both cycles.

@@ -146,7 +146,7 @@ no wait state.
 =======  ====================  ======  ======  ====================================
 Offset   Name                  Access  Domain  Contents
 =======  ====================  ======  ======  ====================================
-0x000    ``ID``                RO      APB     0x4D52_0100, block and version
+0x000    ``ID``                RO      APB     0x4D52_0101, block and version 1.1
 0x004    ``STATUS``            RO      APB     bit 0: core in reset
 0x008    ``CONFIG``            RW      core    bit 0: ``FILL_RULE`` (0 nonzero, 1 even-odd)
 0x00C    ``COUNTER_CLEAR``     WO      core    write bit 0 = 1 to clear every counter
@@ -156,6 +156,10 @@ Offset   Name                  Access  Domain  Contents
 0x01C    ``RECORDS_SKIPPED``   RO      core    records dropped while no band was open
 0x020    ``BANDS_OUT``         RO      core    beats with ``span_last`` taken
 0x024    ``SPANS_OUT``         RO      core    spans taken
+0x028    ``MBIST_CONTROL``     WO      core    write bit 0 = 1 to start a memory test
+0x02C    ``MBIST_STATUS``      RO      core    memory test state and fail bits
+0x030    ``MBIST_FAIL0``       RO      core    first failing read of SRAM 0, and so
+         to ``MBIST_FAIL9``                    on to SRAM 9 at 0x054
 =======  ====================  ======  ======  ====================================
 
 Unused bits read as 0, and writes to them are ignored. Counters are 32 bits,
@@ -165,8 +169,10 @@ the value held in the core.
 
 An access completes with ``apb_pslverr`` high, and with no other effect, in
 these cases: an address not in the table, a write to an RO register, a read
-of ``COUNTER_CLEAR``, and an access to a core register while the core is in
-reset. The read data of a failed access is 0.
+of ``COUNTER_CLEAR`` or ``MBIST_CONTROL``, a start of the memory test that is
+refused (section 8), and an access to a core register while the core is in
+reset. The read data of a failed access is 0. The memory test registers are
+described in section 8.
 
 The configuration is taken by the band at its header. A write to
 ``CONFIG`` that completes before a header is taken applies to that band, and
@@ -204,6 +210,13 @@ after ``presetn`` rises                      handshake cut by the reset has sett
 Edge and span streams both stalled           Nothing is lost. The block holds ``span_valid`` and its
                                              data, and lowers ``edge_ready`` once its stores are
                                              full.
+Memory test start in the cycle that an edge  The record is kept, and the start completes with
+record is taken                              ``apb_pslverr``. Nothing else changes.
+Memory test start after an empty band, or    Completes with ``apb_pslverr`` until the band's
+any band, has been taken                     ``span_last`` beat has been taken.
+Memory test start while a test runs          Completes with ``apb_pslverr``. The running test goes on.
+APB access during a memory test              Completes normally. ``MBIST_STATUS`` shows ``BUSY`` and
+                                             the fail bits found so far.
 ===========================================  ====================================================
 
 7. Resets
@@ -232,3 +245,136 @@ on with its configuration. A write to ``CONFIG`` or ``COUNTER_CLEAR`` that is
 cut by the reset either lands whole or not at all.
 
 With both resets low, the block is in the state of both cases above.
+
+8. Memory test
+==============
+
+The block tests its ten SRAMs at speed with a March algorithm, started and
+read over APB. A test runs on ``clk`` in functional operation, with
+``scan_en`` and ``scan_mode`` at 0, and every SRAM is tested at once.
+
+8.1 Starting a test
+-------------------
+
+A write of 1 to ``MBIST_CONTROL`` bit 0 asks for a test. The block accepts it
+only while the core is idle: no edge record is held in the setup, no band is
+open or stored, nothing is on the broadcast or in a lane, every lane has
+finished its clearing pass, and no span is held in the merger. From the third
+cycle after the core takes the write, ``edge_ready`` is 0 and no broadcast
+starts. The idle condition is judged one cycle later, so every record taken
+before ``edge_ready`` falls is seen. If the core is not idle, or a test is
+running, the write
+completes with ``apb_pslverr``, nothing starts, and ``edge_ready`` returns. A
+write of 0 completes normally and has no effect. A host starts a test after
+the ``span_last`` beat of the last band has been taken, with no record
+offered.
+
+8.2 Status and results
+----------------------
+
+The SRAMs are numbered as below. Fail bits and records use these numbers.
+
+====  ==========================================  ================
+SRAM  Instance                                    Use
+====  ==========================================  ================
+0     ``u_setup.u_edge_sram0.u_macro``            edge store 0
+1     ``u_setup.u_edge_sram1.u_macro``            edge store 1
+2     ``gen_lane[0].u_lane.g_store[0]``           lane 0, store 0
+3     ``gen_lane[0].u_lane.g_store[1]``           lane 0, store 1
+4     ``gen_lane[1].u_lane.g_store[0]``           lane 1, store 0
+5     ``gen_lane[1].u_lane.g_store[1]``           lane 1, store 1
+6     ``gen_lane[2].u_lane.g_store[0]``           lane 2, store 0
+7     ``gen_lane[2].u_lane.g_store[1]``           lane 2, store 1
+8     ``gen_lane[3].u_lane.g_store[0]``           lane 3, store 0
+9     ``gen_lane[3].u_lane.g_store[1]``           lane 3, store 1
+====  ==========================================  ================
+
+``MBIST_STATUS`` has the fields below. Other bits read as 0.
+
+=====  ========  ==========================================================
+Bits   Field     Meaning
+=====  ========  ==========================================================
+0      BUSY      a test is running
+1      DONE      the last test has ended
+11:2   FAIL      bit ``2 + n`` is 1 once a read of SRAM ``n`` has failed
+=====  ========  ==========================================================
+
+``MBIST_FAIL0`` to ``MBIST_FAIL9`` hold the first failing read of each SRAM,
+with the fields below, and are 0 while that SRAM has not failed.
+
+=====  ===========  =======================================================
+Bits   Field        Meaning
+=====  ===========  =======================================================
+31     FAILED       a read of this SRAM has failed
+16     PORT         port of the failing read, 0 for port A
+15     BACKGROUND   0 solid, 1 checkerboard
+14:12  ELEMENT      March element of the read, 1 to 5 (section 8.3)
+8:0    ADDRESS      word address of the read
+=====  ===========  =======================================================
+
+A read fails when any bit of the word differs from the expected one. Every
+read of the test is on port A, so ``PORT`` is 0. An accepted start sets
+``BUSY`` and clears ``DONE``, the fail bits and the records. When the test
+ends, ``BUSY`` falls and ``DONE`` rises in the same cycle. Status and records
+then keep their values until the next accepted start or core reset. A fail
+bit rises during the test, within eight cycles of its read. A start is also
+refused while the lanes are still clearing after the last test.
+
+8.3 Algorithm and length
+------------------------
+
+The test runs March C- twice, first with the solid background and then with
+the checkerboard. Each element below walks all 512 addresses, in ascending or
+descending order, and applies its operations to each address before the next.
+A write of value ``d`` writes every bit ``i`` of the word as ``d`` under the
+solid background, and as ``d`` XOR (``i`` odd) under the checkerboard. A read
+of ``d`` expects the same word.
+
+=======  ==========  ================  ============
+Element  Order       Operations        Cycles
+=======  ==========  ================  ============
+0        ascending   write 0           512
+1        ascending   read 0, write 1   1,024
+2        ascending   read 1, write 0   1,024
+3        descending  read 0, write 1   1,024
+4        descending  read 1, write 0   1,024
+5        ascending   read 0            512
+=======  ==========  ================  ============
+
+Every SRAM takes one operation per cycle, all in step, so a background takes
+5,120 cycles and the test 10,240 operation cycles. The two-port SRAMs write on
+port B and read on port A, and never both in one cycle. The edge SRAMs use
+port A. Every macro's ``BIST_EN`` is high for exactly 10,242 cycles, with no
+operation in its first and last cycle. The test takes 10,250 cycles (86.3 us
+at 118.8 MHz) from the cycle that judges the start to the cycle in which
+``DONE`` rises. After it the lanes clear their cell SRAMs, which takes 512
+cycles more before the first band can be broadcast.
+
+8.4 During and after a test
+---------------------------
+
+While a test runs, ``edge_ready`` and ``span_valid`` are 0 and every functional
+SRAM enable is 0. The setup keeps its input state. Accesses to every register
+complete as in section 5, and a write to ``CONFIG`` applies from the next
+header taken. ``scan_en`` must stay 0 during a test. While it is 1, every
+SRAM enable is held at 0, the BIST enables included. A ``clk`` edge with
+``scan_en`` at 1 shifts every flop of the scan chains, so the state of the
+test and of the block is then lost, as in any scan shift.
+
+When the test ends, pass or fail, each lane writes zero to both of its cell
+SRAMs, as after a core reset, and the first broadcast waits for every lane.
+``edge_ready`` returns in the cycle after ``DONE`` rises, and the setup goes on
+in the state it had at the start: between two bands, or dropping records after
+a core reset. Configuration and counters keep their values. The edge SRAMs
+then hold test data, which is never read, because no band was stored at the
+start. Every band taken after a test gives the spans that the model gives
+for the same edge stream with no test.
+
+8.5 Resets during a test
+------------------------
+
+A core reset abandons the test. ``BIST_EN`` falls with the reset, status and
+records read 0 after it, and the lanes clear their cell SRAMs as after every
+core reset. An APB reset alone lets the test run on, and its status and
+records are read after it as usual. With both resets low, the core reset
+applies.

@@ -164,6 +164,8 @@ Span merger      ``rast_merge`` and its parts              one span in per cycle
 APB slave        ``rast_apb`` and its parts                one APB access per two
                                                            ``pclk`` cycles to APB
                                                            registers
+Memory test      ``rast_mbist``, its links and checkers    one operation per cycle on
+                                                           every SRAM (section 11)
 ===============  ========================================  ============================
 
 4.1 Edge setup
@@ -409,8 +411,9 @@ and none ends on the first stage of a synchronizer. ``scan_in`` and
 ``sg13g2_slgcp_1`` with ``scan_en`` on their test pin: one for each lane's
 accumulator and sweep, three in the setup's read pipeline and one in the
 merger. ``scan_mode`` passes the reset pins straight to the flops, and the
-SRAM enables are held off while ``scan_en`` is 1. The SRAMs are not on the
-chains, their BIST ports are tied off, and memory test is left to the chip.
+SRAM enables, functional and BIST, are held off while ``scan_en`` is 1. The
+SRAMs are not on the chains. From release 1.1 they are tested by the memory
+test of section 11, which release 1.0 did not have.
 
 7. Size
 =======
@@ -606,3 +609,174 @@ document and section 2 of the interface. Its scene generator writes the test
 inputs and expected beats into ``tests/cases/``. The testbench holds the RTL's
 beats to the model's, checks the registers, the resets and the rate, and runs
 the directed cases of the design review.
+
+11. Memory test
+===============
+
+Release 1.1 adds an at-speed test of the ten SRAMs. It runs on ``clk`` in
+``func`` mode, is started and read over APB (interface section 8), and uses
+the macros' own BIST inputs, which release 1.0 tied off. It needs no new port,
+clock or mode and keeps the outline of section 8.1.
+
+11.1 Structure
+--------------
+
+The test has three kinds of module, in the table below.
+
+=====================  ========================================  ======================
+Module                 Instances                                 Contents
+=====================  ========================================  ======================
+``rast_mbist``         ``u_mbist``                               sequencer, idle
+                                                                 judgment, address
+                                                                 records, first-fail
+                                                                 records, status
+``rast_mbist_link``    ``u_mbist_edge_link`` for SRAMs 0 and 1,  broadcast register
+                       ``gen_mbist_lane[k].u_link`` for lane k   near the macros,
+                                                                 strobe delays, fail
+                                                                 return register
+``rast_mbist_check``   ``u_check`` in each SRAM wrapper          compare and sticky
+                                                                 fail bit
+=====================  ========================================  ======================
+
+The controller issues one operation per cycle: an enable, read or write, the
+value, the background, and the address. It registers them and broadcasts them
+to the five links, which register them again beside their macros and drive
+the BIST inputs from those registers through the wrappers. A link expands the
+value and background into two bits, one for the even and one for the odd bits
+of the word, so ``*_BIST_DIN`` is two nets. ``*_BIST_BM`` is tied to all ones,
+and ``*_BIST_CLK`` is the port's own clock net, so the SRAM clock lead of
+section 5 moves both clock pins of a port together. The wrappers hold every
+enable of the macro, functional and BIST, at 0 while ``scan_en`` is 1.
+``*_BIST_EN`` is not gated.
+
+A read's data lands in the register behind DOUT that the function already
+has. The cell SRAMs' capture registers load in every cycle. The edge SRAMs'
+capture registers in the setup's reader load only in a cycle that their gate
+opens, so the link's read strobe, delayed to the DOUT cycle, is ORed into
+both gate enables. The link also delays the strobe and the expected value to
+the cycle after capture, in which each checker compares the captured word
+with the expected word and sets its fail bit on any difference. The fail bit
+is sticky until the next accepted start. It returns to the controller through
+a register in the link and one in the controller, so it arrives a fixed six
+cycles after the read left the controller. The controller keeps the address,
+element and background of each operation for those six cycles, and records
+them for the first failing read of each SRAM.
+
+11.2 Pipeline
+-------------
+
+The stages below follow one read through the test, counted from the cycle in
+which the controller's operation register holds it.
+
+=====  ==========================================================
+Cycle  Stage
+=====  ==========================================================
+0      controller operation register
+1      link register, on the macro's BIST pins
+2      macro output, edge SRAM capture gate open
+3      capture register, compare in the checker
+4      sticky fail bit in the wrapper
+5      fail return register in the link
+6      fail bit in the controller, record taken
+=====  ==========================================================
+
+The controller raises its enable register one cycle before the first
+operation and lowers it one cycle after the last, so every macro's
+``*_BIST_EN`` changes only at an edge where neither the functional nor the
+BIST enable was high in the cycle before or is high in the cycle after. The
+enable has no timing arc in the macro's Liberty and gets no hold repair, so
+that rule is what keeps its change away from an access. A core reset in
+mid-test lowers it at once, which the rule does not cover, and the
+interrupted operation is abandoned with the test.
+
+The test's length follows. The controller judges the start in cycle ``J``,
+raises its enable register at ``J + 1``, issues the 10,240 operations in
+cycles ``J + 2`` to ``J + 10,241``, and lowers the enable after cycle
+``J + 10,242``. The last read's fail bit is in the controller in cycle
+``J + 10,247``, and ``DONE`` rises in cycle ``J + 10,250`` after a margin of
+three cycles. Each macro sees ``*_BIST_EN`` high for 10,242 cycles, one cycle
+later than the controller.
+
+11.3 Start and idle judgment
+----------------------------
+
+A start written over APB reaches the controller through the core register
+block, which registers it, and the controller's hold register rises two
+cycles after the register block takes the write. A copy of the hold in the
+setup lowers ``edge_ready`` from the next cycle and stops the reader from
+starting a broadcast, and the controller judges the idle condition one cycle
+after that (cycle ``J``), from the units' own registered idle signals, so a
+record taken while ``edge_ready`` was still high is seen: the setup holds no record in its skid or record register, no
+band open or stored, and nothing in its read pipeline or broadcast register;
+each lane has ``lane_ready``, an empty filter, edge FIFO and span FIFO, an
+idle walker, accumulator and sweep, and nothing owed to the merger; the
+merger holds no span and ``span_valid`` is 0. A refused start drops the hold
+and completes with ``apb_pslverr``. An accepted one keeps the hold until
+``DONE``. The acknowledge of the start write carries the verdict, so the
+core register block raises it only after the judgment.
+
+The controller sends a clear to every lane through its link three cycles
+before ``DONE``, so that the first zero is written in the ``DONE`` cycle. The
+lane restarts the clearing pass that follows a core reset, which lowers
+``lane_ready`` for 512 cycles, and the reader waits for it as after a reset.
+The reader's record of cleared lanes follows ``lane_ready`` in every cycle,
+so a band taken at ``DONE`` waits for the clearing pass. Each checker's fail
+bit is cleared by its link in the first cycle of the next test's
+``BIST_EN``, and the controller takes a returned fail bit only in the cycle
+that its delayed read marker points to, so a bit left from the last test is
+never taken. A record reads as 0 until its fail bit is set.
+The setup's input side keeps its state through the test, since the hold only
+masks ``edge_ready``.
+
+11.4 Placement and links
+------------------------
+
+The controller has a region in the corridor between the two lane columns,
+clear of the crossing with the tier gap, which holds only the core reset
+synchronizer. Its longest link, to the edge SRAMs' link in the setup, is
+about 2.1 mm, within the 2.3 mm of the broadcast. The lane links sit beside
+their lanes outside the lane regions, so a lane region gains only its two
+checkers, about 120 cells, and no lane channel gains a row: each row of a
+lane channel would take 7.56 um of the 44.8 um tier gap, and the floorplan
+stops below 40 um. The links and their lengths are given below as estimates
+from the floorplan.
+
+===================================  ==============  ==========================
+Link                                 Longest (um)    Registers
+===================================  ==============  ==========================
+Operations, controller to links      2,100           controller, link
+Fail bits, links to controller       2,100           link, controller
+Lane clear, controller to lanes      900             link, lane
+Hold and idle, controller and units  2,300           controller, unit
+===================================  ==============  ==========================
+
+11.5 Size and power
+-------------------
+
+The controller was estimated at about 600 cells with its records, each link
+at about 40 and each checker at about 60. Synthesis gives 443 cells for the
+controller, 26 for each link, 61 for a checker of 32 bits and 130 for one of
+64 bits in the edge SRAMs' wrappers, and 153 more in the core register block.
+The block comes to 63,071 cells, 1,466 more than release 1.0 with the same
+tools, under the specification's 66,000.
+
+A test drives every SRAM in every cycle, so its power can exceed the peak
+workload's 142.6 mW. It is measured at the fast corner on the routed layout,
+over a window of a test that the bench gives (``FIGURE mbist_from_ns`` and
+``FIGURE mbist_to_ns``). If it is higher than the peak workload's, the IR
+drop and current density are analysed at 1.25 times the test's power against
+the limits of section 9, and the SRAMs would be staggered if those failed.
+
+11.6 Verification
+-----------------
+
+The bench's SRAM models take faults on one bit: stuck-at-0, stuck-at-1, a
+transition fault, an address-decoder fault (two addresses on one word) and a
+coupling between neighbouring bits of a word. Each is injected into an edge
+SRAM and into a cell SRAM, on port A reads and on port B writes of the
+two-port macro. Each faulty SRAM must be flagged with the first failing
+address, element and background that the model gives for the fault, every
+other SRAM must be clear, and a fault-free test flags none, on RTL and on
+the netlists. The bench also runs the cases of interface section 8, checks
+that every macro's ``BIST_EN`` is high for exactly 10,242 cycles, and asserts
+the enable rule of section 11.2 at every macro.
