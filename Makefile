@@ -17,10 +17,12 @@ all: place
 
 cases:
 	$(PYTHON) model/scenes.py --out tests/cases
+	$(PYTHON) model/mbist_cases.py --out tests/cases
 
 check-cases:
 	rm -rf build/cases && mkdir -p build/cases
 	$(PYTHON) model/scenes.py --out build/cases
+	$(PYTHON) model/mbist_cases.py --out build/cases
 	diff -r -q -x README.rst -x extra_drc tests/cases build/cases
 
 # -----------------------------------------------------------------------------

@@ -4,6 +4,7 @@
     "rtl/rast_sync.sv",
     "rtl/rast_reset_sync.sv",
     "rtl/rast_clock_gate.sv",
+    "rtl/rast_mbist_check.sv",
     "rtl/rast_sram_edge.sv",
     "rtl/rast_sram_cell.sv",
     "rtl/rast_divider.sv",
@@ -23,6 +24,8 @@
     "rtl/rast_merge.sv",
     "rtl/rast_regs.sv",
     "rtl/rast_apb.sv",
+    "rtl/rast_mbist_link.sv",
+    "rtl/rast_mbist.sv",
     "rtl/monoceros_rast.sv"
   ],
   "inc": [],
@@ -63,7 +66,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 15,
+    "seconds": 30,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=sustained",
@@ -74,7 +77,10 @@
       "+test=apb_reset",
       "+test=reset_sweep",
       "+test=random_resets",
-      "+test=directed"
+      "+test=directed",
+      "+test=mbist_faults",
+      "+test=mbist_start",
+      "+test=mbist_resets"
     ]
   },
   "spec": "doc/plan.rst",

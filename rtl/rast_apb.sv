@@ -2,33 +2,47 @@
 // rast_apb.sv    APB slave and clock-crossing register access
 // =============================================================================
 
-module rast_apb (
-    input  logic        pclk,
-    input  logic        apb_rst_n,
-    input  logic        clk,
-    input  logic        core_rst_n,
-    input  logic        rst_n,
+module rast_apb #(
+    parameter int SRAMS = 10
+) (
+    input  logic                   pclk,
+    input  logic                   apb_rst_n,
+    input  logic                   clk,
+    input  logic                   core_rst_n,
+    input  logic                   rst_n,
 
-    input  logic        apb_psel,
-    input  logic        apb_penable,
-    input  logic        apb_pwrite,
-    input  logic [11:0] apb_paddr,
-    input  logic [31:0] apb_pwdata,
-    output logic [31:0] apb_prdata,
-    output logic        apb_pready,
-    output logic        apb_pslverr,
+    input  logic                   apb_psel,
+    input  logic                   apb_penable,
+    input  logic                   apb_pwrite,
+    input  logic [11:0]            apb_paddr,
+    input  logic [31:0]            apb_pwdata,
+    output logic [31:0]            apb_prdata,
+    output logic                   apb_pready,
+    output logic                   apb_pslverr,
 
-    input  logic        band_in_pulse,
-    input  logic        edge_stored_pulse,
-    input  logic        edge_dropped_pulse,
-    input  logic        record_skipped_pulse,
-    input  logic        band_out_pulse,
-    input  logic [1:0]  span_count,
+    input  logic                   band_in_pulse,
+    input  logic                   edge_stored_pulse,
+    input  logic                   edge_dropped_pulse,
+    input  logic                   record_skipped_pulse,
+    input  logic                   band_out_pulse,
+    input  logic [1:0]             span_count,
 
-    output logic        fill_rule
+    output logic                   fill_rule,
+
+    output logic                   mbist_start,
+    input  logic                   mbist_start_done,
+    input  logic                   mbist_start_refused,
+    input  logic                   mbist_busy,
+    input  logic                   mbist_done,
+    input  logic [SRAMS-1:0]       mbist_failed,
+    input  logic [SRAMS-1:0][12:0] mbist_record
 );
 
-    localparam logic [31:0] BLOCK_ID = 32'h4D52_0100;
+    localparam logic [31:0] BLOCK_ID      = 32'h4D52_0101;
+    localparam logic [9:0]  INDEX_CONFIG  = 10'd2;
+    localparam logic [9:0]  INDEX_CLEAR   = 10'd3;
+    localparam logic [9:0]  INDEX_CONTROL = 10'd10;
+    localparam logic [9:0]  INDEX_LAST    = 10'(11 + SRAMS);
 
     typedef enum logic [1:0] {
         APB_IDLE,
@@ -45,9 +59,10 @@ module rast_apb (
     logic        request_core;
     logic        acknowledge;
     logic        acknowledge_synced;
-    logic [3:0]  request_index;
+    logic [4:0]  request_index;
     logic        request_write;
     logic        request_data;
+    logic        refused;
     logic [31:0] read_data;
 
     // The core reset level reaches the state machine through a plain
@@ -79,7 +94,9 @@ module rast_apb (
         .q     (acknowledge_synced)
     );
 
-    rast_regs u_regs (
+    rast_regs #(
+        .SRAMS (SRAMS)
+    ) u_regs (
         .clk                  (clk),
         .rst_n                (core_rst_n),
         .request              (request_core),
@@ -87,6 +104,7 @@ module rast_apb (
         .request_write        (request_write),
         .request_data         (request_data),
         .acknowledge          (acknowledge),
+        .refused              (refused),
         .read_data            (read_data),
         .band_in_pulse        (band_in_pulse),
         .edge_stored_pulse    (edge_stored_pulse),
@@ -94,7 +112,14 @@ module rast_apb (
         .record_skipped_pulse (record_skipped_pulse),
         .band_out_pulse       (band_out_pulse),
         .span_count           (span_count),
-        .fill_rule            (fill_rule)
+        .fill_rule            (fill_rule),
+        .mbist_start          (mbist_start),
+        .mbist_start_done     (mbist_start_done),
+        .mbist_start_refused  (mbist_start_refused),
+        .mbist_busy           (mbist_busy),
+        .mbist_done           (mbist_done),
+        .mbist_failed         (mbist_failed),
+        .mbist_record         (mbist_record)
     );
 
     // -------------------------------------------------------------------------
@@ -111,10 +136,11 @@ module rast_apb (
     // access phase, one wait state late
     assign index          = apb_paddr[11:2];
     assign transfer_start = apb_psel && !apb_pready;
-    assign core_register  = index >= 10'd2 && index <= 10'd9;
-    assign access_error   = index > 10'd9 ||
-                            (apb_pwrite && index != 10'd2 && index != 10'd3) ||
-                            (!apb_pwrite && index == 10'd3) ||
+    assign core_register  = index >= INDEX_CONFIG && index <= INDEX_LAST;
+    assign access_error   = index > INDEX_LAST ||
+                            (apb_pwrite && index != INDEX_CONFIG && index != INDEX_CLEAR &&
+                             index != INDEX_CONTROL) ||
+                            (!apb_pwrite && (index == INDEX_CLEAR || index == INDEX_CONTROL)) ||
                             (core_register && !core_running);
     assign local_data     = index[0] ? {31'd0, !core_running} : BLOCK_ID;
 
@@ -183,6 +209,7 @@ module rast_apb (
                         state       <= APB_IDLE;
                     end else if (acknowledge_synced) begin
                         apb_pready  <= 1'b1;
+                        apb_pslverr <= refused;
                         apb_prdata  <= request_write ? 32'd0 : read_data;
                         request     <= 1'b0;
                         state       <= APB_IDLE;
@@ -195,7 +222,7 @@ module rast_apb (
     // Request payload, not cleared by presetn, changes only while idle
     always_ff @(posedge pclk) begin
         if (start_request) begin
-            request_index <= apb_paddr[5:2];
+            request_index <= apb_paddr[6:2];
             request_write <= apb_pwrite;
             request_data  <= apb_pwdata[0];
         end

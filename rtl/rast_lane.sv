@@ -19,7 +19,21 @@ module rast_lane #(
     output logic [8:0]  span_item_x,
     output logic [9:0]  span_item_length,
     output logic [7:0]  span_item_coverage,
-    input  logic        span_item_credit
+    input  logic        span_item_credit,
+
+    input  logic        bist_enable,
+    input  logic        bist_read,
+    input  logic        bist_write,
+    input  logic [8:0]  bist_address,
+    input  logic        bist_even,
+    input  logic        bist_odd,
+    input  logic        check_restart,
+    input  logic        check_strobe,
+    input  logic        check_even,
+    input  logic        check_odd,
+    output logic [1:0]  fail,
+    input  logic        clear,
+    output logic        idle
 );
 
     localparam int EDGE_QUEUE_DEPTH = 6;
@@ -33,6 +47,7 @@ module rast_lane #(
     logic        filter_drop;
     logic        filter_push;
     logic [65:0] filter_entry;
+    logic        filter_idle;
 
     rast_lane_filter #(
         .LANE_INDEX (LANE_INDEX),
@@ -45,7 +60,8 @@ module rast_lane #(
         .bcast_data  (bcast_data),
         .drop        (filter_drop),
         .push        (filter_push),
-        .entry       (filter_entry)
+        .entry       (filter_entry),
+        .idle        (filter_idle)
     );
 
     // -------------------------------------------------------------------------
@@ -86,6 +102,7 @@ module rast_lane #(
     logic [5:0] record_offsets;
     logic       record_positive;
     logic       record_cover_only;
+    logic       walker_idle;
 
     rast_lane_walker u_walker (
         .clk               (clk),
@@ -102,7 +119,8 @@ module rast_lane #(
         .record_rise       (record_rise),
         .record_offsets    (record_offsets),
         .record_positive   (record_positive),
-        .record_cover_only (record_cover_only)
+        .record_cover_only (record_cover_only),
+        .idle              (walker_idle)
     );
 
     // -------------------------------------------------------------------------
@@ -148,6 +166,7 @@ module rast_lane #(
     logic                       span_push;
     logic [27:0]                span_push_item;
     logic                       sweep_data_used;
+    logic                       sweep_idle;
 
     rast_lane_sweep #(
         .QUEUE_DEPTH (SPAN_QUEUE_DEPTH)
@@ -166,7 +185,8 @@ module rast_lane #(
         .store_free     (sweep_store_free),
         .push           (span_push),
         .push_item      (span_push_item),
-        .read_data_used (sweep_data_used)
+        .read_data_used (sweep_data_used),
+        .idle           (sweep_idle)
     );
 
     // -------------------------------------------------------------------------
@@ -193,11 +213,23 @@ module rast_lane #(
     // Post-reset clear
     // -------------------------------------------------------------------------
 
+    // The end of a memory test restarts the pass
     logic [9:0] clear_index;
     logic       clearing;
+    logic       clear_restart;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            clear_restart <= 1'b0;
+        end else begin
+            clear_restart <= clear;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            clear_index <= 10'd0;
+        end else if (clear_restart) begin
             clear_index <= 10'd0;
         end else if (clearing) begin
             clear_index <= clear_index + 10'd1;
@@ -251,13 +283,26 @@ module rast_lane #(
 
         rast_sram_cell u_store (
             .clk           (clk),
+            .rst_n         (rst_n),
             .scan_en       (scan_en),
             .read_enable   (store_read_enable[store]),
             .read_address  (store_read_address[store]),
             .read_data     (store_read_data[store]),
             .write_enable  (store_write_enable[store]),
             .write_address (store_write_address[store]),
-            .write_data    (store_write_data[store])
+            .write_data    (store_write_data[store]),
+            .bist_enable   (bist_enable),
+            .bist_read     (bist_read),
+            .bist_write    (bist_write),
+            .bist_address  (bist_address),
+            .bist_even     (bist_even),
+            .bist_odd      (bist_odd),
+            .check_restart (check_restart),
+            .check_strobe  (check_strobe),
+            .check_even    (check_even),
+            .check_odd     (check_odd),
+            .capture       (store_capture[store]),
+            .fail          (fail[store])
         );
 
         // The read takes most of the period, so DOUT goes straight to a
@@ -288,6 +333,20 @@ module rast_lane #(
         end else begin
             credit_pending <= credit_total - 4'((credit_total != 4'd0));
             bcast_credit   <= (credit_total != 4'd0);
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Idle for the memory test
+    // -------------------------------------------------------------------------
+
+    // Cleared, nothing in any stage, and no span owed to the merger
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            idle <= 1'b0;
+        end else begin
+            idle <= lane_ready && filter_idle && edge_empty && walker_idle && !accum_busy &&
+                    sweep_idle && span_count == '0 && !span_item_valid;
         end
     end
 

@@ -13,7 +13,8 @@ module rast_lane_filter #(
     input  logic [98:0] bcast_data,
     output logic        drop,
     output logic        push,
-    output logic [65:0] entry
+    output logic [65:0] entry,
+    output logic        idle
 );
 
     localparam logic [1:0] KIND_EDGE  = 2'd0;
@@ -175,5 +176,7 @@ module rast_lane_filter #(
         .push          (push),
         .entry         (entry)
     );
+
+    assign idle = !item_valid && !clip_valid && !push;
 
 endmodule

@@ -19,7 +19,8 @@ module rast_lane_sweep #(
     output logic                             store_free,
     output logic                             push,
     output logic [27:0]                      push_item,
-    output logic                             read_data_used
+    output logic                             read_data_used,
+    output logic                             idle
 );
 
     localparam int COUNT_BITS = $clog2(QUEUE_DEPTH + 1) + 2;
@@ -36,6 +37,7 @@ module rast_lane_sweep #(
     logic gated_clk;
 
     assign gate_enable = start || active || read_valid || cover_valid || shade_valid;
+    assign idle        = !gate_enable;
 
     rast_clock_gate u_gate (
         .clk       (clk),

@@ -17,7 +17,8 @@ module rast_lane_walker (
     output logic [4:0]  record_rise,
     output logic [5:0]  record_offsets,
     output logic        record_positive,
-    output logic        record_cover_only
+    output logic        record_cover_only,
+    output logic        idle
 );
 
     localparam logic [1:0] KIND_EDGE  = 2'd0;
@@ -280,6 +281,7 @@ module rast_lane_walker (
     assign take_start  = can_take && next_valid && (next_kind == KIND_START);
     assign item_taken  = load_edge || take_start || swap;
     assign end_waiting = (state == IDLE) && next_valid && next_kind[1];
+    assign idle        = (state == IDLE) && !prefetch_valid && !next_valid && !record_valid;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

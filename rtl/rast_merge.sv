@@ -25,7 +25,8 @@ module rast_merge #(
     output logic                  span_last,
     output logic [127:0]          span_data,
 
-    output logic [1:0]            span_count
+    output logic [1:0]            span_count,
+    output logic                  idle
 );
 
     localparam int BAND_ROWS = 4 * LANES;
@@ -247,6 +248,18 @@ module rast_merge #(
             span_item_credit <= queue_pop;
             band_done        <= beat_taken && span_last;
             span_count       <= beat_taken ? 2'(span_data[63]) + 2'(span_data[127]) : 2'd0;
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Idle for the memory test
+    // -------------------------------------------------------------------------
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            idle <= 1'b0;
+        end else begin
+            idle <= !(|head_valid || |queue_stored || band_valid || band_stored || span_valid);
         end
     end
 

@@ -30,7 +30,22 @@ module rast_setup #(
     output logic             band_in_pulse,
     output logic             edge_stored_pulse,
     output logic             edge_dropped_pulse,
-    output logic             record_skipped_pulse
+    output logic             record_skipped_pulse,
+
+    input  logic             hold,
+    output logic             idle,
+    input  logic             bist_enable,
+    input  logic             bist_read,
+    input  logic             bist_write,
+    input  logic [8:0]       bist_address,
+    input  logic             bist_even,
+    input  logic             bist_odd,
+    input  logic             capture_strobe,
+    input  logic             check_restart,
+    input  logic             check_strobe,
+    input  logic             check_even,
+    input  logic             check_odd,
+    output logic [1:0]       fail
 );
 
     logic [1:0]       buffer_release;
@@ -50,6 +65,25 @@ module rast_setup #(
     logic [8:0]       read_address;
     logic [63:0]      read_data0;
     logic [63:0]      read_data1;
+    logic [63:0]      capture0;
+    logic [63:0]      capture1;
+    logic             hold_q;
+    logic             input_idle;
+    logic             pipeline_busy;
+
+    // -------------------------------------------------------------------------
+    // Memory test hold and idle
+    // -------------------------------------------------------------------------
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            hold_q <= 1'b0;
+            idle   <= 1'b0;
+        end else begin
+            hold_q <= hold;
+            idle   <= input_idle && !pipeline_busy;
+        end
+    end
 
     // -------------------------------------------------------------------------
     // Input side
@@ -65,6 +99,8 @@ module rast_setup #(
         .edge_first           (edge_first),
         .edge_last            (edge_last),
         .edge_data            (edge_data),
+        .hold                 (hold_q),
+        .idle                 (input_idle),
         .fill_rule            (fill_rule),
         .buffer_release       (buffer_release),
         .buffer_full          (buffer_full),
@@ -112,23 +148,49 @@ module rast_setup #(
     end
 
     rast_sram_edge u_edge_sram0 (
-        .clk          (clk),
-        .scan_en      (scan_en),
-        .enable       (port_enable[0]),
-        .write_enable (port_write[0]),
-        .address      (port_address[0]),
-        .write_data   (port_data),
-        .read_data    (read_data0)
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .scan_en       (scan_en),
+        .enable        (port_enable[0]),
+        .write_enable  (port_write[0]),
+        .address       (port_address[0]),
+        .write_data    (port_data),
+        .read_data     (read_data0),
+        .bist_enable   (bist_enable),
+        .bist_read     (bist_read),
+        .bist_write    (bist_write),
+        .bist_address  (bist_address),
+        .bist_even     (bist_even),
+        .bist_odd      (bist_odd),
+        .check_restart (check_restart),
+        .check_strobe  (check_strobe),
+        .check_even    (check_even),
+        .check_odd     (check_odd),
+        .capture       (capture0),
+        .fail          (fail[0])
     );
 
     rast_sram_edge u_edge_sram1 (
-        .clk          (clk),
-        .scan_en      (scan_en),
-        .enable       (port_enable[1]),
-        .write_enable (port_write[1]),
-        .address      (port_address[1]),
-        .write_data   (port_data),
-        .read_data    (read_data1)
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .scan_en       (scan_en),
+        .enable        (port_enable[1]),
+        .write_enable  (port_write[1]),
+        .address       (port_address[1]),
+        .write_data    (port_data),
+        .read_data     (read_data1),
+        .bist_enable   (bist_enable),
+        .bist_read     (bist_read),
+        .bist_write    (bist_write),
+        .bist_address  (bist_address),
+        .bist_even     (bist_even),
+        .bist_odd      (bist_odd),
+        .check_restart (check_restart),
+        .check_strobe  (check_strobe),
+        .check_even    (check_even),
+        .check_odd     (check_odd),
+        .capture       (capture1),
+        .fail          (fail[1])
     );
 
     // -------------------------------------------------------------------------
@@ -143,6 +205,7 @@ module rast_setup #(
         .buffer_full      (buffer_full),
         .buffer_top       (buffer_top),
         .buffer_count     (buffer_count),
+        .hold             (hold_q),
         .lane_ready       (lane_ready),
         .bcast_credit     (bcast_credit),
         .band_done        (band_done),
@@ -168,6 +231,10 @@ module rast_setup #(
         .issue_bank     (issue_bank),
         .read_data0     (read_data0),
         .read_data1     (read_data1),
+        .capture_strobe (capture_strobe),
+        .capture0       (capture0),
+        .capture1       (capture1),
+        .busy           (pipeline_busy),
         .buffer_top     (buffer_top),
         .buffer_fill    (buffer_fill),
         .buffer_release (buffer_release),

@@ -13,6 +13,8 @@ module rast_setup_input #(
     input  logic             edge_first,
     input  logic             edge_last,
     input  logic [63:0]      edge_data,
+    input  logic             hold,
+    output logic             idle,
 
     input  logic             fill_rule,
     input  logic [1:0]       buffer_release,
@@ -49,10 +51,14 @@ module rast_setup_input #(
     logic        skid_last;
     logic        skid_fill;
     logic [63:0] skid_data;
+    logic        ready;
     logic        edge_fire;
     logic        record_accept;
     logic        record_free;
 
+    // The memory test's hold masks the ready register and nothing else, so
+    // the input side keeps its state through a test
+    assign edge_ready  = ready && !hold;
     assign edge_fire   = edge_valid && edge_ready;
     assign record_free = !record_valid || record_accept;
 
@@ -60,17 +66,17 @@ module rast_setup_input #(
         if (!rst_n) begin
             record_valid <= 1'b0;
             skid_valid   <= 1'b0;
-            edge_ready   <= 1'b0;
+            ready        <= 1'b0;
         end else begin
             if (record_free) begin
                 record_valid <= skid_valid || edge_fire;
                 skid_valid   <= 1'b0;
-                edge_ready   <= 1'b1;
+                ready        <= 1'b1;
             end else if (edge_fire) begin
                 skid_valid   <= 1'b1;
-                edge_ready   <= 1'b0;
+                ready        <= 1'b0;
             end else begin
-                edge_ready   <= !skid_valid;
+                ready        <= !skid_valid;
             end
         end
     end
@@ -210,6 +216,14 @@ module rast_setup_input #(
     assign write_request = store ? (bank ? 2'b10 : 2'b01) : 2'b00;
     assign write_address = band_count[8:0];
     assign write_data    = record_data;
+
+    // -------------------------------------------------------------------------
+    // Idle for the memory test
+    // -------------------------------------------------------------------------
+
+    // A record taken in this cycle counts, so that a start meeting it is
+    // refused
+    assign idle = !edge_fire && !record_valid && !skid_valid && !band_open && buffer_full == 2'b00;
 
     // -------------------------------------------------------------------------
     // Counter events

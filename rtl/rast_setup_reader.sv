@@ -11,6 +11,7 @@ module rast_setup_reader #(
     input  logic [1:0]       buffer_full,
     input  logic [1:0][11:0] buffer_top,
     input  logic [1:0][9:0]  buffer_count,
+    input  logic             hold,
 
     input  logic [LANES-1:0] lane_ready,
     input  logic [LANES-1:0] bcast_credit,
@@ -48,6 +49,8 @@ module rast_setup_reader #(
     logic             band_done_q;
     logic             lanes_cleared;
 
+    // lane_ready falls again in the clearing pass after a memory test, so
+    // the reader follows it rather than keeping its first rise
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             lane_ready_q  <= '0;
@@ -58,9 +61,7 @@ module rast_setup_reader #(
             lane_ready_q  <= lane_ready;
             credit_return <= bcast_credit;
             band_done_q   <= band_done;
-            if (&lane_ready_q) begin
-                lanes_cleared <= 1'b1;
-            end
+            lanes_cleared <= &lane_ready_q;
         end
     end
 
@@ -104,7 +105,7 @@ module rast_setup_reader #(
     assign band_count = buffer_count[bank];
     assign last_edge  = {1'b0, index} + 10'd1 == band_count;
     assign band_start = state == READ_IDLE && buffer_full[bank] && band_credit != 3'd0 &&
-                        lanes_cleared;
+                        lanes_cleared && !hold;
     assign issue      = state != READ_IDLE && &lane_has_credit;
 
     always_ff @(posedge clk or negedge rst_n) begin

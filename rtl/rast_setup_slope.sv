@@ -15,6 +15,10 @@ module rast_setup_slope #(
     input  logic             issue_bank,
     input  logic [63:0]      read_data0,
     input  logic [63:0]      read_data1,
+    input  logic             capture_strobe,
+    output logic [63:0]      capture0,
+    output logic [63:0]      capture1,
+    output logic             busy,
 
     input  logic [1:0][11:0] buffer_top,
     input  logic [1:0]       buffer_fill,
@@ -57,6 +61,8 @@ module rast_setup_slope #(
     logic                    reader_enable;
     logic                    capture_enable0;
     logic                    capture_enable1;
+    logic                    capture_gate0;
+    logic                    capture_gate1;
     logic              m_valid;
     logic              c_valid;
     logic              o_valid;
@@ -70,6 +76,11 @@ module rast_setup_slope #(
                              m1_valid || m2_valid || bcast_valid;
     assign capture_enable0 = m_valid && m_kind == KIND_EDGE && !m_bank;
     assign capture_enable1 = m_valid && m_kind == KIND_EDGE && m_bank;
+    assign busy            = reader_enable;
+
+    // A memory test read lands in the same registers, for its compare
+    assign capture_gate0 = capture_enable0 || capture_strobe;
+    assign capture_gate1 = capture_enable1 || capture_strobe;
 
     rast_clock_gate u_reader_gate (
         .clk       (clk),
@@ -80,14 +91,14 @@ module rast_setup_slope #(
 
     rast_clock_gate u_capture_gate0 (
         .clk       (clk),
-        .enable    (capture_enable0),
+        .enable    (capture_gate0),
         .scan_en   (scan_en),
         .gated_clk (capture_clk0)
     );
 
     rast_clock_gate u_capture_gate1 (
         .clk       (clk),
-        .enable    (capture_enable1),
+        .enable    (capture_gate1),
         .scan_en   (scan_en),
         .gated_clk (capture_clk1)
     );
@@ -102,8 +113,6 @@ module rast_setup_slope #(
     logic        c_bank;
     logic [3:0]  c_select0;
     logic [3:0]  c_select1;
-    logic [63:0] capture0;
-    logic [63:0] capture1;
 
     always_ff @(posedge reader_clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -42,14 +42,20 @@ reason = "the flow swaps every flop for its mux-D twin and stitches eight chains
 # Macros
 # ------------------------------------------------------------------------------
 
+# The bench's SRAM models behave as the kit's and take the faults of the
+# memory test cases, so bench and gate runs use them. The first list holds
+# the fault table that both models import.
+#
 # The platform's copy of this Liberty states the output capacitance limit in
 # farads; the SRAM library's copy has it in picofarads.
 [[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-lib  = { slow    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib", fast    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib" }
+name  = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/rast_tb_sram_pkg.sv", "tb/rast_tb_sram_1p.sv"]
+lib   = { slow    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib", fast    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 [[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+name  = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/rast_tb_sram_2p.sv"]
 
 # ------------------------------------------------------------------------------
 # Structure
@@ -119,6 +125,12 @@ scheme = "qualified"
 from   = ["u_apb.u_regs.read_data"]
 to     = ["u_apb.apb_prdata"]
 reason = "read data, held until the synchronized acknowledge takes it"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.u_regs.refused"]
+to     = ["u_apb.apb_pslverr"]
+reason = "verdict of a memory test start, held with the read data until the synchronized acknowledge takes it"
 
 # ------------------------------------------------------------------------------
 # Decks

@@ -19,26 +19,26 @@ fail() {
 # Tools and sources
 # -----------------------------------------------------------------------------
 
-for tool in verilator timeout jq; do
+for tool in verilator timeout jq python3; do
     command -v "$tool" > /dev/null || fail "$tool not found"
 done
-[ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
 
 mapfile -t rtl < <(jq -r '.files[]' design.json) || fail "design.json has no file list"
 mapfile -t bench < <(jq -r '.bench.files[]' design.json) || fail "design.json has no bench file list"
-mapfile -t macros < <(jq -r '.macros[]' design.json) || fail "design.json has no macro list"
 top=$(jq -r '.bench.top' design.json)
-[ "${#rtl[@]}" -gt 0 ] && [ "${#bench[@]}" -gt 0 ] && [ "${#macros[@]}" -gt 0 ] || fail "empty file list"
+[ "${#rtl[@]}" -gt 0 ] && [ "${#bench[@]}" -gt 0 ] || fail "empty file list"
 
-# The kit's SRAM models, and a Verilator model of the clock gate cell
-sram_models=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-models=()
-for macro in "${macros[@]}"; do
-    models+=("$sram_models/$macro.v")
-done
-models+=("$sram_models/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-         "$sram_models/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
-         tb/rast_tb_cell_models.sv)
+# The bench's SRAM models as the sign-off configuration gives them, and a
+# Verilator model of the clock gate cell
+mapfile -t models < <(python3 -c '
+import tomllib
+with open("signoff/monoceros_rast.toml", "rb") as handle:
+    for macro in tomllib.load(handle).get("macro", []):
+        for path in macro.get("model", []):
+            print(path)
+') || fail "cannot read signoff/monoceros_rast.toml"
+[ "${#models[@]}" -gt 0 ] || fail "no SRAM model in signoff/monoceros_rast.toml"
+models+=(tb/rast_tb_cell_models.sv)
 
 for file in "${models[@]}" "${rtl[@]}" "${bench[@]}" tb/rast_tb_lane_probe.sv; do
     [ -f "$file" ] || fail "missing $file"
@@ -51,7 +51,10 @@ done
 mkdir -p "$build"
 rm -rf "$build/obj" "$build/compile.log" "$build/run.log"
 
+# The model is split into groups and compiled without optimization, since
+# its largest file takes over 15 minutes at -Os or -O1 and the run is short
 timeout "$compile_limit" verilator --binary --timing --timescale 1ns/1ps -j 4 \
+    --output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" \
     -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY \
     -DFUNCTIONAL -DLANE_PROBE --top-module "$top" --Mdir "$build/obj" -o bench -Itb \
     "${models[@]}" "${rtl[@]}" "${bench[@]}" tb/rast_tb_lane_probe.sv \

@@ -5,6 +5,8 @@
 
 module monoceros_rast_tb;
 
+  import rast_tb_sram::*;
+
   // ===========================================================================
   // Constants
   // ===========================================================================
@@ -32,7 +34,9 @@ module monoceros_rast_tb;
   localparam bit [11:0] ADDR_CONFIG   = 12'h008;
   localparam bit [11:0] ADDR_CLEAR    = 12'h00C;
   localparam bit [11:0] ADDR_COUNTERS = 12'h010;
-  localparam bit [31:0] ID_VALUE      = 32'h4D52_0100;
+  localparam bit [11:0] ADDR_MBIST    = 12'h028;
+  localparam bit [11:0] ADDR_MSTATUS  = 12'h02C;
+  localparam bit [11:0] ADDR_MFAIL    = 12'h030;
 
   localparam int        BANDS_IN        = 0;
   localparam int        EDGES_STORED    = 1;
@@ -44,6 +48,10 @@ module monoceros_rast_tb;
   localparam int        KIND_APB   = 0;
   localparam int        KIND_CORE  = 1;
   localparam int        KIND_ERROR = 2;
+  localparam int        KIND_START = 3;
+
+  // Block identity, from the model
+  bit [31:0]            id_value   = 32'h0;
 
   // ===========================================================================
   // Clocks
@@ -414,6 +422,7 @@ module monoceros_rast_tb;
   bit          track_valid     = 1'b1;
   longint      last_progress   = 0;
   longint      last_take_cycle = 0;
+  real         last_take_time  = 0.0;
   longint      beats_checked   = 0;
   longint      last_band_cycle = 0;
   real         last_band_time  = 0.0;
@@ -454,9 +463,14 @@ module monoceros_rast_tb;
   int          apb_resets      = 0;
   longint      rst_fall_pclk   = 0;
   longint      rst_rise_pclk   = -100;
+  real         rst_fall_time   = 0.0;
 
-  // APB master
+  // APB master, and the times of the last access completed
   bit          apb_busy        = 1'b0;
+  real         access_setup_time  = 0.0;
+  real         access_done_time   = 0.0;
+  longint      access_setup_cycle = 0;
+  longint      access_done_cycle  = 0;
   bit          poll_enable     = 1'b0;
   bit          poll_running    = 1'b0;
 
@@ -583,6 +597,7 @@ module monoceros_rast_tb;
       presenting      = 1'b0;
       last_progress   = cycle;
       last_take_cycle = cycle;
+      last_take_time  = $realtime;
     end
     if (span_valid && span_ready) begin
       beat_taken();
@@ -643,6 +658,8 @@ module monoceros_rast_tb;
   always @(negedge rst_n) begin
     core_epoch++;
     core_resets++;
+    rast_tb_sram::core_resets++;
+    rst_fall_time  = $realtime;
     rst_fall_pclk  = pclk_count;
     reset_prefix.delete();
     if (band_open && last_taken_idx >= 0) begin
@@ -664,6 +681,10 @@ module monoceros_rast_tb;
   always @(posedge rst_n)
     rst_rise_pclk = pclk_count;
 
+  // The SRAM models see scan_en through the fault table
+  always @(scan_en)
+    rast_tb_sram::scan_enable = scan_en;
+
   always @(negedge presetn) begin
     apb_epoch++;
     apb_resets++;
@@ -680,6 +701,10 @@ module monoceros_rast_tb;
       10'h002:          return KIND_CORE;
       10'h003:          return write ? KIND_CORE : KIND_ERROR;
       10'h004, 10'h005, 10'h006, 10'h007, 10'h008, 10'h009:
+                        return write ? KIND_ERROR : KIND_CORE;
+      10'h00A:          return write ? KIND_START : KIND_ERROR;
+      10'h00B, 10'h00C, 10'h00D, 10'h00E, 10'h00F, 10'h010,
+      10'h011, 10'h012, 10'h013, 10'h014, 10'h015:
                         return write ? KIND_ERROR : KIND_CORE;
       default:          return KIND_ERROR;
     endcase
@@ -707,11 +732,14 @@ module monoceros_rast_tb;
     int     counter;
     bit [31:0] low_bound;
     bit [31:0] high_bound;
+    real    setup_time;
 
     while (apb_busy || !presetn)
       pclk_drive_point();
     apb_busy   = 1'b1;
     kind       = addr_kind(addr, write);
+    if (kind == KIND_START && !wdata[0])
+      kind = KIND_CORE;
     rdata      = '0;
     err        = 1'b0;
     aborted    = 1'b0;
@@ -729,6 +757,7 @@ module monoceros_rast_tb;
     @(posedge pclk);
     setup_pclk   = pclk_count;
     setup_cycle  = cycle;
+    setup_time   = $realtime;
     low_at_setup = !rst_n;
     if (apb_epoch == apb_start) begin
       #(PCLK_DRIVE);
@@ -754,6 +783,10 @@ module monoceros_rast_tb;
     end
     rdata = apb_prdata;
     err   = apb_pslverr;
+    access_setup_time  = setup_time;
+    access_setup_cycle = setup_cycle;
+    access_done_time   = $realtime;
+    access_done_cycle  = cycle;
 
     // Outcome by register kind
     since_rise = setup_pclk - rst_rise_pclk;
@@ -772,7 +805,7 @@ module monoceros_rast_tb;
       default: begin
         if (low_at_setup && !err)
           fail($sformatf("access to core register 0x%03h in core reset completed without apb_pslverr", addr));
-        if (err && !touched)
+        if (err && !touched && kind != KIND_START)
           fail($sformatf("access to core register 0x%03h completed with apb_pslverr", addr));
         if (core_epoch != core_start && pclk_count - rst_fall_pclk > 4)
           fail($sformatf("access to 0x%03h waiting at rst_n fall took %0d pclk cycles to complete",
@@ -789,7 +822,7 @@ module monoceros_rast_tb;
     // Read data
     if (!write && !err) begin
       case (addr[11:2])
-        10'h000: if (rdata != ID_VALUE)
+        10'h000: if (rdata != id_value)
                    fail($sformatf("ID read 0x%08h", rdata));
         10'h001: begin
           if (rdata[31:1] != 0)
@@ -798,6 +831,17 @@ module monoceros_rast_tb;
             fail("STATUS bit 0 read 0 in core reset");
           if (!low_at_setup && core_epoch == core_start && since_rise > 3 && rdata[0] != 1'b0)
             fail("STATUS bit 0 read 1 out of core reset");
+        end
+        10'h00B: begin
+          if (rdata[31:12] != 0 || (rdata[0] && rdata[1]))
+            fail($sformatf("MBIST_STATUS read 0x%08h", rdata));
+        end
+        10'h00C, 10'h00D, 10'h00E, 10'h00F, 10'h010,
+        10'h011, 10'h012, 10'h013, 10'h014, 10'h015: begin
+          // PORT is 0, since every read of the test is on port A
+          if (rdata[31] ? (rdata[30:16] != 0 || rdata[11:9] != 0 || rdata[14:12] == 0 || rdata[14:12] > 5)
+                        : (rdata != 0))
+            fail($sformatf("MBIST_FAIL%0d read 0x%08h", int'(addr[11:2]) - 12, rdata));
         end
         10'h002: begin
           if (rdata[31:1] != 0)
@@ -1099,6 +1143,7 @@ module monoceros_rast_tb;
   int    seed      = 1;
 
   `include "monoceros_rast_tb_runs.svh"
+  `include "monoceros_rast_tb_mbist.svh"
 
   initial begin
     string text;
@@ -1125,7 +1170,9 @@ module monoceros_rast_tb;
 
     clear_pools();
     make_junk();
+    load_mbist();
     power_up();
+    check_sram_models();
     case (test_name)
       "sustained":     run_sustained();
       "stalls":        run_stalls();
@@ -1136,10 +1183,14 @@ module monoceros_rast_tb;
       "reset_sweep":   run_reset_sweep();
       "random_resets": run_random_resets();
       "directed":      run_directed();
+      "mbist_faults":  run_mbist_faults();
+      "mbist_start":   run_mbist_start();
+      "mbist_resets":  run_mbist_resets();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
 
     wait_idle();
+    finish_mbist();
     if (exp_beat.size() != 0 || send_q.size() != 0)
       fail("run ended with traffic pending");
     $display("run %s: %0d beats checked in %0d cycles, %0d core and %0d APB resets",

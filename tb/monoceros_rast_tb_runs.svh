@@ -257,7 +257,7 @@
     int        waits;
     int        c;
     int        other;
-    bit [11:0] unmapped [12] = '{12'h028, 12'h02C, 12'h030, 12'h03C, 12'h040, 12'h080,
+    bit [11:0] unmapped [12] = '{12'h058, 12'h05C, 12'h060, 12'h07C, 12'h0A8, 12'h080,
                                  12'h100, 12'h208, 12'h408, 12'h80C, 12'hFFC, 12'h814};
 
     case_list("degenerate,overflow", names);
@@ -276,6 +276,7 @@
     pclk_drive_point();
     reg_expect(ADDR_CONFIG, 0);
     check_counters();
+    check_cleared();
 
     // CONFIG holds bit 0 only, at any byte offset
     pclk_drive_point();
@@ -291,13 +292,21 @@
       apb_access(1'b0, unmapped[i], $urandom, rdata, err, aborted, waits);
       apb_access(1'b1, unmapped[i], 32'h0, rdata, err, aborted, waits);
     end
-    for (int a = 0; a < 10; a++)
-      if (a != 2 && a != 3)
+    for (int a = 0; a < 22; a++)
+      if (a != 2 && a != 3 && a != 10)
         apb_access(1'b1, 12'(4 * a), (a % 2 == 0) ? 32'h0 : 32'hFFFF_FFFF, rdata, err, aborted, waits);
     apb_access(1'b0, ADDR_CLEAR, $urandom, rdata, err, aborted, waits);
     apb_access(1'b0, ADDR_CLEAR + 12'h3, $urandom, rdata, err, aborted, waits);
+    apb_access(1'b0, ADDR_MBIST, $urandom, rdata, err, aborted, waits);
+    apb_access(1'b0, ADDR_MBIST + 12'h2, $urandom, rdata, err, aborted, waits);
+
+    // A write of 0 to MBIST_CONTROL starts nothing
+    reg_write(ADDR_MBIST, 32'hFFFF_FFFE);
+    reg_write(ADDR_MBIST + 12'h1, 32'h0);
+    expect_refused("bit 0 written as 0");
+    check_cleared();
     reg_expect(ADDR_CONFIG, 1);
-    reg_expect(ADDR_ID, ID_VALUE);
+    reg_expect(ADDR_ID, id_value);
     reg_expect(ADDR_STATUS, 0);
     check_counters();
 
@@ -348,7 +357,7 @@
     apb_access(1'b0, ADDR_CONFIG, $urandom, rdata, err, aborted, waits);
     if (aborted || err || rdata != 1)
       fail("CONFIG access in the first pclk cycle after presetn rose did not return 1");
-    reg_expect(ADDR_ID, ID_VALUE);
+    reg_expect(ADDR_ID, id_value);
     reg_expect(ADDR_STATUS, 0);
     check_counters();
     pclk_drive_point();
@@ -367,7 +376,7 @@
     pclk_drive_point();
     pclk_drive_point();
     reg_expect(ADDR_STATUS, 1);
-    reg_expect(ADDR_ID, ID_VALUE);
+    reg_expect(ADDR_ID, id_value);
     apb_access(1'b0, ADDR_CONFIG, $urandom, rdata, err, aborted, waits);
     apb_access(1'b1, ADDR_CONFIG, 32'h1, rdata, err, aborted, waits);
     apb_access(1'b1, ADDR_CLEAR, 32'h1, rdata, err, aborted, waits);

@@ -30,7 +30,7 @@ module rast_reset_x_tb;
   localparam bit [11:0] ADDR_CONFIG    = 12'h008;
   localparam bit [11:0] ADDR_BANDS_IN  = 12'h010;
   localparam bit [11:0] ADDR_SPANS_OUT = 12'h024;
-  localparam bit [31:0] ID_VALUE       = 32'h4D52_0100;
+  localparam bit [31:0] ID_VALUE       = 32'h4D52_0101;
 
   // ===========================================================================
   // Clocks
