@@ -44,7 +44,8 @@ include flow/flow.mk
 
 VIEWS := $(FLOW_BUILD)/views
 
-.PHONY: signoff signoff-run check-reset-x check-lane-busy check-scan check-routed check-density check-tm2 own-checks
+.PHONY: signoff signoff-run check-reset-x check-lane-busy check-scan check-routed check-sram-clocks check-density check-tm2 own-checks
+.PHONY: check-sram-clocks-fault
 .PHONY: prove-mutants report-cells
 
 # Everything from a clean checkout to GDS and the views, the whole sign-off
@@ -74,7 +75,7 @@ signoff-model:
 
 own-checks:
 	status=0; \
-	for check in check-reset-x check-lane-busy check-scan check-routed check-density check-tm2; do \
+	for check in check-reset-x check-lane-busy check-scan check-routed check-sram-clocks check-density check-tm2; do \
 	    $(MAKE) $$check || { echo "own check $$check FAILED"; status=1; }; \
 	done; \
 	exit $$status
@@ -94,6 +95,17 @@ check-scan: $(FLOW_BUILD)/final.odb
 check-routed: $(FLOW_BUILD)/final.odb
 	CHECK_ODB=$(FLOW_BUILD)/final.odb $(OPENROAD) -exit -no_init \
 	    -log $(FLOW_LOGS)/check_routed.log scripts/check_floorplan.tcl
+
+# Both clock pins of every SRAM port at each corner, with the extraction
+check-sram-clocks: $(FLOW_BUILD)/final.odb
+	OPENROAD=$(OPENROAD) scripts/check_sram_clocks.sh
+
+# The same check on copies of a routed build, about three minutes: both pins
+# of each port on one net must pass; a pin one buffer up the tree, a pin on
+# no net, a missing file and a stray line must fail. Never rebuilds it.
+SRAM_CLOCK_FAULT_BUILD ?= $(FLOW_BUILD)
+check-sram-clocks-fault:
+	OPENROAD=$(OPENROAD) scripts/check_sram_clocks_fault.sh $(SRAM_CLOCK_FAULT_BUILD)
 
 # Reads the current files of the last whole sign-off run
 check-density: $(FLOW_BUILD)/final.odb

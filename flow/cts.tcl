@@ -44,18 +44,26 @@ estimate_parasitics -placement
 
 # The SRAMs' input hold is about 1 ns at the slow corner. Clocking them
 # about 0.5 ns ahead of their registers takes most of it off, and adds to
-# the read path.
-report_sram_clocks $report_dir/cts_sram_clocks_built.rpt
+# the read path. Each port's BIST clock pin moves with its functional one,
+# because the macro times a test read from the functional pin alone.
+set sram_pins_apart 0.020
+report_sram_clocks $report_dir/cts_sram_clocks_built.rpt $sram_pins_apart
 advance_sram_clocks 0.5 sg13g2_buf_8 0.12 $clock_cluster_size
 
 # The edge and span port budgets count from the mean clock arrival at their
 # registers, and sign-off holds each register within 0.5 ns of that mean
-# (3% of the period, or 500 ps, with macros). A register more than 0.25 ns
-# off at the slow corner, on placement estimates, moves nearer the mean
-# (clock.tcl, balance_port_registers); run 030 had band_done 0.56 ns late.
+# (3% of the period, or 500 ps, with macros). The merger's ungated port
+# registers get a branch of the register tree of their own. Then a register
+# more than 0.25 ns off at the slow corner, on placement estimates, moves
+# nearer the mean (clock.tcl, balance_port_registers); run 030 had band_done
+# 0.56 ns late.
+set port_inputs  {edge_valid edge_first edge_last edge_data[*] span_ready}
+set port_outputs {edge_ready span_valid span_last span_data[*]}
 estimate_parasitics -placement
-balance_port_registers {edge_valid edge_first edge_last edge_data[*] span_ready} \
-    {edge_ready span_valid span_last span_data[*]} 0.25 300 $clock_cluster_size 0.1 \
+plan_port_branch $port_inputs $port_outputs u_merge $clock_root_buffer $clock_buffers 0.14 \
+    $clock_buffer_distance 0.05 $clock_cluster_size $report_dir/cts_port_branch.rpt
+estimate_parasitics -placement
+balance_port_registers $port_inputs $port_outputs 0.25 300 $clock_cluster_size 0.1 \
     sg13g2_buf_8 0.12 \
     $report_dir/cts_port_registers.rpt
 check_clock_fanout $clock_cluster_size
@@ -64,7 +72,10 @@ detailed_placement
 repair_design
 estimate_parasitics -placement
 
-report_sram_clocks $report_dir/cts_sram_clocks.rpt
+set faults [report_sram_clocks $report_dir/cts_sram_clocks.rpt $sram_pins_apart]
+if {$faults ne {}} {
+    error "clock: [llength $faults] SRAM clock pins apart or unclocked, first [lindex $faults 0]"
+}
 tee -file $report_dir/cts_skew.rpt -quiet {report_clock_skew -setup}
 tee -file $report_dir/cts_skew.rpt -append -quiet {report_clock_skew -hold}
 report_timing_summary slow $report_dir/cts_pre_repair_timing.rpt
@@ -92,5 +103,6 @@ report_timing_summary fast $report_dir/cts_timing_fast.rpt
 tee -file $report_dir/cts_hold.rpt -quiet {report_checks -path_delay min -scenes slow -format end -group_path_count 10}
 tee -file $report_dir/cts_hold.rpt -append -quiet {report_checks -path_delay min -scenes fast -format end -group_path_count 10}
 report_areas $report_dir/cts_area.rpt
+report_port_skew $port_inputs $port_outputs {slow fast} $report_dir/cts_port_registers.rpt
 
 write_stage cts

@@ -149,7 +149,7 @@ set unit_growth  1.10
 set macro_halo   12.0
 set corridor     80.0
 
-proc unit_area {pattern} {
+proc cell_area {pattern} {
     set area 0.0
     foreach inst [$::block getInsts] {
         set master [$inst getMaster]
@@ -158,9 +158,12 @@ proc unit_area {pattern} {
         }
     }
     if {$area == 0.0} {
-        error "floorplan: no cells match $pattern"
+        error "floorplan: the netlist has no cells matching $pattern"
     }
-    return [expr {$area * $::unit_growth / $::unit_density}]
+    return $area
+}
+proc unit_area {pattern} {
+    return [expr {[cell_area $pattern] * $::unit_growth / $::unit_density}]
 }
 proc rows_for {height} {
     return [expr {ceil($height / $::row_height - 1e-6) * $::row_height}]
@@ -195,8 +198,10 @@ proc plan_region {unit args} {
 # ------------------------------------------------------------------------------
 
 # The two edge SRAMs face each other across the setup logic, above the
-# keep-out, so that each write net runs straight across the channel.
-set setup_channel [rows_for [expr {[unit_area u_setup*] / $edge_width + 2 * $macro_halo}]]
+# keep-out, so that each write net runs straight across the channel. The
+# memory test's registers for the edge SRAMs share the setup's region.
+set setup_area    [expr {[unit_area u_setup*] + [unit_area u_mbist_edge_link.*]}]
+set setup_channel [rows_for [expr {$setup_area / $edge_width + 2 * $macro_halo}]]
 set setup_south   [rows_above $notch_y]
 set setup_north   [expr {$setup_south + $edge_height + $setup_channel}]
 if {$setup_north + $edge_height > $row_north} {
@@ -208,6 +213,7 @@ place_sram $edge_upper $row_west $setup_north R0
 set setup_east [expr {$row_west + $edge_width}]
 plan_region u_setup $row_west [expr {$setup_south + $edge_height + $macro_halo}] \
     $setup_east [expr {$setup_north - $macro_halo}]
+odb::dbStringProperty_create $block members:u_setup {u_setup u_mbist_edge_link}
 
 # ------------------------------------------------------------------------------
 # Lanes
@@ -229,11 +235,24 @@ if {$lane_count != 4} {
     error "floorplan: the plan holds four lanes, the netlist has $lane_count"
 }
 
+# The lane channels keep release 1.0's 133 rows. The two tiers fill the core
+# height but for their gap, and each row more takes 7.56 um of it. The memory
+# test's checkers therefore raise the lanes' density instead.
+set lane_rows 133
 set lane_area 0.0
+set lane_cells 0.0
 dict for {lane pair} $lane_srams {
-    set lane_area [expr {max($lane_area, [unit_area "gen_lane\\\[$lane\\\].*"])}]
+    set lane_area  [expr {max($lane_area, [unit_area "gen_lane\\\[$lane\\\].*"])}]
+    set lane_cells [expr {max($lane_cells, [cell_area "gen_lane\\\[$lane\\\].*"])}]
 }
-set lane_channel [rows_for [expr {$lane_area / $cell_width + 2 * $macro_halo}]]
+set lane_asked   [expr {round([rows_for [expr {$lane_area / $cell_width + 2 * $macro_halo}]] / $row_height)}]
+set lane_channel [expr {$lane_rows * $row_height}]
+set lane_fill    [expr {$lane_cells / ($cell_width * ($lane_channel - 2 * $macro_halo))}]
+puts [format "floorplan: lane channel %d rows, %.1f um; the unit plan asks %d rows; lane cells fill %.1f%% of a lane region" \
+    $lane_rows $lane_channel $lane_asked [expr {100 * $lane_fill}]]
+if {$lane_fill > $place_density} {
+    error "floorplan: lane cells fill [format %.1f [expr {100 * $lane_fill}]]% of a lane region, over the placement density $place_density"
+}
 set north_upper  [rows_below [expr {$row_north - $cell_height}]]
 set north_lower  [rows_below [expr {$north_upper - $lane_channel - $cell_height}]]
 set south_lower  $row_south
@@ -288,13 +307,44 @@ set reset_half 20.0
 plan_region u_core_reset_sync [expr {$reset_x - $reset_half}] [expr {$tier_middle - $reset_half}] \
     [expr {$reset_x + $reset_half}] [expr {$tier_middle + $reset_half}]
 
+# ------------------------------------------------------------------------------
+# Memory test
+# ------------------------------------------------------------------------------
+
+# The controller fills the corridor between the lane columns northwards from
+# the tier gap, which it leaves to the core reset synchronizer.
+set mbist_west  [expr {[lindex $column_west 0] + $cell_width + $macro_halo}]
+set mbist_east  [expr {[lindex $column_west 1] - $macro_halo}]
+set mbist_north [rows_above [expr {$north_lower + [unit_area u_mbist.*] / ($mbist_east - $mbist_west)}]]
+if {$mbist_north > $row_north} {
+    error "floorplan: the memory test controller needs the corridor up to $mbist_north um"
+}
+plan_region u_mbist $mbist_west $north_lower $mbist_east $mbist_north
+
+# Each lane's test registers drive the checkers of both its SRAMs, whose
+# pins lie midway along the macros, so they sit in the outer corridor beside
+# the middle of the lane channel.
+set link_width [expr {$corridor - $macro_halo}]
+dict for {lane place} $tiers {
+    lassign $place x y_lower y_upper
+    set unit   "gen_mbist_lane\[$lane\].u_link"
+    set height [rows_for [expr {[unit_area "gen_mbist_lane\\\[$lane\\\].u_link.*"] / $link_width}]]
+    set y1     [rows_above [expr {($y_lower + $cell_height + $y_upper - $height) / 2}]]
+    if {$x == [lindex $column_west 0]} {
+        set x1 [expr {$x - $link_width}]
+    } else {
+        set x1 [expr {$x + $cell_width}]
+    }
+    plan_region $unit $x1 $y1 [expr {$x1 + $link_width}] [expr {$y1 + $height}]
+}
+
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] && [$inst getPlacementStatus] ne "FIRM"} {
         error "floorplan: macro [$inst getName] has no place"
     }
 }
-puts [format "floorplan: %d lanes, lane channel %.1f um, tier gap %.1f um, setup channel %.1f um" \
-    $lane_count $lane_channel $tier_gap $setup_channel]
+puts [format "floorplan: %d lanes, lane channel %.1f um (%d rows), tier gap %.1f um, setup channel %.1f um" \
+    $lane_count $lane_channel $lane_rows $tier_gap $setup_channel]
 
 # Rows stop short of each macro on every side.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo

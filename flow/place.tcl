@@ -19,7 +19,9 @@ set_routing_layers -signal $signal_layers
 # ------------------------------------------------------------------------------
 
 # The floorplan keeps each unit's region as a block property. The unit's
-# cells are fenced into it for global placement.
+# cells are fenced into it for global placement. A region may hold further
+# units (property members:UNIT), and a cell under two of them, such as
+# u_mbist and u_mbist_edge_link, joins the longer.
 set block [ord::get_db_block]
 set unfenced {}
 set property [odb::dbStringProperty_find $block unfenced]
@@ -36,6 +38,7 @@ proc under {prefixes name} {
 }
 
 set fences {}
+set owners {}
 foreach property [odb::dbProperty_getProperties $block] {
     set name [$property getName]
     if {![regexp {^region:(.+)$} $name -> unit]} continue
@@ -44,21 +47,34 @@ foreach property [odb::dbProperty_getProperties $block] {
     foreach {x1 y1 x2 y2} [[odb::dbStringProperty_find $block $name] getValue] {
         odb::dbBox_create $region [um $x1] [um $y1] [um $x2] [um $y2]
     }
-    set group [odb::dbGroup_create $region $unit]
-    set members 0
-    foreach inst [$block getInsts] {
-        if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
-        set cell [string map {\\ {}} [$inst getName]]
-        if {[under [list $unit] $cell] && ![under $unfenced $cell]} {
-            $group addInst $inst
-            incr members
+    dict set fences $unit [odb::dbGroup_create $region $unit]
+    set members [odb::dbStringProperty_find $block members:$unit]
+    foreach member [expr {$members eq "NULL" ? [list $unit] : [$members getValue]}] {
+        dict set owners $member $unit
+    }
+}
+set prefixes [lsort -command {apply {{a b} {expr {[string length $b] - [string length $a]}}}} \
+    [lsort [dict keys $owners]]]
+
+set counts {}
+foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    set cell [string map {\\ {}} [$inst getName]]
+    if {[under $unfenced $cell]} continue
+    foreach prefix $prefixes {
+        if {[under [list $prefix] $cell]} {
+            set unit [dict get $owners $prefix]
+            [dict get $fences $unit] addInst $inst
+            dict incr counts $unit
+            break
         }
     }
-    if {$members == 0} {
+}
+dict for {unit group} $fences {
+    if {![dict exists $counts $unit]} {
         error "place: no cells for the region of $unit"
     }
-    dict set fences $unit $group
-    puts "place: $members cells fenced to $unit"
+    puts "place: [dict get $counts $unit] cells fenced to $unit"
 }
 if {[dict size $fences] == 0} {
     error "place: the floorplan holds no unit regions"

@@ -24,21 +24,127 @@ proc sram_clock_latency {inst} {
     return [list [tcl::mathfunc::max {*}$own] $mean]
 }
 
-proc report_sram_clocks {path} {
+# Clock pins of an SRAM by port, the functional pin first:
+# {A {A_CLK A_BIST_CLK} B {B_CLK B_BIST_CLK}}
+proc sram_port_pins {inst} {
+    set ports [dict create]
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] ne "CLOCK"} continue
+        set name [$mterm getName]
+        if {![regexp {^([A-Z]+)_} $name -> port]} {
+            error "clock: clock pin $name of [$inst getName] names no port"
+        }
+        if {$name eq "${port}_CLK" && [dict exists $ports $port]} {
+            dict set ports $port [linsert [dict get $ports $port] 0 $iterm]
+        } else {
+            dict lappend ports $port $iterm
+        }
+    }
+    dict for {port pins} $ports {
+        if {[[[lindex $pins 0] getMTerm] getName] ne "${port}_CLK"} {
+            error "clock: port $port of [$inst getName] has no pin ${port}_CLK"
+        }
+    }
+    return $ports
+}
+
+# Rising clock arrival at a pin by scene in ns, {scene {min early max late}}.
+# Only the timer's tag of a path names its scene.
+proc clock_arrivals {pin} {
+    sta::worst_slack_cmd max
+    set found [dict create]
+    set vertex [lindex [$pin vertices] 0]
+    foreach side {min max} {
+        set paths [$vertex path_iterator rise $side]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {![regexp {^\S+ (\S+) \S+ \S+ \^ \(clock prop\)} [$path tag] -> scene]} continue
+            set time [expr {[$path arrival] * 1e9}]
+            if {[dict exists $found $scene $side]} {
+                set time [tcl::mathfunc::$side $time [dict get $found $scene $side]]
+            }
+            dict set found $scene $side $time
+        }
+        $paths finish
+    }
+    return $found
+}
+
+proc iterm_pin {iterm} {
+    return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+# A net held at a constant: driven by a tie cell, or by nothing
+proc tied_net {net} {
+    if {$net eq "NULL"} {
+        return 1
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]
+        }
+    }
+    return [expr {[llength [$net getBTerms]] == 0}]
+}
+
+# Both clock pins of every SRAM port at the slow corner. Returns the pins
+# more than $apart ns from their functional pin, early or late, and the
+# pins without an arrival, tied or not, since every clock pin is driven.
+proc report_sram_clocks {path apart} {
+    set faults {}
     set stream [open $path w]
-    puts $stream [format "%-44s %9s %9s %9s" macro sram_ns regs_ns offset_ns]
+    puts $stream [format "%-50s %-11s %9s %9s %9s %9s" macro pin clock_ns apart_ns regs_ns lead_ns]
     foreach inst [[ord::get_db_block] getInsts] {
         if {![[$inst getMaster] isBlock]} continue
+        set macro [$inst getName]
         lassign [sram_clock_latency $inst] own mean
-        puts $stream [format "%-44s %9.3f %9.3f %9.3f" [$inst getName] $own $mean [expr {$own - $mean}]]
+        dict for {port pins} [sram_port_pins $inst] {
+            set reference {}
+            foreach iterm $pins {
+                set pin [[$iterm getMTerm] getName]
+                set arrivals [clock_arrivals [iterm_pin $iterm]]
+                if {![dict exists $arrivals slow]} {
+                    set state [expr {[tied_net [$iterm getNet]] ? "tied" : "none"}]
+                    puts $stream [format "%-50s %-11s %9s" $macro $pin $state]
+                    lappend faults "$macro/$pin has no clock ($state)"
+                    continue
+                }
+                set arrival [dict get $arrivals slow]
+                if {$pin eq "${port}_CLK"} {
+                    set reference $arrival
+                    puts $stream [format "%-50s %-11s %9.3f %9s %9.3f %9.3f" $macro $pin \
+                        [dict get $arrival max] - $mean [expr {$own - $mean}]]
+                    continue
+                }
+                if {$reference eq {}} {
+                    puts $stream [format "%-50s %-11s %9.3f %9s" $macro $pin [dict get $arrival max] -]
+                    continue
+                }
+                set distance 0.0
+                foreach side {min max} {
+                    set offset [expr {[dict get $arrival $side] - [dict get $reference $side]}]
+                    if {abs($offset) > abs($distance)} {
+                        set distance $offset
+                    }
+                }
+                puts $stream [format "%-50s %-11s %9.3f %9.3f" $macro $pin [dict get $arrival max] $distance]
+                if {abs($distance) > $apart} {
+                    lappend faults [format "%s/%s %.3f ns from %s_CLK" $macro $pin $distance $port]
+                }
+            }
+        }
     }
     close $stream
+    return $faults
 }
 
 # Moves the clock pins of each SRAM up its tree, behind a buffer of their
-# own beside the macro. The buffer's input goes on the net whose arrival
-# comes nearest to the macro's registers less the lead and the buffer, among
-# the nets with room for one more load under the fanout limit.
+# own beside the macro. Every clock pin under the same clock root as its
+# port's functional pin moves with it, so that both pins of a port arrive
+# together. The buffer's input goes on the net whose arrival comes nearest
+# to the macro's registers less the lead and the buffer, among the nets
+# with room for one more load under the fanout limit.
 proc advance_sram_clocks {lead buffer buffer_delay limit} {
     set block [ord::get_db_block]
     set index 0
@@ -48,9 +154,12 @@ proc advance_sram_clocks {lead buffer buffer_delay limit} {
         set target [expr {$mean - $lead - $buffer_delay}]
 
         set pins {}
-        foreach iterm [$inst getITerms] {
-            if {[regexp {^[AB]_CLK$} [[$iterm getMTerm] getName]]} {
-                lappend pins $iterm
+        dict for {port port_pins} [sram_port_pins $inst] {
+            set root [clock_root [[lindex $port_pins 0] getNet]]
+            foreach iterm $port_pins {
+                if {[clock_root [$iterm getNet]] eq $root} {
+                    lappend pins $iterm
+                }
             }
         }
         set net [[lindex $pins 0] getNet]
@@ -80,12 +189,33 @@ proc advance_sram_clocks {lead buffer buffer_delay limit} {
         $branch setSigType CLOCK
         [$driver findITerm A] connect $best
         [$driver findITerm X] connect $branch
+        set left {}
         foreach iterm $pins {
+            set old [$iterm getNet]
             $iterm disconnect
             $iterm connect $branch
+            if {$old ni $left} {
+                lappend left $old
+            }
         }
-        puts [format "clock: %s clocked from %s through sram_clkbuf_%d" [$inst getName] [$best getName] $index]
+        foreach old $left {
+            remove_idle_clock_buffers $old
+        }
+        puts [format "clock: %s, %d clock pins, clocked from %s through sram_clkbuf_%d" \
+            [$inst getName] [llength $pins] [$best getName] $index]
         incr index
+    }
+}
+
+# Takes out the tree buffers that a move left without loads, from $net up.
+proc remove_idle_clock_buffers {net} {
+    while {[net_loads $net] == 0} {
+        set driver [clock_net_driver $net]
+        if {$driver eq "NULL" || ![is_tree_cell $driver]} break
+        set source [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $source
     }
 }
 
@@ -290,15 +420,15 @@ proc bisect_points {points limit span} {
 
 # The registers that the clock's port budgets reach: endpoints of paths from
 # $inputs and startpoints of paths to $outputs, at the slow corner
-proc port_registers {inputs outputs} {
+proc port_registers {inputs outputs {scene slow}} {
     set registers [dict create]
-    foreach end [find_timing_paths -from [get_ports $inputs] -path_delay max -scenes slow \
+    foreach end [find_timing_paths -from [get_ports $inputs] -path_delay max -scenes $scene \
             -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
         if {![$end is_check]} continue
         set inst [sta::sta_to_db_inst [[$end pin] instance]]
         dict set registers [$inst getName] $inst
     }
-    foreach end [find_timing_paths -to [get_ports $outputs] -path_delay max -scenes slow \
+    foreach end [find_timing_paths -to [get_ports $outputs] -path_delay max -scenes $scene \
             -group_path_count 100000 -endpoint_path_count 1000] {
         set start [get_property $end startpoint]
         if {[get_property $start is_port]} continue
@@ -351,6 +481,227 @@ proc net_load_arrival {net} {
         incr count
     }
     return [expr {$count ? $sum / $count : 0}]
+}
+
+# Port registers' clock arrival midway between early and late, as sign-off
+# takes it, at one scene: {mean largest register}, the largest distance from
+# the mean in ns
+proc port_skew {registers scene} {
+    set arrivals {}
+    foreach inst $registers {
+        set found [clock_arrivals [iterm_pin [register_clock_iterm $inst]]]
+        if {![dict exists $found $scene]} {
+            error "clock: no clock arrives at port register [$inst getName] at $scene"
+        }
+        set early [dict get $found $scene min]
+        set late  [dict get $found $scene max]
+        lappend arrivals [list [$inst getName] [expr {($early + $late) / 2}]]
+    }
+    set values [lmap item $arrivals {lindex $item 1}]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set largest 0.0
+    set worst {}
+    foreach item $arrivals {
+        lassign $item name value
+        if {abs($value - $mean) > $largest} {
+            set largest [expr {abs($value - $mean)}]
+            set worst $name
+        }
+    }
+    return [list $mean $largest $worst]
+}
+
+proc report_port_skew {inputs outputs scenes path} {
+    set registers [port_registers $inputs $outputs]
+    set stream [open $path a]
+    puts $stream [format "\nport skew on placement estimates, %d registers" [llength $registers]]
+    puts $stream [format "%-6s %9s %10s  %s" scene mean_ns largest_ns register]
+    foreach scene $scenes {
+        lassign [port_skew $registers $scene] mean largest worst
+        puts $stream [format "%-6s %9.3f %10.3f  %s" $scene $mean $largest $worst]
+        puts [format "clock: port skew at %s %.3f ns, %s" $scene $largest $worst]
+    }
+    close $stream
+}
+
+# The merger's ungated port registers lie far from every branch of the
+# register tree (run 031: 850 um). They get a branch of their own, hung on
+# the latest net up their tree path from which stages $spacing um apart
+# still reach them by the other port registers' mean arrival. Its stage
+# count and last buffer follow the timed result.
+proc plan_port_branch {inputs outputs unit spine leaves stage_delay spacing window limit path} {
+    set own {}
+    set others {}
+    foreach inst [port_registers $inputs $outputs] {
+        set iterm [register_clock_iterm $inst]
+        set name [string map {\\ {}} [$inst getName]]
+        if {[string match $unit.* $name] && [string match port:* [clock_root [$iterm getNet]]]} {
+            lappend own $iterm
+        } else {
+            lappend others [clock_pin_arrival $iterm]
+        }
+    }
+    if {$own eq {} || $others eq {}} {
+        error "clock: no ungated port registers in $unit"
+    }
+    if {[llength $own] > $limit} {
+        error "clock: $unit has [llength $own] ungated port registers, more than one leaf of $limit"
+    }
+    set target [expr {[tcl::mathop::+ {*}$others] / [llength $others]}]
+    set before [port_branch_arrival $own]
+    set cx 0
+    set cy 0
+    foreach iterm $own {
+        lassign [[$iterm getInst] getLocation] x y
+        incr cx $x
+        incr cy $y
+    }
+    set cx [expr {$cx / [llength $own]}]
+    set cy [expr {$cy / [llength $own]}]
+
+    set stream [open $path w]
+    puts $stream [format "%d ungated port registers in %s at (%.0f, %.0f) um, mean clock arrival %.3f ns" \
+        [llength $own] $unit [expr {$cx / 1000.0}] [expr {$cy / 1000.0}] $before]
+    puts $stream [format "other port registers: mean clock arrival %.3f ns at the slow corner" $target]
+
+    # Nets up the registers' tree path, nearest first
+    set taps {}
+    set net [[lindex $own 0] getNet]
+    while {1} {
+        set driver [clock_net_driver $net]
+        if {$driver eq "NULL"} break
+        set source [[$driver findITerm A] getNet]
+        set upstream [clock_net_driver $source]
+        if {$upstream eq "NULL"} break
+        lappend taps [list $source [clock_pin_arrival [$upstream findITerm X]] {*}[$upstream getLocation]]
+        set net $source
+    }
+
+    set chosen {}
+    foreach tap $taps {
+        lassign $tap net arrival tx ty
+        if {[net_loads $net] >= $limit} continue
+        set least [expr {max(1, int(ceil((abs($tx - $cx) + abs($ty - $cy)) / double([um $spacing]))))}]
+        if {$arrival + $least * $stage_delay <= $target + $window} {
+            set count [expr {max($least, round(($target - $arrival) / $stage_delay))}]
+            set chosen [list $net $arrival $tx $ty $least $count]
+            break
+        }
+    }
+    if {$chosen eq {}} {
+        close $stream
+        error "clock: no net up the tree of the ungated port registers in $unit reaches them by $target ns"
+    }
+    lassign $chosen tap arrival tx ty least count
+    puts $stream [format "tap %s at (%.0f, %.0f) um, %.3f ns, at least %d stages" [$tap getName] \
+        [expr {$tx / 1000.0}] [expr {$ty / 1000.0}] $arrival $least]
+
+    set left {}
+    foreach iterm $own {
+        if {[$iterm getNet] ni $left} {
+            lappend left [$iterm getNet]
+        }
+    }
+    set leaf [lindex $leaves end]
+    set branch [port_branch $tap $tx $ty $cx $cy $count $spine $leaf $own]
+    foreach old $left {
+        remove_idle_clock_buffers $old
+    }
+
+    # Stage count, then the last buffer's size
+    foreach round {1 2 3} {
+        estimate_parasitics -placement
+        set error [expr {[port_branch_arrival $own] - $target}]
+        puts $stream [format "round %d: %d stages, registers %+.3f ns from the mean" $round $count $error]
+        set change [expr {round($error / $stage_delay)}]
+        if {abs($error) <= $window || $change == 0 || $count - $change < $least || $round == 3} break
+        set count [expr {$count - $change}]
+        remove_port_branch $branch $own
+        set branch [port_branch $tap $tx $ty $cx $cy $count $spine $leaf $own]
+    }
+    set last [lindex $branch end]
+    set best [list [expr {abs($error)}] [[$last getMaster] getName]]
+    foreach master $leaves {
+        if {$master eq [[$last getMaster] getName]} continue
+        $last swapMaster [[ord::get_db] findMaster $master]
+        estimate_parasitics -placement
+        set error [expr {[port_branch_arrival $own] - $target}]
+        puts $stream [format "last buffer %s: registers %+.3f ns from the mean" $master $error]
+        if {abs($error) < [lindex $best 0]} {
+            set best [list [expr {abs($error)}] $master]
+        }
+    }
+    $last swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+    estimate_parasitics -placement
+    set after [port_branch_arrival $own]
+    puts $stream [format "branch: %d stages from %s, last buffer %s; registers at %.3f ns, %+.3f ns from the mean" \
+        $count [$tap getName] [lindex $best 1] $after [expr {$after - $target}]]
+    close $stream
+    puts [format "clock: %s's ungated port registers on a branch of %d stages, %+.3f ns from the mean" \
+        $unit $count [expr {$after - $target}]]
+}
+
+proc port_branch_arrival {iterms} {
+    set sum 0.0
+    foreach iterm $iterms {
+        set sum [expr {$sum + [clock_pin_arrival $iterm]}]
+    }
+    return [expr {$sum / [llength $iterms]}]
+}
+
+# $count buffers evenly from ($x0, $y0) to ($x1, $y1), the first on $tap,
+# the last driving $registers
+proc port_branch {tap x0 y0 x1 y1 count spine leaf registers} {
+    set block [ord::get_db_block]
+    set source $tap
+    set stages {}
+    for {set i 1} {$i <= $count} {incr i} {
+        set x [expr {round($x0 + ($x1 - $x0) * double($i) / $count)}]
+        set y [expr {round($y0 + ($y1 - $y0) * double($i) / $count)}]
+        lassign [clear_of_macros $x $y] x y
+        set master [[ord::get_db] findMaster [expr {$i == $count ? $leaf : $spine}]]
+        set index [incr ::port_clock_stages]
+        set stage [odb::dbInst_create $block $master portclk_buf_$index]
+        $stage setLocation $x $y
+        $stage setPlacementStatus PLACED
+        set out [odb::dbNet_create $block portclk_net_$index]
+        $out setSigType CLOCK
+        [$stage findITerm A] connect $source
+        [$stage findITerm X] connect $out
+        lappend stages $stage
+        set source $out
+    }
+    foreach iterm $registers {
+        $iterm disconnect
+        $iterm connect $source
+    }
+    return $stages
+}
+
+proc remove_port_branch {stages registers} {
+    foreach iterm $registers {
+        $iterm disconnect
+    }
+    foreach stage $stages {
+        set out [[$stage findITerm X] getNet]
+        odb::dbInst_destroy $stage
+        odb::dbNet_destroy $out
+    }
+}
+
+# A point inside a macro moved out to the macro's nearest side
+proc clear_of_macros {x y} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} continue
+        set sides [list [list [expr {$x - [$box xMin]}] [$box xMin] $y] \
+                        [list [expr {[$box xMax] - $x}] [$box xMax] $y] \
+                        [list [expr {$y - [$box yMin]}] $x [$box yMin]] \
+                        [list [expr {[$box yMax] - $y}] $x [$box yMax]]]
+        lassign [lindex [lsort -integer -index 0 $sides] 0] distance x y
+    }
+    return [list $x $y]
 }
 
 # The port budgets count from the mean clock arrival at the port registers,
