@@ -266,9 +266,9 @@ The chip takes over the items below, which the block does not cover.
 - Metal fill and density. The block holds filler cells only, with no metal
   or active fill, and the kit's density rules were not run on it. The chip's
   fill and density check must cover the block's area and the keep-out.
-- Memory test of the ten SRAMs. Their BIST inputs are tied inactive inside
-  the SRAM wrappers and reach no port, and the SRAMs are not on the scan
-  chains, so the block offers no access for a memory test as built.
+- Memory test of the ten SRAMs, in release 1.0 only. There their BIST
+  inputs are tied inactive inside the SRAM wrappers, and the SRAMs are not
+  on the scan chains. Release 1.1 tests them itself (section 11).
 - The kit's extra DRC rules, which the sign-off run leaves out for a design
   of over 10,000 cells. ``make extra-drc`` runs them on the GDS, density
   aside, in two parts: the deck's 37 tables through the kit's runner, and
@@ -374,3 +374,31 @@ The views of run 032 have the limits below, none of which sign-off judges.
   input and check, the same for rising and falling data (section 9).
 - The models list the supplies as plain inputs, and the netlist without
   supplies omits the antenna diodes that the SPEF names (section 1).
+
+11. Memory test (release 1.1)
+=============================
+
+Release 1.1 tests its ten SRAMs at speed over APB, with no port beyond
+those of release 1.0. Its layout is not yet signed off, and the figures of
+sections 1 to 10 remain release 1.0's. The registers and every outcome are
+specified in section 8 of the interface specification.
+
+A test is run in the steps below.
+
+1. Stop the edge stream at a band boundary and wait until the last band's
+   ``span_last`` beat has been taken. Hold ``scan_en`` and ``scan_mode`` at
+   0, and keep ``clk`` running at up to 118.8 MHz.
+2. Write 1 to ``MBIST_CONTROL`` (0x028). The write completes with
+   ``apb_pslverr`` if the core was not idle, or if a test or the clearing
+   after one was still running, and then nothing starts.
+3. Poll ``MBIST_STATUS`` (0x02C) until ``DONE`` (bit 1) is 1. The test takes
+   10,250 ``clk`` cycles, 86.3 us at 118.8 MHz, and the block then clears
+   its cell SRAMs in 512 cycles more before it rasterizes again.
+4. Read the fail bits, ``MBIST_STATUS`` bits 11:2, one for each SRAM. For a
+   failed SRAM, ``MBIST_FAILn`` (0x030 + 4n) gives the address, March
+   element and background of its first failing read.
+
+The edge stream may resume at any time after the write: ``edge_ready``
+stays 0 until the test ends. Configuration and counters keep their values,
+and the next frame is rasterized as if no test had run. A core reset
+abandons a test, and an APB reset alone does not stop it.

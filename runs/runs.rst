@@ -54,6 +54,8 @@ Run   Commit     Stage reached   WNS (ns)   TNS (ns)   Hold    Overflow  DRC    
 038   0539d9f    sign-off        +0.428     0.0        +0.076  0         0      1,391,296     ``012_release.rst``
 039   f5992c1    extra DRC       n/a        n/a        n/a     n/a       n/a    n/a           ``013_sram_drc.rst``
 040   f5992c1    extra DRC       n/a        n/a        n/a     n/a       n/a    n/a           ``013_sram_drc.rst``
+041   fc05756    global route    -0.055     -0.1       n/a     0         n/a    1,430,934     ``014_memory_test.rst``
+042   fc05756    gate sim        n/a        n/a        n/a     n/a       n/a    n/a           ``014_memory_test.rst``
 ====  =========  ==============  =========  =========  ======  ========  =====  ============  ======================================
 
 Runs 005 to 011 were made at 3,030 x 2,020 um, and runs 012 on at the
@@ -109,4 +111,9 @@ Run       Note
           named with the scripts that its record describes.
 040       The deck of extra rules on windows of run 032's GDS around two
           SRAMs, in deep and flat mode, from the same working tree.
+041       Release 1.1's netlist, with its memory test, from synthesis to
+          global route, from a working tree whose RTL and flow equal the
+          commit named.
+042       ``signoff run --only gatesim`` on run 041's synthesized and
+          globally routed netlists.
 ========  =====================================================================

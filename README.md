@@ -1,4 +1,4 @@
-# Monoceros-RAST, release 1.0
+# Monoceros-RAST
 
 Monoceros-RAST is the coverage rasterizer of an avionics moving-map display
 processor. It takes the flattened outlines of a map frame as 64-bit edge
@@ -9,6 +9,14 @@ of 3,048 x 2,032 um in IHP SG13G2, clocked at 118.8 MHz, with ten SRAM
 macros and its own power grid.
 
 ![Routed layout of release 1.0](doc/layout.png)
+
+This branch holds release 1.1 in progress, which adds an at-speed memory
+test of the ten SRAMs, started and read over APB (plan section 11,
+interface section 8). Its specification, model, RTL, bench and flow are in,
+and its layout and sign-off are open (below). Every figure of the results
+table is release 1.0's. `make signoff` on this branch builds release 1.1,
+which is not signed off; release 1.0 is rebuilt from a checkout of its
+commit `6f74fee`.
 
 Release 1.0 is the layout that one `make signoff` built from a clean
 checkout of commit `6f74fee` with an empty `build/`, with no stage taken
@@ -62,7 +70,32 @@ with the run that measured it.
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | sign-off, 036, and CI |
 | Coverage | 90% of lines and branches | 99.4% of lines, 99.3% of branches | sign-off, 036, and CI |
 
+## Release 1.1, in progress
+
+The table gives what release 1.1 has measured so far, with the run that
+measured it.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Test length | stated exactly | 10,240 operation cycles, `BIST_EN` high 10,242 cycles at every macro, `DONE` 10,250 cycles after the start is judged (86.3 us), then 512 cycles of clearing | bench `test=mbist_faults`, CI of `fc05756` |
+| Faults detected | each flags exactly its own SRAM with the model's first failing address | stuck-at 0 and 1, rising and falling transition, address decoder, three kinds of coupling between neighbouring bits; in the edge SRAMs, on port A reads and on port B writes of the cell SRAMs; every SRAM flagged as the model gives, a fault-free test flags none | bench `test=mbist_faults` on RTL (CI of `fc05756`); all twelve bench runs on the synthesized netlist and on the placed netlist with its scan chains (gate simulation, run 042) |
+| Power of the test | measured at the fast corner | not yet measured (needs the routed layout) | |
+| Cells | 66,000 at most | 63,071 synthesized, 86,239 at global route | run 041 |
+| Lane channels | no row added | 133 rows, tier gap 44.8 um as in 1.0 | run 041, floorplan stage |
+| Global route | no overflow | 0 overflow, WNS -0.055 ns (a reset recovery path), wire 5,213 mm (+9%, the test's BIST nets) | run 041, `runs/014_memory_test.rst` |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | CI of `fc05756` |
+| Coverage | 90% of lines and branches | 99.5% of lines, 99.4% of branches | CI of `fc05756` |
+
+Open for release 1.1: detailed routing and the ECO rounds of its layout,
+the SRAM clock check on the routed layout at every corner, gate simulation
+of the routed netlist, the test's power at the fast corner (and IR drop and
+current density at 1.25 times it if it exceeds the peak workload's), the
+sign-off run with the lock compared, the integration datasheet's section on
+running the test, and the release run from a clean checkout.
+
 ## Closed and open
+
+For release 1.0:
 
 Closed: the specification, interface and integration datasheet
 (`doc/integration.rst`); the reference model and its cases; the RTL at four
@@ -86,8 +119,9 @@ Open:
 
 Left to the chip, as `doc/integration.rst` section 8 says: metal fill and
 the density rules (the block has filler cells only), memory test of the ten
-SRAMs (their BIST inputs are tied off in the wrappers), and DRC and LVS
-inside the SRAMs, which sign-off treats as black boxes.
+SRAMs in release 1.0 (their BIST inputs are tied off in the wrappers; release
+1.1 adds the test), and DRC and LVS inside the SRAMs, which sign-off treats
+as black boxes.
 
 Known weaknesses that no check fails:
 
@@ -124,6 +158,24 @@ Known weaknesses that no check fails:
   the SRAM alone do not, and a window around one SRAM gives another count
   (runs 039 and 040). The flat deck was not run on the whole die.
 
+Known weaknesses of release 1.1's test so far:
+
+- Two new mutants survive, which the bars allow: a lane link's
+  `lane_clear` without reset (number 14 in the draw of the CI run of
+  `fc05756`), which takes 0 at the first clock edge inside any reset of the
+  specified length, and the register block's acknowledge of a start raised
+  early (number 90), whose verdict still settles before the APB side can
+  sample it at any `pclk` up to about 59 MHz. Both are argued only.
+- `DONE` is held to its cycle only within a few cycles through APB; the
+  `BIST_EN` window and every operation are checked to the cycle.
+- The bench raises `scan_en` during a test only between clock edges, since
+  on the stitched netlist a level across an edge is a scan shift.
+- The injected faults act only while `BIST_EN` is high, and a transition or
+  coupling fault takes its first write or read of the word as its start.
+- The start in the very cycle that a record is taken is reached by a sweep
+  of offsets, which hit it in two steps with the bench's seed.
+- A checker of 64 bits maps to 130 cells, against about 60 estimated.
+
 The history before this release, with the figures of the earlier layouts,
 is in `runs/history.rst`, and every run in `runs/runs.rst`.
 
@@ -148,7 +200,8 @@ signed off.
 | `make own-checks` | the own checks alone, on a built layout |
 
 Run times depend on the machine. On the 15-core machine of run 036, at the
-default of 8 threads, `make signoff` took 4 hours 56 minutes: 18 minutes to global route, 54 minutes of
+default of 8 threads, `make signoff` took 4 hours 56 minutes: 18 minutes to
+global route, 54 minutes of
 detailed routing, 2 hours 55 minutes for three ECO rounds (the third, for
 two hold endpoints, ran its antenna repair three times), 6 minutes for the
 final stage and views, 33 minutes for the sign-off run with the timing
