@@ -1,6 +1,6 @@
-===========================================================
-Runs 041 and 042: the memory test's netlist to global route
-===========================================================
+==========================================================
+Runs 041 to 043: the memory test's netlist to global route
+==========================================================
 
 Release 1.1 adds the memory test of plan section 11. Its netlist was taken
 from synthesis to global route with the flow of the same working tree, at 8
@@ -82,6 +82,37 @@ clock tree, from three random starts and from all ones:
 
 The SRAM models found their ten instances by name in both netlists, and
 every injected fault flagged exactly its own SRAM there.
+
+Run 043: the logic checks
+-------------------------
+
+``signoff run --only lock,size,equiv,rtl,structure,crossings,macros`` on
+run 041's netlists, from the working tree with the locked limits at hand,
+passed the lock, size (63,061 cells), structure, equivalence of the global
+route's netlist to the synthesized one, and crossings, the new one of the
+start's verdict included. Two checks failed:
+
+.. code-block:: text
+
+   ERROR macros       10 of 11 items passed, 172 s
+           error model/RM_IHPSG13_2P_512x32_c2_bm_bist: the model cannot be read: %Error: tb/rast_tb_sram_2p.sv:90:3: Reference to 'fault_t' before declaration
+   FAIL  rtl          6 of 7 items passed, 303 s
+           fail random: 11 differences from the RTL in 64 random runs of 20000 cycles: u_setup.u_slope.bcast_data[21] in cycle 515, u_setup.u_slope.bcast_data[22] in cycle 515, ...
+
+The two-port macro's model list lacked the fault package that the model
+imports, which only the single-port list named, so the model did not read
+alone. With the package in both lists, ``--only macros,design,bench``
+passed (11 of 11, 14 of 14 and 16 of 16 items).
+
+The ``rtl`` check proved every output, every clock, reset and macro input,
+and 11,159 of the 11,202 registers' next states equal to the RTL. The 43
+registers left to random runs are the slope dividers' remainder registers,
+as in release 1.0, whose check passed. In one of the 64 random runs, 11 bits
+of the broadcast register differ in cycle 515, the first broadcast after
+the lanes' clearing pass. The cause is not traced. The bench, which checks
+every band's spans against the model, passed on the same netlist (run
+042), so the difference may lie in a field that the first broadcast item
+does not carry, but that is not shown. It is open.
 
 Decision
 --------

@@ -56,6 +56,7 @@ Run   Commit     Stage reached   WNS (ns)   TNS (ns)   Hold    Overflow  DRC    
 040   f5992c1    extra DRC       n/a        n/a        n/a     n/a       n/a    n/a           ``013_sram_drc.rst``
 041   fc05756    global route    -0.055     -0.1       n/a     0         n/a    1,430,934     ``014_memory_test.rst``
 042   fc05756    gate sim        n/a        n/a        n/a     n/a       n/a    n/a           ``014_memory_test.rst``
+043   fc05756    logic checks    n/a        n/a        n/a     n/a       n/a    n/a           ``014_memory_test.rst``
 ====  =========  ==============  =========  =========  ======  ========  =====  ============  ======================================
 
 Runs 005 to 011 were made at 3,030 x 2,020 um, and runs 012 on at the
@@ -116,4 +117,7 @@ Run       Note
           commit named.
 042       ``signoff run --only gatesim`` on run 041's synthesized and
           globally routed netlists.
+043       ``signoff run --only`` on the lock and the logic checks of run
+          041's netlists; ``rtl`` failed (record) and ``macros`` failed
+          until the model list was mended.
 ========  =====================================================================

@@ -55,7 +55,7 @@ lib   = { slow    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P
 
 [[macro]]
 name  = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-model = ["tb/rast_tb_sram_2p.sv"]
+model = ["tb/rast_tb_sram_pkg.sv", "tb/rast_tb_sram_2p.sv"]
 
 # ------------------------------------------------------------------------------
 # Structure

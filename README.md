@@ -86,7 +86,10 @@ measured it.
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | CI of `fc05756` |
 | Coverage | 90% of lines and branches | 99.5% of lines, 99.4% of branches | CI of `fc05756` |
 
-Open for release 1.1: detailed routing and the ECO rounds of its layout,
+Open for release 1.1: the `rtl` check of sign-off, whose random runs found
+11 bits of the broadcast register different from the RTL in one cycle of
+one run on the netlist of run 041, not yet traced (`runs/014_memory_test.rst`,
+run 043); detailed routing and the ECO rounds of its layout,
 the SRAM clock check on the routed layout at every corner, gate simulation
 of the routed netlist, the test's power at the fast corner (and IR drop and
 current density at 1.25 times it if it exceeds the peak workload's), the
