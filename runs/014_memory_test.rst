@@ -109,10 +109,15 @@ and 11,159 of the 11,202 registers' next states equal to the RTL. The 43
 registers left to random runs are the slope dividers' remainder registers,
 as in release 1.0, whose check passed. In one of the 64 random runs, 11 bits
 of the broadcast register differ in cycle 515, the first broadcast after
-the lanes' clearing pass. The cause is not traced. The bench, which checks
-every band's spans against the model, passed on the same netlist (run
-042), so the difference may lie in a field that the first broadcast item
-does not carry, but that is not shown. It is open.
+the lanes' clearing pass. Bits 21 to 31 are bits 1 to 11 of the field
+``xt_low`` (``rast_setup_slope.sv``), which is the product or its negation
+as the register ``m2_negative[0]`` says, and a negation leaves bit 0 as it
+is. The first broadcast after a reset is a ``PASS_START`` item, which
+carries its payload in the position field, and ``m2_negative`` has no
+reset, so a random start value of it would give such a difference in a field
+that the item does not use. That is a reading of the code, not a trace of
+the run, and the bench, which checks every band's spans against the model,
+passed on the same netlist (run 042). The check stays failed and open.
 
 Decision
 --------
