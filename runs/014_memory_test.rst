@@ -124,4 +124,13 @@ Decision
 
 With no overflow and the worst path a recovery path that the route stage
 repairs, the same build went on to detailed routing and the ECO rounds.
-Their figures are not in this record.
+After detailed routing the extraction gave a worst setup slack of
+-1.140 ns at the slow corner (release 1.0: +0.427 ns), on the APB-to-core
+path into the core register block's read data, through one long net of its
+read mux (3.87 ns of slew), and a worst hold of -0.133 ns. After the first
+ECO round, which added 206 delay cells and 96 buffers, setup stood at
+-0.807 ns with -28.2 ns in all, on paths of the core reset's distribution
+(from ``rst_n`` and from the reset synchronizer into lane 3), and hold at
++0.058 ns. The core register block has no region, and its read mux now
+reaches the controller's records in the corridor as well. The remaining
+rounds had not ended when this record was written.
