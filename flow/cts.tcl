@@ -70,6 +70,10 @@ check_clock_fanout $clock_cluster_size
 estimate_parasitics -placement
 detailed_placement
 repair_design
+
+# Reset buffers at least sg13g2_buf_4, and sg13g2_buf_8 on nets over 150 um
+size_reset_buffers sg13g2_buf_4 sg13g2_buf_8 150 $report_dir/cts_reset_buffers.rpt
+detailed_placement
 estimate_parasitics -placement
 
 set faults [report_sram_clocks $report_dir/cts_sram_clocks.rpt $sram_pins_apart]

@@ -400,7 +400,9 @@ module rast_setup_slope #(
         m2_step    <= m1_step;
     end
 
-    // The sign of dx selects 30 bits of the next stage, in two copies
+    // The sign of dx selects 30 bits of the next stage, in two copies. The
+    // broadcast takes its sign bit from the second copy, so that synthesis
+    // has no third register of the same input to merge into a kept one.
     for (genvar c = 0; c < 2; c++) begin : gen_negative_copy
         (* keep *)
         always_ff @(posedge reader_clk) begin
@@ -435,7 +437,7 @@ module rast_setup_slope #(
 
     always_ff @(posedge reader_clk) begin
         bcast_kind <= m2_carry.kind;
-        bcast_data <= {step, m2_slope, xt_high, xt_low, m2_carry.dx_negative,
+        bcast_data <= {step, m2_slope, xt_high, xt_low, m2_negative[1],
                        m2_carry.direction, m2_carry.position};
     end
 

@@ -1,5 +1,5 @@
 # ==============================================================================
-# clock.tcl    SRAM clock offsets against their registers
+# clock.tcl    SRAM clock offsets, clock branches and reset buffer sizes
 # ==============================================================================
 
 # Clock latency at an SRAM's clock pin, and the mean latency at the registers
@@ -937,4 +937,94 @@ proc remove_port_clock_chain {leaf chain net} {
         odb::dbNet_destroy $out
     }
     $input connect $net
+}
+
+# ------------------------------------------------------------------------------
+# Reset distribution
+# ------------------------------------------------------------------------------
+
+# The buffers that repair_design strings from a reset synchronizer (or the
+# reset inputs) to the registers' RESET_B pins: every buffer reached
+# upstream from a RESET_B pin through buffers alone.
+proc reset_buffers {} {
+    set block [ord::get_db_block]
+    set nets [dict create]
+    foreach inst [$block getInsts] {
+        set iterm [$inst findITerm RESET_B]
+        if {$iterm eq "NULL" || [$inst isBlock]} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![tied_net $net]} {
+            dict set nets [$net getName] $net
+        }
+    }
+    set buffers [dict create]
+    set queue [dict values $nets]
+    while {[llength $queue] > 0} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {![regexp {^sg13g2_buf_[0-9]+$} [[$inst getMaster] getName]]} {
+                continue
+            }
+            set name [$inst getName]
+            if {[dict exists $buffers $name]} {
+                continue
+            }
+            dict set buffers $name $inst
+            set input [[$inst findITerm A] getNet]
+            if {$input ne "NULL"} {
+                lappend queue $input
+            }
+        }
+    }
+    return [dict values $buffers]
+}
+
+# Reset buffers from placement are mostly sg13g2_buf_1, which the placement
+# estimate times well on short nets and badly on long ones: extracted after
+# detailed routing, one of 0.425 pF took 1.97 ns, and the recovery paths into
+# the farthest lane missed by 0.81 ns (run 041's route). Each reset buffer
+# is made at least $near_cell, and $far_cell where its net's pins span more
+# than $far_span um (half-perimeter); no buffer is made smaller.
+proc size_reset_buffers {near_cell far_cell far_span path} {
+    set db      [ord::get_db]
+    set block   [ord::get_db_block]
+    set far_dbu [expr {round($far_span * [$block getDbUnitsPerMicron])}]
+    set resized [dict create]
+    set buffers [reset_buffers]
+    foreach inst $buffers {
+        set master [[$inst getMaster] getName]
+        set points {}
+        set net [output_net $inst]
+        if {$net ne "NULL"} {
+            foreach iterm [$net getITerms] {
+                lassign [$iterm getAvgXY] found x y
+                if {$found} {
+                    lappend points [list $iterm $x $y]
+                }
+            }
+        }
+        set far [expr {[llength $points] > 1 && [points_span $points] > $far_dbu}]
+        set target [expr {$far ? $far_cell : $near_cell}]
+        regexp {_([0-9]+)$} $master -> have
+        regexp {_([0-9]+)$} $target -> want
+        if {$have < $want} {
+            $inst swapMaster [$db findMaster $target]
+            dict incr resized "$master -> $target"
+        }
+    }
+    set out [open $path w]
+    puts $out "reset buffers: [llength $buffers]"
+    dict for {change count} $resized {
+        puts $out [format "  %-36s %5d" $change $count]
+    }
+    close $out
+    set count [tcl::mathop::+ 0 {*}[dict values $resized]]
+    puts "reset: [llength $buffers] reset buffers, $count resized"
 }
