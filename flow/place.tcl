@@ -103,8 +103,14 @@ foreach box $keepout_blockages {
 
 # Port, scan and repair cells join no unit and must be placed freely, so
 # the fences go once the units are legalized. The floorplan check holds
-# each lane's cells to its region.
-detailed_placement
+# each lane's cells to its region. An unfenced cell that global placement
+# leaves inside a lane's region must leave it: from the middle of a lane
+# region that is up to 343 um across and 238 um up or down, past the stock
+# reach of 500 sites (240 um) and 100 rows (378 um), and the SRAM rows
+# above and below it and the controller's corridor beside it take no cell
+# (release 1.1's netlist left u_apb.u_regs.g736_ at 1948, 1677 um in lane
+# 3's region, 273 um from its west edge).
+detailed_placement -max_displacement {800 800}
 dict for {unit group} $fences {
     set region [$group getRegion]
     foreach inst [$group getInsts] {
