@@ -114,6 +114,25 @@ check-density: $(FLOW_BUILD)/final.odb
 check-tm2: $(FLOW_BUILD)/final.odb
 	$(PYTHON_EXE) scripts/check_tm2_spacing.py $(FLOW_BUILD)/final.gds monoceros_rast
 
+# Memory test power over its window at the fast corner, then drop and current
+# density at 1.25 times that power. It reads a routed build and never
+# rebuilds it; TEST_POWER_STAGE=eco1 judges an ECO round's database.
+.PHONY: test-power
+TEST_POWER_STAGE ?= final
+TEST_POWER_JOBS  ?= 8
+TEST_POWER_OUT   := build/signoff/test_power
+test-power:
+	signoff run signoff/monoceros_rast_test_power.toml -D flow=$(FLOW_BUILD) -D stage=$(TEST_POWER_STAGE) \
+	    --only power,ir --out $(TEST_POWER_OUT) -j $(TEST_POWER_JOBS)
+	$(PYTHON) scripts/check_current_density.py $(FLOW_BUILD)/$(TEST_POWER_STAGE).odb --ir $(TEST_POWER_OUT)/ir
+
+# The test power configuration repeats the locked limits beside its own
+# [power]: each value must equal the limits file's, and a changed copy fail.
+.PHONY: check-test-power-config
+check-test-power-config:
+	$(PYTHON) scripts/check_test_power_config.py
+	$(PYTHON) scripts/check_test_power_config.py --self-test
+
 .PHONY: check-timing-model doc-pins
 
 # Liberty models whose input constraints carry the OCV derates, written
