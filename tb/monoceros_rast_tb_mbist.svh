@@ -98,16 +98,82 @@
     return test_rise + real'(test_first[running_test][n] + 1) * clk_period;
   endfunction
 
-  // One write of 1 to MBIST_CONTROL, started at a drive point
+  // ===========================================================================
+  // Start acknowledge against the judgment
+  // ===========================================================================
+  // The acknowledge of a start carries the verdict, so the core raises it at
+  // the end of the judgment cycle at the earliest, one cycle after edge_ready
+  // falls. It reaches apb_pready through the two flops of its synchronizer
+  // and the registered output, so apb_pready rises at the third pclk edge
+  // after that point or later.
+  localparam int PCLK_HISTORY = 16;
+
+  real    pclk_times [PCLK_HISTORY];
+  longint pready_rise_pclk = 0;
+
+  always @(posedge pclk)
+    pclk_times[pclk_count % PCLK_HISTORY] = $realtime;
+
+  always @(posedge apb_pready)
+    pready_rise_pclk = pclk_count;
+
+  // pclk edges from a time up to the last rise of apb_pready
+  function automatic int pclk_edges_to_pready(real from_time);
+    int edges;
+    edges = 0;
+    while (edges < PCLK_HISTORY && edges <= pready_rise_pclk
+           && pclk_times[(pready_rise_pclk - edges) % PCLK_HISTORY] >= from_time)
+      edges++;
+    return edges;
+  endfunction
+
+  // One write of 1 to MBIST_CONTROL, started at a drive point. A start met
+  // with edge_ready high, away from every reset, also has its acknowledge
+  // timed against the fall of edge_ready.
   task automatic start_write(output bit accepted);
     bit [31:0] rdata;
     bit        err;
     bit        aborted;
     int        waits;
+    bit        timed;
+    bit        finished;
+    real       fall_time;
+    real       judged_time;
+    int        core_start;
+    int        apb_start;
+    int        edges;
+
+    timed      = edge_ready === 1'b1 && rst_n && presetn && pclk_count - rst_rise_pclk > 8;
+    core_start = core_epoch;
+    apb_start  = apb_epoch;
+    finished   = 1'b0;
+    fall_time  = -1.0;
+    if (timed)
+      fork
+        while (!finished && fall_time < 0.0) begin
+          @(posedge clk);
+          #(CLK_DRIVE / 2.0);
+          if (edge_ready !== 1'b1 && !finished)
+            fall_time = clk_rise;
+        end
+      join_none
+
     apb_access(1'b1, ADDR_MBIST, {31'($urandom), 1'b1}, rdata, err, aborted, waits);
+    finished = 1'b1;
     if (aborted)
       fail("memory test start cut by an APB reset");
     accepted = !err;
+
+    if (timed && core_epoch == core_start && apb_epoch == apb_start) begin
+      if (fall_time < 0.0)
+        fail("edge_ready stayed high through a memory test start");
+      judged_time = fall_time + 2.0 * clk_period;
+      edges       = pclk_edges_to_pready(judged_time - 0.001);
+      if (edges < 3)
+        fail($sformatf("start completed %0d pclk edges after its judgment, edge_ready fell at %0.3f ns",
+                       edges, fall_time));
+      tally["starts timed against the judgment"]++;
+    end
   endtask
 
   // Nothing starts after a refused start
