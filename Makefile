@@ -273,8 +273,9 @@ check-extra-drc-fault:
 	    test $$status -eq 2 || { echo "tiled run gave $$status on a timed-out tile, 2 expected"; exit 1; }
 	@echo "check-extra-drc-fault: the summary and the tiled run failed on every bad input"
 
-# Outside CI and the own checks. PROVE_OPTIONS=--mutant=wrong_constant gives
-# a mutation that must fail.
+# Outside CI and the own checks. PROVE_OPTIONS=--mutant=wrong_constant or
+# --mutant=wrong_reset gives a mutation that must fail. So does mutant 14
+# with --free-scan-mode, which drops its assumption of scan_mode at 0.
 PROVE_OUT ?= build/prove_mutants
 prove-mutants:
 	$(PYTHON) scripts/prove_mutants.py --out $(PROVE_OUT) $(PROVE_OPTIONS)

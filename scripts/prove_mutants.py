@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # =============================================================================
-# prove_mutants.py    Equivalence proofs of the walker's surviving mutants
+# prove_mutants.py    Equivalence proofs of surviving mutants
 # =============================================================================
 
 import argparse
@@ -12,7 +12,56 @@ import subprocess
 import sys
 import time
 
-WALKER = "rtl/rast_lane_walker.sv"
+# Modules under proof, each in its own miter. Edge clocking samples clk as
+# an input at every step, so a reset may also pulse between clock edges. The
+# link needs it, since mutant 14 can differ only where the core reset rises
+# between two edges.
+DESIGNS = {
+    "walker": {
+        "file": "rtl/rast_lane_walker.sv",
+        "module": "rast_lane_walker",
+        "support": [],
+        "miter": "scripts/prove_mutants_miter.sv",
+        "clocking": "cycle",
+    },
+    "link": {
+        "file": "rtl/rast_mbist_link.sv",
+        "module": "rast_mbist_link",
+        "support": ["rtl/rast_reset_sync.sv"],
+        "miter": "scripts/prove_mutants_link_miter.sv",
+        "clocking": "edge",
+    },
+}
+
+# The link miter copies these parts of the link's surroundings, so each must
+# still stand once in the RTL as copied.
+SURROUNDINGS = [
+    ("clear_request", "rtl/rast_mbist.sv", [
+        "    always_ff @(posedge sequence_clk or negedge rst_n) begin",
+        "        if (!rst_n) begin",
+        "            operation_enable <= 1'b0;",
+        "            operation_read   <= 1'b0;",
+        "            operation_write  <= 1'b0;",
+        "            clear_request    <= 1'b0;",
+    ]),
+    ("clear_restart", "rtl/rast_lane.sv", [
+        "    always_ff @(posedge clk or negedge rst_n) begin",
+        "        if (!rst_n) begin",
+        "            clear_restart <= 1'b0;",
+        "        end else begin",
+        "            clear_restart <= clear;",
+        "        end",
+        "    end",
+    ]),
+    ("core reset", "rtl/monoceros_rast.sv", [
+        "    rast_reset_sync u_core_reset_sync (",
+        "        .clk         (clk),",
+        "        .rst_async_n (rst_n),",
+        "        .scan_mode   (scan_mode),",
+        "        .rst_sync_n  (core_rst_n)",
+        "    );",
+    ]),
+]
 
 
 class ProofError(Exception):
@@ -24,10 +73,41 @@ class ProofError(Exception):
 # -----------------------------------------------------------------------------
 
 # Each mutation replaces one block of lines, which must occur exactly once in
-# the walker. The mutant numbers are those of the sign-off draw. Yosys reads
-# the constant 0 of mutant 91 as one signed bit, so its inverted bit 0 is -1.
+# its design's file. The mutant numbers are those of the sign-off draw. Yosys
+# reads the constant 0 of mutant 91 as one signed bit, so its inverted bit 0
+# is -1. The draw holds the reset of mutant 14's register inactive, written
+# here as a block of its own without reset.
 MUTATIONS = {
+    "14": {
+        "design": "link",
+        "change": "lane_clear of lane 1's link is never reset",
+        "from": [
+            "    always_ff @(posedge clk or negedge rst_n) begin",
+            "        if (!rst_n) begin",
+            "            fail       <= 2'b00;",
+            "            lane_clear <= 1'b0;",
+            "        end else begin",
+            "            fail       <= check_fail;",
+            "            lane_clear <= clear_request;",
+            "        end",
+            "    end",
+        ],
+        "to": [
+            "    always_ff @(posedge clk or negedge rst_n) begin",
+            "        if (!rst_n) begin",
+            "            fail       <= 2'b00;",
+            "        end else begin",
+            "            fail       <= check_fail;",
+            "        end",
+            "    end",
+            "",
+            "    always_ff @(posedge clk) begin",
+            "        lane_clear <= clear_request;",
+            "    end",
+        ],
+    },
     "91": {
+        "design": "walker",
         "change": "first_cross: 'next_start_x < 0' becomes 'next_start_x < -1'",
         "mask_record": False,
         "from": [
@@ -38,6 +118,7 @@ MUTATIONS = {
         ],
     },
     "110": {
+        "design": "walker",
         "change": "saturated: the condition '(state == WALK) && crossing' stuck at 1",
         "mask_record": True,
         "from": [
@@ -66,6 +147,7 @@ MUTATIONS = {
     # Not a drawn mutant: bit 0 of the full 16-bit constant, which moves the
     # first crossing of a part that starts at x = 0. The proof must fail.
     "wrong_constant": {
+        "design": "walker",
         "change": "first_cross: 'next_start_x < 0' becomes 'next_start_x < 1'",
         "mask_record": False,
         "from": [
@@ -75,55 +157,87 @@ MUTATIONS = {
             "            if (next_start_x < 16'sd1) begin",
         ],
     },
+    # Not a drawn mutant: lane_clear high through the whole reset, which the
+    # lane loads as the reset ends. The proof must fail.
+    "wrong_reset": {
+        "design": "link",
+        "change": "lane_clear resets to 1",
+        "from": [
+            "            lane_clear <= 1'b0;",
+        ],
+        "to": [
+            "            lane_clear <= 1'b1;",
+        ],
+    },
 }
 
-DRAWN = ["91", "110"]
+DRAWN = ["14", "91", "110"]
+
+
+def find_block(file, block):
+    with open(file) as stream:
+        lines = stream.read().split("\n")
+    starts = [index for index in range(len(lines) - len(block) + 1)
+              if lines[index:index + len(block)] == block]
+    return lines, starts
 
 
 def make_patch(name, mutation, folder):
-    with open(WALKER) as stream:
-        lines = stream.read().split("\n")
-    block = mutation["from"]
-    starts = [index for index in range(len(lines) - len(block) + 1)
-              if lines[index:index + len(block)] == block]
+    file = DESIGNS[mutation["design"]]["file"]
+    lines, starts = find_block(file, mutation["from"])
     if len(starts) != 1:
-        raise ProofError(f"mutant {name}: its lines occur {len(starts)} times in {WALKER}, not once")
+        raise ProofError(f"mutant {name}: its lines occur {len(starts)} times in {file}, not once")
     start = starts[0]
-    mutated = lines[:start] + mutation["to"] + lines[start + len(block):]
+    mutated = lines[:start] + mutation["to"] + lines[start + len(mutation["from"]):]
 
     patch = "".join(difflib.unified_diff(
         [line + "\n" for line in lines], [line + "\n" for line in mutated],
-        fromfile=f"a/{WALKER}", tofile=f"b/{WALKER}"))
+        fromfile=f"a/{file}", tofile=f"b/{file}"))
     patch_file = os.path.join(folder, "mutant.patch")
     with open(patch_file, "w") as stream:
         stream.write(patch)
     return patch_file, start + 1
 
 
-def apply_patch(name, patch_file, folder):
+def apply_patch(name, mutation, patch_file, folder):
     # patch writes through no symbolic link, and build/ is one
-    mutant_file = os.path.join(os.path.realpath(folder), "rast_lane_walker.sv")
-    result = subprocess.run(["patch", "--silent", "--output", mutant_file, WALKER, patch_file],
+    file = DESIGNS[mutation["design"]]["file"]
+    mutant_file = os.path.join(os.path.realpath(folder), os.path.basename(file))
+    result = subprocess.run(["patch", "--silent", "--output", mutant_file, file, patch_file],
                             capture_output=True, text=True)
     if result.returncode != 0:
         raise ProofError(f"mutant {name}: patch failed: {result.stdout}{result.stderr}")
-    with open(WALKER) as gold, open(mutant_file) as mutant:
+    with open(file) as gold, open(mutant_file) as mutant:
         if gold.read() == mutant.read():
-            raise ProofError(f"mutant {name}: the patched copy equals {WALKER}")
+            raise ProofError(f"mutant {name}: the patched copy equals {file}")
     return mutant_file
+
+
+def check_surroundings(name):
+    for part, file, block in SURROUNDINGS:
+        _, starts = find_block(file, block)
+        if len(starts) != 1:
+            raise ProofError(f"mutant {name}: the miter's {part} occurs {len(starts)} times "
+                             f"in {file}, not once")
 
 
 # -----------------------------------------------------------------------------
 # Miter and engines
 # -----------------------------------------------------------------------------
 
-def build_miter(name, mutant_file, mask_record, folder, seconds):
+def build_miter(name, mutation, mutant_file, parameters, folder, seconds):
+    design = DESIGNS[mutation["design"]]
     aiger_file = os.path.join(folder, "miter.aig")
     log_file = os.path.join(folder, "yosys.log")
     environment = dict(os.environ,
-                       PROVE_GOLD=WALKER,
+                       PROVE_DESIGN=mutation["design"],
+                       PROVE_MODULE=design["module"],
+                       PROVE_GOLD=design["file"],
                        PROVE_MUTANT=mutant_file,
-                       PROVE_MASK_RECORD="1" if mask_record else "0",
+                       PROVE_SUPPORT=" ".join(design["support"]),
+                       PROVE_MITER=design["miter"],
+                       PROVE_PARAMETERS=" ".join(f"{key} {value}" for key, value in parameters.items()),
+                       PROVE_CLOCKING=design["clocking"],
                        PROVE_AIGER=aiger_file)
     try:
         result = subprocess.run(["yosys", "-q", "-l", log_file, "-c", "scripts/prove_mutants.tcl"],
@@ -192,38 +306,62 @@ def run_engine(name, engine, aiger_file, folder, seconds):
 # Main
 # -----------------------------------------------------------------------------
 
-def prove(name, mask_record, build, seconds, engines):
+def conditions(mutation, arguments):
+    # Miter parameters, label suffix and the stated assumptions
+    if mutation["design"] == "walker":
+        mask_record = mutation["mask_record"] and not arguments.unmasked
+        suffix = "_unmasked" if mask_record != mutation["mask_record"] else ""
+        observed = "record fields masked while record_valid is low" if mask_record \
+            else "every output in every cycle"
+        return {"MASK_RECORD": int(mask_record)}, suffix, f"zero start, reset free, {observed}"
+
+    # Scan mode hands rst_n to the core reset directly, so it can then rise
+    # between two clock edges
+    free_scan_mode = arguments.free_scan_mode
+    suffix = "_free_scan_mode" if free_scan_mode else ""
+    scan_mode = "scan_mode free" if free_scan_mode else "assumption scan_mode = 0"
+    return ({"FREE_SCAN_MODE": int(free_scan_mode)}, suffix,
+            f"zero start, clk and rst_n free, {scan_mode}, "
+            "lane_clear seen through the lane's clear_restart, other outputs at every step")
+
+
+def prove(name, arguments, engines):
     mutation = MUTATIONS[name]
-    label = name if mask_record == mutation["mask_record"] else f"{name}_unmasked"
-    folder = os.path.join(build, label)
+    file = DESIGNS[mutation["design"]]["file"]
+    parameters, suffix, condition = conditions(mutation, arguments)
+    label = name + suffix
+    folder = os.path.join(arguments.out, label)
     shutil.rmtree(folder, ignore_errors=True)
     os.makedirs(folder)
 
+    if mutation["design"] == "link":
+        check_surroundings(name)
     patch_file, line = make_patch(name, mutation, folder)
-    mutant_file = apply_patch(name, patch_file, folder)
-    condition = "record fields masked while record_valid is low" if mask_record \
-        else "every output in every cycle"
-    print(f"mutant {label}: {WALKER} line {line}, {mutation['change']}")
-    print(f"mutant {label}: zero start, reset free, {condition}")
+    mutant_file = apply_patch(name, mutation, patch_file, folder)
+    print(f"mutant {label}: {file} line {line}, {mutation['change']}")
+    print(f"mutant {label}: {condition}")
 
     start = time.monotonic()
-    aiger_file, size = build_miter(name, mutant_file, mask_record, folder, seconds)
+    aiger_file, size = build_miter(name, mutation, mutant_file, parameters, folder,
+                                   arguments.seconds)
     print(f"mutant {label}: miter of {size} ({time.monotonic() - start:.0f} s)")
 
     verdicts = []
     for engine in engines:
-        verdict, elapsed, log_file = run_engine(name, engine, aiger_file, folder, seconds)
+        verdict, elapsed, log_file = run_engine(name, engine, aiger_file, folder, arguments.seconds)
         print(f"mutant {label}: {engine} {verdict} in {elapsed:.1f} s, see {log_file}")
         verdicts.append(verdict)
     return all(verdict == "proved" for verdict in verdicts)
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Proves the walker's surviving mutants equivalent.")
+    parser = argparse.ArgumentParser(description="Proves surviving mutants equivalent.")
     parser.add_argument("--mutant", action="append", choices=sorted(MUTATIONS),
-                        help="mutation to prove, repeatable (default: 91 and 110)")
+                        help="mutation to prove, repeatable (default: 14, 91 and 110)")
     parser.add_argument("--unmasked", action="store_true",
-                        help="compare the record fields in every cycle, for every mutant")
+                        help="compare the walker's record fields in every cycle")
+    parser.add_argument("--free-scan-mode", action="store_true",
+                        help="let scan_mode change at any step in the link's miter")
     parser.add_argument("--engine", action="append", choices=sorted(ENGINES),
                         help="ABC engine, repeatable (default: pdr and dprove, both must prove)")
     parser.add_argument("--seconds", type=int, default=600, help="time limit of each step")
@@ -240,9 +378,8 @@ def main():
     engines = arguments.engine or ["pdr", "dprove"]
     failed = []
     for name in names:
-        mask_record = MUTATIONS[name]["mask_record"] and not arguments.unmasked
         try:
-            if not prove(name, mask_record, arguments.out, arguments.seconds, engines):
+            if not prove(name, arguments, engines):
                 failed.append(name)
         except ProofError as error:
             print(f"prove_mutants: {error}")

@@ -1,29 +1,40 @@
 # ==============================================================================
-# prove_mutants.tcl    Yosys miter of the walker and a mutant
+# prove_mutants.tcl    Yosys miter of a module and its mutant
 # ==============================================================================
 
 yosys -import
 
+set design      $::env(PROVE_DESIGN)
+set module      $::env(PROVE_MODULE)
 set gold_file   $::env(PROVE_GOLD)
 set mutant_file $::env(PROVE_MUTANT)
-set mask_record $::env(PROVE_MASK_RECORD)
+set support     $::env(PROVE_SUPPORT)
+set miter_file  $::env(PROVE_MITER)
+set miter       [file rootname [file tail $miter_file]]
+set parameters  $::env(PROVE_PARAMETERS)
+set clocking    $::env(PROVE_CLOCKING)
 set aiger_file  $::env(PROVE_AIGER)
 
 # ------------------------------------------------------------------------------
 # Read
 # ------------------------------------------------------------------------------
 
-read_slang --top rast_lane_walker $gold_file
-yosys rename rast_lane_walker walker_gold
-read_slang --top rast_lane_walker $mutant_file
-yosys rename rast_lane_walker walker_mutant
+read_slang --top $module $gold_file
+yosys rename $module ${design}_gold
+read_slang --top $module $mutant_file
+yosys rename $module ${design}_mutant
+foreach support_file $support {
+    read_slang $support_file
+}
 
-read_verilog -sv scripts/prove_mutants_miter.sv
-chparam -set MASK_RECORD $mask_record prove_mutants_miter
-hierarchy -check -top prove_mutants_miter
+read_verilog -sv $miter_file
+foreach {name value} $parameters {
+    chparam -set $name $value $miter
+}
+hierarchy -check -top $miter
 
 # ------------------------------------------------------------------------------
-# One clock, zero start
+# Clocking, zero start
 # ------------------------------------------------------------------------------
 
 # The x arms that the front end leaves in unused mux inputs are resolved as
@@ -33,9 +44,16 @@ flatten
 opt_expr -mux_undef -mux_bool
 opt_clean
 
-# The asynchronous resets act at once on the outputs and hold the state,
-# and every register of both copies starts at zero.
-async2sync
+# In cycle clocking the asynchronous resets act at once on the outputs and
+# hold the state. Edge clocking makes clk an input sampled at every step, so
+# a reset can also fall and rise between two clock edges.
+if {$clocking eq "edge"} {
+    clk2fflogic
+} else {
+    async2sync
+}
+
+# Every register of both copies starts at zero
 setundef -undriven -anyseq
 zinit -all
 check -assert
