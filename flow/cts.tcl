@@ -73,6 +73,9 @@ repair_design
 
 # Reset buffers at least sg13g2_buf_4, and sg13g2_buf_8 on nets over 150 um
 size_reset_buffers sg13g2_buf_4 sg13g2_buf_8 150 $report_dir/cts_reset_buffers.rpt
+
+# Nets that repair_design leaves over Liberty's fanout limit are split
+split_fanout_nets $clock_cluster_size sg13g2_buf_2 $report_dir/cts_fanout.rpt
 detailed_placement
 estimate_parasitics -placement
 

@@ -1,5 +1,5 @@
 # ==============================================================================
-# clock.tcl    SRAM clock offsets, clock branches and reset buffer sizes
+# clock.tcl    SRAM clock offsets, clock branches, reset and fanout buffers
 # ==============================================================================
 
 # Clock latency at an SRAM's clock pin, and the mean latency at the registers
@@ -1027,4 +1027,66 @@ proc size_reset_buffers {near_cell far_cell far_span path} {
     close $out
     set count [tcl::mathop::+ 0 {*}[dict values $resized]]
     puts "reset: [llength $buffers] reset buffers, $count resized"
+}
+
+# ------------------------------------------------------------------------------
+# Fanout
+# ------------------------------------------------------------------------------
+
+# Loads of a net as STA counts them: input pins and output ports, antenna
+# diodes aside
+proc net_fanout_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} continue
+        lappend loads $iterm
+    }
+    return $loads
+}
+
+# repair_design left nets over Liberty's fanout limit of 8 in the APB
+# slave (u_apb.g48_ with 10 loads, from placement to the final layout of
+# run 047). Each signal net still over the limit has its loads split by
+# place into groups of at most $limit, each behind a buffer of its own.
+proc split_fanout_nets {limit buffer path} {
+    set block [ord::get_db_block]
+    set lines {}
+    set index 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+        set loads [net_fanout_loads $net]
+        set ports [llength [$net getBTerms]]
+        if {[llength $loads] + $ports <= $limit} continue
+        if {$ports > 0} {
+            error "fanout: [$net getName] has [llength $loads] loads and a port"
+        }
+        set points {}
+        foreach iterm $loads {
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} {
+                error "fanout: a load of [$net getName] has no place"
+            }
+            lappend points [list $iterm $x $y]
+        }
+        set groups [bisect_points $points $limit [expr {1 << 30}]]
+        if {[llength $groups] > $limit} {
+            error "fanout: [$net getName] needs [llength $groups] buffers"
+        }
+        set name [$net getName]
+        foreach group $groups {
+            set pins [lmap point $group {iterm_pin [lindex $point 0]}]
+            insert_buffer -buffer_cell $buffer -load_pins $pins \
+                -buffer_name fanout_split_$index -net_name fanout_split_net_$index
+            incr index
+        }
+        lappend lines [format "%-48s %3d loads, %d buffers" $name [llength $loads] [llength $groups]]
+    }
+    set out [open $path w]
+    puts $out "nets over a fanout of $limit: [llength $lines]"
+    foreach line $lines {
+        puts $out "  $line"
+    }
+    close $out
+    puts "fanout: [llength $lines] nets over $limit split, $index buffers"
 }
