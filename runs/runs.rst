@@ -57,6 +57,11 @@ Run   Commit     Stage reached   WNS (ns)   TNS (ns)   Hold    Overflow  DRC    
 041   fc05756    global route    -0.055     -0.1       n/a     0         n/a    1,430,934     ``014_memory_test.rst``
 042   fc05756    gate sim        n/a        n/a        n/a     n/a       n/a    n/a           ``014_memory_test.rst``
 043   fc05756    logic checks    n/a        n/a        n/a     n/a       n/a    n/a           ``014_memory_test.rst``
+044   0a28fe8    global route    +0.027     0.0        n/a     0         n/a    1,433,000     ``015_release11.rst``
+045   0a28fe8    logic checks    n/a        n/a        n/a     n/a       n/a    n/a           ``015_release11.rst``
+046   0a28fe8    placement       n/a        n/a        n/a     n/a       n/a    n/a           ``015_release11.rst``
+047   f2f0afe    sign-off        +0.310     0.0        +0.080  0         0      1,438,331     ``015_release11.rst``
+048   6c45dab    global route    -0.205     -0.2       n/a     0         n/a    n/a           ``015_release11.rst``
 ====  =========  ==============  =========  =========  ======  ========  =====  ============  ======================================
 
 Runs 005 to 011 were made at 3,030 x 2,020 um, and runs 012 on at the
@@ -120,4 +125,19 @@ Run       Note
 043       ``signoff run --only`` on the lock and the logic checks of run
           041's netlists; ``rtl`` failed (record) and ``macros`` failed
           until the model list was mended.
+044       The clock-tree and global-route stages of ``0a28fe8``'s flow on run
+          041's placement, from the working tree before that commit, with
+          the reset buffers sized.
+045       ``signoff run --only rtl`` on the synthesized netlist of
+          ``0a28fe8``'s RTL (its floorplan stage), and ``--only
+          design,bench`` on that RTL.
+046       ``make signoff`` from a clean checkout of ``0a28fe8``; it stopped in
+          placement (DPL-0036).
+047       ``make signoff`` from a clean checkout of ``f2f0afe`` with nothing
+          taken from an earlier build. Its sign-off failed ``electrical``
+          (one net of fanout 10) and ``record``, and the derated timing
+          models' check failed (``047_signoff.txt``).
+048       The clock-tree and global-route stages of ``6c45dab``'s flow on run
+          047's placement, with the fanout split, from the working tree
+          before that commit.
 ========  =====================================================================

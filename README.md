@@ -79,22 +79,30 @@ measured it.
 |---|---|---|---|
 | Test length | stated exactly | 10,240 operation cycles, `BIST_EN` high 10,242 cycles at every macro, `DONE` 10,250 cycles after the start is judged (86.3 us), then 512 cycles of clearing | bench `test=mbist_faults`, CI of `fc05756` |
 | Faults detected | each flags exactly its own SRAM with the model's first failing address | stuck-at 0 and 1, rising and falling transition, address decoder, three kinds of coupling between neighbouring bits; in the edge SRAMs, on port A reads and on port B writes of the cell SRAMs; every SRAM flagged as the model gives, a fault-free test flags none | bench `test=mbist_faults` on RTL (CI of `fc05756`); all twelve bench runs on the synthesized netlist and on the placed netlist with its scan chains (gate simulation, run 042) |
-| Power of the test | measured at the fast corner | not yet measured (needs the routed layout) | |
-| Cells | 66,000 at most | 63,071 synthesized, 86,239 at global route | run 041 |
-| Lane channels | no row added | 133 rows, tier gap 44.8 um as in 1.0 | run 041, floorplan stage |
-| Global route | no overflow | 0 overflow, WNS -0.055 ns (a reset recovery path), wire 5,213 mm (+9%, the test's BIST nets) | run 041, `runs/014_memory_test.rst` |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | CI of `fc05756` |
+| Power of the test | measured at the fast corner | 139.34 mW over the test's window on the database after the first ECO round of run 041 (below release 1.1's peak workload, 145.1 mW in run 047); drop 0.27% on VDD and 0.33% on VSS, current density 27.1% at most at 1.25 times that power | `make test-power` on run 041's `eco1` |
+| Cells | 66,000 at most | 63,061 synthesized, 86,699 in the final layout without fill | sign-off, run 047 |
+| Lane channels | no row added | 133 rows, tier gap 44.8 um as in 1.0 | run 047, floorplan stage |
+| Global route | no overflow | 0 overflow, WNS -0.205 ns (walker paths, +0.31 ns once extracted) | run 047 |
+| Setup and hold, final | 0 ns or better | +0.310 ns, +0.080 ns | sign-off, run 047 |
+| Peak power, fast corner | none set | 145.1 mW | sign-off, run 047 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | draw of `48b5ba2`'s bench |
 | Coverage | 90% of lines and branches | 99.5% of lines, 99.4% of branches | CI of `fc05756` |
 
-Open for release 1.1: the `rtl` check of sign-off, whose random runs found
-11 bits of the broadcast register different from the RTL in one cycle of
-one run on the netlist of run 041, not yet traced (`runs/014_memory_test.rst`,
-run 043); detailed routing and the ECO rounds of its layout,
-the SRAM clock check on the routed layout at every corner, gate simulation
-of the routed netlist, the test's power at the fast corner (and IR drop and
-current density at 1.25 times it if it exceeds the peak workload's), the
-sign-off run with the lock compared, the integration datasheet's section on
-running the test, and the release run from a clean checkout.
+Release 1.1's first whole run, `make signoff` from a clean checkout of
+`f2f0afe` (run 047, `runs/015_release11.rst`), passed 27 checks of
+sign-off, `rtl` and gate simulation among them, and failed two:
+`electrical`, on one net of fanout 10 in the APB slave that the flow left
+from placement on (the clock-tree stage splits such nets since `6c45dab`),
+and `record`, whose figures in `runs/signoff.csv` are still release
+1.0's. The derated timing models' check failed at `edge_ready` and
+`edge_valid` (up to 0.767 ns of hold), not yet traced.
+
+Open for release 1.1: the renewed figures of `runs/signoff.csv`, the
+timing models' difference at the edge ports, the test's power on the
+final layout, the own checks of the final layout, the sign-off run with
+the lock compared, the integration datasheet's figures of sections 1 to
+10, and the release run from a clean checkout of a commit with the fanout
+split.
 
 ## Closed and open
 
@@ -163,12 +171,14 @@ Known weaknesses that no check fails:
 
 Known weaknesses of release 1.1's test so far:
 
-- Two new mutants survive, which the bars allow: a lane link's
-  `lane_clear` without reset (number 14 in the draw of the CI run of
-  `fc05756`), which takes 0 at the first clock edge inside any reset of the
-  specified length, and the register block's acknowledge of a start raised
-  early (number 90), whose verdict still settles before the APB side can
-  sample it at any `pclk` up to about 59 MHz. Both are argued only.
+- Three mutants survive in the draw, which the bars allow
+  (`runs/015_release11.rst`): a lane link's `lane_clear` without reset
+  (14), which `make prove-mutants` proves equal to the design with
+  `scan_mode` at 0 as the specification holds it during a test; the
+  walker's 91, proved equal as before; and the merger queue's `stored`
+  stuck at 0 (15), argued only, with every output equal in all twelve bench
+  runs and its proof undecided. Mutant 90, the early acknowledge of a
+  start, now fails the bench.
 - `DONE` is held to its cycle only within a few cycles through APB; the
   `BIST_EN` window and every operation are checked to the cycle.
 - The bench raises `scan_en` during a test only between clock edges, since
