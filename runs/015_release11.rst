@@ -256,3 +256,22 @@ signoff`` from a clean checkout of a commit with the fanout split, after
 the figures of ``runs/signoff.csv`` are renewed from run 047's layout and
 the timing models' difference at ``edge_ready`` and ``edge_valid`` is
 traced.
+
+The run ended at 13:36:43 UTC with status 2. Every own check on its final
+layout passed:
+
+.. code-block:: text
+
+   RESET_X PASS: unknowns 0, errors 0, clk edges 3002, pclk edges 1264, beats 4, spans 8, APB reads 6
+   check_lane_busy: PASS
+   PASS scan_flush: 8 chains, 11146 flops flushed
+   pass utilization: 53.8% on the routed design
+   check_sram_clocks: PASS, 18 ports at slow, typ, fast, both pins within 0.020 ns (largest 0.001 ns)
+   pass current density: VDD within 70% of the technology limit
+   pass current density: VSS within 70% of the technology limit
+   pass TM2.bR
+
+The floorplan check's rules on the routed layout (aspect, keep-out, pins,
+macros, regions, chains, layers) passed as well. The worst current density
+at 1.25 times the peak power is 28.6% of the limit on VDD and 25.1% on VSS,
+both on Metal1 rails.
