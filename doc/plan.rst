@@ -702,9 +702,10 @@ later than the controller.
 
 A start written over APB reaches the controller through the core register
 block, which registers it, and the controller's hold register rises two
-cycles after the register block takes the write. A copy of the hold in the
-setup lowers ``edge_ready`` from the next cycle and stops the reader from
-starting a broadcast, and the controller judges the idle condition one cycle
+cycles after the register block takes the write. In the next edge the setup
+takes the hold into its own copy and into the register that drives
+``edge_ready``, so ``edge_ready`` falls from the next cycle, still straight
+from a register, and the reader stops starting a broadcast; the controller judges the idle condition one cycle
 after that (cycle ``J``), from the units' own registered idle signals, so a
 record taken while ``edge_ready`` was still high is seen: the setup holds no record in its skid or record register, no
 band open or stored, and nothing in its read pipeline or broadcast register;

@@ -99,7 +99,7 @@ module rast_setup #(
         .edge_first           (edge_first),
         .edge_last            (edge_last),
         .edge_data            (edge_data),
-        .hold                 (hold_q),
+        .hold                 (hold),
         .idle                 (input_idle),
         .fill_rule            (fill_rule),
         .buffer_release       (buffer_release),

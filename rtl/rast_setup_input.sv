@@ -57,8 +57,10 @@ module rast_setup_input #(
     logic        record_free;
 
     // The memory test's hold masks the ready register and nothing else, so
-    // the input side keeps its state through a test
-    assign edge_ready  = ready && !hold;
+    // the input side keeps its state through a test. The register takes the
+    // hold in the same edge as the setup's copy of it, so edge_ready falls one
+    // cycle after the hold rises and comes straight from a register.
+    assign edge_ready  = ready;
     assign edge_fire   = edge_valid && edge_ready;
     assign record_free = !record_valid || record_accept;
 
@@ -71,12 +73,12 @@ module rast_setup_input #(
             if (record_free) begin
                 record_valid <= skid_valid || edge_fire;
                 skid_valid   <= 1'b0;
-                ready        <= 1'b1;
+                ready        <= !hold;
             end else if (edge_fire) begin
                 skid_valid   <= 1'b1;
                 ready        <= 1'b0;
             end else begin
-                ready        <= !skid_valid;
+                ready        <= !skid_valid && !hold;
             end
         end
     end
