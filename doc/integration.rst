@@ -37,8 +37,8 @@ View                      Contents                                            Co
 ``monoceros_rast.lef``    abstract with the outline, signal pins, supply      none
                           taps and an obstruction on every layer, cut
                           around the keep-out
-``monoceros_rast.v``      final netlist without supplies, filler cells and    none
-                          antenna diodes left out
+``monoceros_rast.v``      final netlist without supplies, with the antenna    none
+                          diodes and without filler cells
 ``monoceros_rast.pg.v``   the same netlist with supply connections            none
 ``monoceros_rast.spef``   parasitics of the final layout, nominal extraction  typical
 ``*_slow.lib``            timing model                                        ``func``, 1.08 V, 125 C,
@@ -57,8 +57,10 @@ View                      Contents                                            Co
 The models are written with ``scan_en`` and ``scan_mode`` held at 0, so the
 scan ports have no arcs, and with no driving cell on the inputs. They list
 ``VDD`` and ``VSS`` as inputs without arcs. Their area of 5,199,594 um2 is not
-the outline, which the LEF gives. The SPEF names 202 antenna diodes that the
-netlists leave out, and a timer reading both warns and skips them.
+the outline, which the LEF gives. The netlists keep the antenna diodes, whose
+pins the SPEF names: a timer that reads the SPEF with a netlist lacking them
+drops those nodes of the nets' parasitics, which on release 1.1's first
+release run (run 047) moved the hold slack at ``edge_valid`` by 0.057 ns.
 
 2. Outline and pins
 ===================
@@ -372,8 +374,7 @@ The views of run 032 have the limits below, none of which sign-off judges.
 - The flow's timing models carry no OCV; the derated models of
   ``make views-ocv`` carry it as margins on the input constraints, one per
   input and check, the same for rising and falling data (section 9).
-- The models list the supplies as plain inputs, and the netlist without
-  supplies omits the antenna diodes that the SPEF names (section 1).
+- The models list the supplies as plain inputs (section 1).
 
 11. Memory test (release 1.1)
 =============================

@@ -23,8 +23,11 @@ write_def $build_dir/final.def
 # Netlists
 # ------------------------------------------------------------------------------
 
-# Fill and antenna diodes hold no logic and stay out of the netlists.
-set bare_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_antennanp}
+# Fill holds no logic and stays out of the netlists. The antenna diodes stay
+# in: the SPEF names their pins, and a timer that reads the netlist without
+# them drops those nodes of a net's parasitics. On run 047 that moved the hold
+# slack at edge_valid by 0.057 ns at the fast corner.
+set bare_cells {sg13g2_fill_1 sg13g2_fill_2}
 write_verilog -remove_cells $bare_cells $views_dir/monoceros_rast.v
 write_verilog -include_pwr_gnd -remove_cells $bare_cells $views_dir/monoceros_rast.pg.v
 

@@ -119,9 +119,9 @@ proc write_ports {file} {
 }
 
 proc silence {} {
-    # Clocks of unrelated periods, and the antenna diodes that the SPEF has
-    # and the netlist view leaves out
-    foreach id {1010 1648 1650} {
+    # Clocks of unrelated periods. A SPEF pin that the netlist lacks still
+    # warns: the netlist views keep the antenna diodes, so none is expected.
+    foreach id {1010} {
         sta::suppress_msg $id
     }
 }
