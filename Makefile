@@ -62,10 +62,12 @@ signoff: final
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
-# Jobs of the sign-off run; the flow's THREADS stay pinned at 8
-SIGNOFF_JOBS ?= 12
+# Jobs of the sign-off run; the flow's THREADS stay pinned at 8. A release
+# run passes SIGNOFF_FLAGS=--release, so that nothing may stay open.
+SIGNOFF_JOBS  ?= 12
+SIGNOFF_FLAGS ?=
 signoff-run:
-	signoff run $(CONFIG) -D flow=$(FLOW_BUILD) --out build/signoff/full -j $(SIGNOFF_JOBS)
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) -D flow=$(FLOW_BUILD) --out build/signoff/full -j $(SIGNOFF_JOBS)
 
 # The derated models from the views as built, then their check
 .PHONY: signoff-model
