@@ -62,6 +62,8 @@ Run   Commit     Stage reached   WNS (ns)   TNS (ns)   Hold    Overflow  DRC    
 046   0a28fe8    placement       n/a        n/a        n/a     n/a       n/a    n/a           ``015_release11.rst``
 047   f2f0afe    sign-off        +0.310     0.0        +0.080  0         0      1,438,331     ``015_release11.rst``
 048   6c45dab    global route    -0.205     -0.2       n/a     0         n/a    n/a           ``015_release11.rst``
+049   d998849    sign-off        +0.310     0.0        +0.080  0         0      1,438,331     ``016_release11_signoff.rst``
+050   d998849    timing models   n/a        n/a        n/a     n/a       n/a    n/a           ``016_release11_signoff.rst``
 ====  =========  ==============  =========  =========  ======  ========  =====  ============  ======================================
 
 Runs 005 to 011 were made at 3,030 x 2,020 um, and runs 012 on at the
@@ -140,4 +142,10 @@ Run       Note
 048       The clock-tree and global-route stages of ``6c45dab``'s flow on run
           047's placement, with the fanout split, from the working tree
           before that commit.
+049       ``signoff run --record`` on run 047's build, from the working tree of
+          the commit named, with the lock compared; it renewed
+          ``runs/signoff.csv``.
+050       Flat timing sessions and models of run 047's views at the fast
+          corner, with the netlist view and with a netlist that keeps the
+          antenna diodes.
 ========  =====================================================================
