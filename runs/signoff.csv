@@ -9,7 +9,7 @@ monoceros_rast,bench_spandense_pixels_per_kcycle,947
 monoceros_rast,cell_area_um2,1.43833e+06
 monoceros_rast,core_area_um2,5.73551e+06
 monoceros_rast,die_area_um2,6.19354e+06
-monoceros_rast,excepted_endpoints,3386
+monoceros_rast,excepted_endpoints,3390
 monoceros_rast,exceptions,10
 monoceros_rast,hold_slack_ns,0.080296
 monoceros_rast,max_delays_ns,8.417
