@@ -9,17 +9,15 @@ and its APB slave at 50 MHz on ``pclk``. The ports, streams, registers and
 resets are specified in the interface specification, and the function in the
 plan.
 
-The figures below come from the release layout of release 1.0. Run 036,
-``make signoff`` from a clean checkout of commit ``6f74fee``, built it and
-signed it off (SIGNOFF PASS, with the derated timing models' check and the
-own checks passing). It is the layout that run 032 had built from
-``2fbd5fe`` (the same DEF, and a GDS that compares equal), on which run 034,
-the release sign-off run, ended in SIGNOFF PASS with nothing open; run 036
-gave the same figures, and run 038, the release sign-off of run 036's
-build, passed with nothing open. Release 1.0 is named by its commits:
-``6f74fee`` for the sources of its layout and ``f5992c1`` for its records.
-Every table of figures names the run that made it, so that a later layout
-replaces them row by row.
+The figures below come from the release layout of release 1.1. Run 051,
+``make signoff`` from a clean checkout of commit ``df8d88e``, built it with
+its derated timing models' check and every own check passing; its
+``record`` check alone failed, on one count that the RTL change of
+``1e03761`` had moved. Run 054, the release sign-off of run 051's build
+with the count renewed and the locked limits compared, ended in SIGNOFF
+PASS with nothing open. Release 1.0's figures are kept with its results in
+the run records. Every table of figures names the run that made it, so
+that a later layout replaces them row by row.
 
 1. Views
 ========
@@ -56,7 +54,7 @@ View                      Contents                                            Co
 
 The models are written with ``scan_en`` and ``scan_mode`` held at 0, so the
 scan ports have no arcs, and with no driving cell on the inputs. They list
-``VDD`` and ``VSS`` as inputs without arcs. Their area of 5,199,594 um2 is not
+``VDD`` and ``VSS`` as inputs without arcs. Their area of 5,198,358 um2 is not
 the outline, which the LEF gives. The netlists keep the antenna diodes, whose
 pins the SPEF names: a timer that reads the SPEF with a netlist lacking them
 drops those nodes of the nets' parasitics, which on release 1.1's first
@@ -78,10 +76,10 @@ pins are on the north edge. The south edge carries supply taps only.
 Each rail has five taps on TopMetal2 where the chip's straps enter the
 block's core ring, three on the north edge and two on the south edge east of
 the keep-out. The last table of section 2 gives their places, widths and
-currents. The currents come from the sign-off static analysis of run 034,
-which feeds each rail at its five tap shapes at the peak power of 142.6 mW
+currents. The currents come from the sign-off static analysis of run 051,
+which feeds each rail at its five tap shapes at the peak power of 145.5 mW
 (fast corner, 1.32 V, dense band of the sustained bench run). The ten taps
-together carry 108.0 mA per rail, which is that power over the supply
+together carry 110.2 mA per rail, which is that power over the supply
 voltage. Static current scales with power, so the 1.25 times column is the
 same figure scaled. The figures of section 7 hold for chip straps that land
 on all ten taps.
@@ -136,13 +134,13 @@ sign-off column includes the ``sg13g2_buf_2`` that the block's constraints
 put on every input, the clocks too.
 
 ========  =======  =====================  ========================
-Clock     Corner   Model (run 032 views)  Sign-off (run 034)
+Clock     Corner   Model (run 051 views)  Sign-off (run 051)
 ========  =======  =====================  ========================
-``clk``   slow     2.08                   2.36
-``clk``   typical  1.37                   1.51
-``clk``   fast     0.97                   1.03
-``pclk``  slow     0.29                   0.44
-``pclk``  typical  0.19                   0.28
+``clk``   slow     2.43                   2.73
+``clk``   typical  1.59                   1.74
+``clk``   fast     1.12                   1.19
+``pclk``  slow     0.29                   0.43
+``pclk``  typical  0.19                   0.27
 ``pclk``  fast     0.13                   0.18
 ========  =======  =====================  ========================
 
@@ -199,18 +197,17 @@ A reset of one domain alone is seen at the ports as follows.
 The block has full scan with mux-D flops (``sg13g2_sdfrbpq_1``) in eight
 chains, stitched by the flow after placement. Chain ``n`` runs from
 ``scan_in[n]`` to ``scan_out[n]``, and no chain crosses a clock domain. The
-chains are listed below (build report ``scan_chains.rpt`` of run 032).
+chains are listed below (build report ``scan_chains.rpt`` of run 051).
 
 =======  ========  ===========
 Chain    Clock     Flops
 =======  ========  ===========
-0 to 5   ``clk``   1,525 each
-6        ``clk``   1,522
-7        ``pclk``  50
+0 to 6   ``clk``   1,585 each
+7        ``pclk``  51
 =======  ========  ===========
 
 Shift runs at 25 MHz on both clocks with ``scan_en`` and ``scan_mode`` at 1,
-so that a load of the longest chain takes 1,525 cycles (61 us). ``scan_in``
+so that a load of the longest chain takes 1,585 cycles (63.4 us). ``scan_in``
 and ``scan_out`` are gated by ``scan_en``, and ``scan_out`` is 0 while
 ``scan_en`` is 0. ``scan_en`` also opens every clock gate and holds the SRAM
 enables off. ``scan_mode`` passes ``rst_n`` and ``presetn`` straight to the
@@ -221,7 +218,7 @@ only modes signed off, and a capture cycle with ``scan_mode`` at 1 and
 7. Supply grid figures
 ======================
 
-The static IR drop of each rail is given below. Sign-off run 034 analysed it
+The static IR drop of each rail is given below. Sign-off run 051 analysed it
 at peak power, fed at the ten taps, and the 1.25 times figures scale it. The
 limit is 2% of 1.32 V per rail at 1.25 times peak power. The chip's own drop
 to the taps adds to these figures.
@@ -229,28 +226,30 @@ to the taps adds to these figures.
 ======  ================  ================  =============================  ========
 Rail    At peak           At 1.25 x peak    Worst place (um)               Run
 ======  ================  ================  =============================  ========
-VDD     3.38 mV (0.26%)   4.23 mV (0.32%)   2,113.2, 1,017.3 (Metal1)      034
-VSS     4.87 mV (0.37%)   6.09 mV (0.46%)   855.0, 763.8 (Metal1)          034
+VDD     3.36 mV (0.25%)   4.20 mV (0.32%)   722.2, 1,032.5 (a clock        051
+                                            buffer's pin)
+VSS     4.26 mV (0.32%)   5.33 mV (0.40%)   847.9, 711.0 (a clock          051
+                                            buffer's pin)
 ======  ================  ================  =============================  ========
 
 The worst DC current density of each layer and via type at 1.25 times peak
 power is given below as a share of the technology LEF's limit. The limit is
 70%. ``scripts/check_current_density.py`` read the current files of the
-sign-off step of run 032 on its final database, as an own check of that run.
+sign-off step of run 051 on its final database, as an own check of that run.
 It adds the currents across each stretch of
 metal and shares each via array's current evenly over its cuts.
 
 ==========================  =======  ======================  =======  ======================
 Layer or via                VDD      Place (um)              VSS      Place (um)
 ==========================  =======  ======================  =======  ======================
-Metal1 (rails, 0.44 um)     25.3%    1,958.0, 752.2          26.8%    1,932.5, 756.0
-Via1 to Via4 (4 cuts)       5.9%     2,098.1, 1,016.8        7.0%     871.5, 763.6
-Metal4 (SRAM pins)          4.7%     1,285.8, 157.6          3.5%     1,577.9, 1,871.6
-Metal5 (3 um straps)        6.6%     1,286.1, 161.4          5.5%     2,325.8, 55.4
-TopVia1                     1.7%     2,098.1, 1,016.8        2.0%     871.5, 763.6
-TopMetal1                   3.3%     787.7, 1,916.8          5.4%     1,459.6, 2,023.9
+Metal1 (rails, 0.44 um)     23.0%    1,947.6, 744.7          27.0%    2,052.8, 740.9
+Via1 to Via4 (4 cuts)       4.6%     2,047.7, 1,016.8        5.0%     1,929.9, 740.9
+Metal4 (SRAM pins)          4.8%     1,285.8, 157.6          3.6%     1,577.9, 1,871.6
+Metal5 (3 um straps)        6.7%     1,286.1, 161.4          5.6%     2,325.8, 55.4
+TopVia1                     1.6%     1,493.3, 61.4           1.7%     1,526.7, 1,871.5
+TopMetal1                   3.3%     787.7, 1,916.8          5.5%     1,459.6, 2,023.9
 TopVia2                     1.6%     787.7, 2,011.5          3.7%     1,156.4, 3.4
-TopMetal2                   6.0%     639.7, 2,011.5          5.1%     608.3, 1,994.5
+TopMetal2                   6.1%     639.7, 2,011.5          5.2%     608.3, 1,994.5
 TopMetal2, keep-out north   0.3%     587.5, 522.5            0.2%     574.5, 550.5
 TopMetal1, keep-out east    0.3%     624.1, 319.4            0.5%     652.1, 288.5
 TopVia2, keep-out east      0.1%     623.4, 521.8            0.1%     651.4, 85.1
@@ -260,6 +259,12 @@ The keep-out rows are the loads of the same script read at the 23 um ring
 segments along the keep-out, which carry 0.8 to 1.6 mA at 1.25 times peak
 power.
 
+The memory test draws 139.3 mW at the fast corner over the window of its
+bench run (``make test-power`` on run 051's layout, run 055), less than the peak
+workload. Fed at the same taps, its drop is 3.38 mV on VDD and 4.39 mV on
+VSS (0.26% and 0.33%), and its worst current density at 1.25 times that
+power is 23.8% on VDD and 26.3% on VSS, both on Metal1 rails.
+
 8. What the block leaves to the chip
 ====================================
 
@@ -268,17 +273,18 @@ The chip takes over the items below, which the block does not cover.
 - Metal fill and density. The block holds filler cells only, with no metal
   or active fill, and the kit's density rules were not run on it. The chip's
   fill and density check must cover the block's area and the keep-out.
-- Memory test of the ten SRAMs, in release 1.0 only. There their BIST
-  inputs are tied inactive inside the SRAM wrappers, and the SRAMs are not
-  on the scan chains. Release 1.1 tests them itself (section 11).
 - The kit's extra DRC rules, which the sign-off run leaves out for a design
   of over 10,000 cells. ``make extra-drc`` runs them on the GDS, density
   aside, in two parts: the deck's 37 tables through the kit's runner, and
   its deck of extra rules (``sg13g2_maximal``) in 4 x 2 tiles with a 60 um
   halo, since on the whole die that deck runs on one core for an estimated
-  ten hours (about two minutes for each of its 316 growth steps). On the
-  release GDS (runs 035 and 037) the only markers lie inside the SRAMs,
-  which the block cannot change. The 2,048 ``metal1_pin_Offgrid`` markers
+  ten hours (about two minutes for each of its 316 growth steps). On
+  release 1.0's GDS (runs 035 and 037) the only markers lay inside the
+  SRAMs, which the block cannot change. On release 1.1 the tables ran on
+  the GDS of run 047, its first whole layout, with the same 2,048
+  ``metal1_pin_Offgrid`` markers and no other (run 052); they were not run
+  on the release GDS, nor was the deck of extra rules run on any release
+  1.1 layout. The 2,048 ``metal1_pin_Offgrid`` markers
   on the edge SRAMs' Metal1 pin rows (``RM_IHPSG13_1P_512x64_c2_bm_bist``)
   are the kit's layout: the macro alone, in either orientation, has 1,024 at
   the same places (run 039, ``make extra-drc-sram``). The 14 ``M2.c1``
@@ -329,30 +335,29 @@ held by a bound without clock latency, take their whole cost. The derated
 models are the ones to integrate, and ``make check-timing-model`` checks
 them. ``MODEL_PLAIN=1`` checks the flow's models instead.
 
-The largest differences, model minus netlist, are given below in ns, from
-the check on the views of the release layout (run 032), made after that run
-by ``make views-ocv`` and ``make check-timing-model`` (with
-``MODEL_PLAIN=1`` for the flow's models). In run 036, ``make signoff``
-wrote the derated models from its own views, whose models equal run 032's,
-and checked them with the same differences.
+The largest differences, model minus netlist, are given below in ns, on
+the views of the release layout: for the derated models from ``make
+signoff`` itself (run 051), and for the flow's models from ``make
+check-timing-model MODEL_PLAIN=1`` on the same views after it (run 056).
 
 =============  =======  ===========  ==========  =======  ======  =======
 Models         Corner   Input setup  Input hold  Outputs  Resets  Verdict
 =============  =======  ===========  ==========  =======  ======  =======
-derated        slow     0.000        0.000       -0.006   0.000   pass
-derated        typical  0.000        0.000       -0.003   0.000   pass
-derated        fast     0.000        0.000       -0.002   0.000   pass
-flow's         slow     +0.200       +0.178      -0.006   +0.045  fail
-flow's         typical  +0.124       +0.116      -0.003   +0.027  fail
-flow's         fast     +0.086       +0.081      -0.002   +0.017  fail
+derated        slow     0.000        0.000       ±0.001   0.000   pass
+derated        typical  0.000        0.000       ±0.001   0.000   pass
+derated        fast     0.000        0.000       ±0.001   0.000   pass
+flow's         slow     +0.259       +0.196      ±0.001   +0.024  fail
+flow's         typical  +0.157       +0.124      ±0.001   +0.015  fail
+flow's         fast     +0.101       +0.087      ±0.001   +0.010  fail
 =============  =======  ===========  ==========  =======  ======  =======
 
 The derated models' inputs agree to the picosecond by construction: their
 margins come from the same flat sessions that the check compares with, so
 for the inputs the check shows that each margin reached the right arcs, and
 no more. What bears the margins out independently is that the flow's models
-agree with the netlist within 6 ps at every port and corner once the
-derates are left out on both sides (``MODEL_OCV=0``, run 032's views), so
+agree with the netlist within 1 ps at every port and corner once the
+derates are left out on both sides (``MODEL_OCV=0``, run 056 on run 051's
+views), so
 that the difference of the inputs is the derates' alone, and that the
 outputs, which carry no margin, agree within 6 ps with the derates on.
 
@@ -369,19 +374,27 @@ line or a session that crashes fails the check as well.
 10. Limits of the views
 =======================
 
-The views of run 032 have the limits below, none of which sign-off judges.
+The views of run 051 have the limits below, none of which sign-off judges.
 
 - The flow's timing models carry no OCV; the derated models of
   ``make views-ocv`` carry it as margins on the input constraints, one per
   input and check, the same for rising and falling data (section 9).
 - The models list the supplies as plain inputs (section 1).
+- A Liberty arc holds one delay table per transition, which
+  ``write_timing_model`` fills from the longest path. An output reached
+  from two registers through logic would get the longer path's delay as its
+  earliest too. Run 050 found ``edge_ready`` so, 0.25 to 0.77 ns
+  optimistic in hold; it comes straight from a register again since
+  ``1e03761``, and on run 051 every timed output agrees within 1 ps
+  (section 9). A change that puts logic from two registers in front of an
+  output brings the difference back, and the check fails on it.
 
 11. Memory test (release 1.1)
 =============================
 
 Release 1.1 tests its ten SRAMs at speed over APB, with no port beyond
-those of release 1.0. Its layout is not yet signed off, and the figures of
-sections 1 to 10 remain release 1.0's. The registers and every outcome are
+those of release 1.0. Its layout is signed off (run 054), and sections 1 to
+10 give its figures. The registers and every outcome are
 specified in section 8 of the interface specification.
 
 A test is run in the steps below.

@@ -89,3 +89,116 @@ Run 051: release 1.1
 ``signoff`` compares the lock, with ``build/`` linked to an empty folder.
 It started at 15:27:48 UTC. Beside its flow stages ran, at the lowest
 priority, the CI run of ``df8d88e``.
+
+============================  ===========  =======
+Stage                         Ended (UTC)  Took
+============================  ===========  =======
+synthesis, floorplan, grid    15:29:37     2 min
+placement                     15:38:06     8 min
+clock tree                    15:43:23     5 min
+global route                  15:45:58     3 min
+detailed route                16:31:19     45 min
+ECO round 1                   17:32:50     61 min
+ECO round 2                   18:03:44     31 min
+ECO round 3                   18:15:52     12 min
+final stage and views         18:21:47     6 min
+sign-off run                  19:03:00     41 min
+own checks                    19:12:07     9 min
+============================  ===========  =======
+
+The stage reports give the figures below against run 047.
+
+=======================================  ==================  ==================
+Figure                                   Run 047             Run 051
+=======================================  ==================  ==================
+Cells, synthesis                         63,071              63,058
+WNS, global route, slow                  -0.205 ns           +0.005 ns
+Overflow, global route                   0                   0
+Nets split over a fanout of 8            n/a                 0
+Router violations after routing          0                   0
+Extracted after routing, setup, slow     -0.014 ns           +0.287 ns
+Extracted after routing, hold            -0.082 ns           -0.101 ns
+ECO round 1, delay cells and buffers     253 and 102         196 and 94
+ECO rounds 2 and 3, delay cells          13 and 3            49 and 4
+Final stage, setup and hold              +0.310, +0.080 ns   +0.266, +0.080 ns
+Cells, final, without fill               86,699              86,664
+Utilization, final                       53.8%               53.8%
+=======================================  ==================  ==================
+
+Its sign-off step, ``signoff run --release`` with 12 jobs, compared the
+locked limits and passed 29 checks (``051_signoff.txt``). It failed one, ``record``: the count
+of endpoints under the timing exceptions was 3,390 against the 3,386
+recorded from run 047, and the record holds counts exactly. Every other
+figure lay within 2% of the record. The ready register of ``1e03761``
+moved the count, and nothing else of the run did: setup +0.266 ns, hold
++0.080 ns, power 145.5 mW at the fast corner over the peak window, 63,058
+synthesized cells, wire 3,827,265 um. ``gatesim`` passed 24 of 24, the
+memory test's three runs on both netlists among them, and ``mutants`` 28
+of 30 and 19 of 20.
+
+The derated timing models' check, beside the sign-off step, passed at every
+corner with every port within 1 ps, ``edge_ready`` and ``edge_valid``
+among them. Every own check passed: the four-state reset, lane activity
+(54.8 to 56.5% accumulating, 25.3% sweeping), the scan flush of 8 chains
+and 11,146 flops on the final netlist with its antenna diodes, the
+floorplan rules (utilization 53.8%), both clock pins of all 18 SRAM ports
+at three corners at most 0.001 ns apart, current density (27.0% at most at
+1.25 times peak power) and TopMetal2 spacing (5.000 um smallest).
+
+After the run, a ``make doc-pins`` from the project's own checkout, with
+``FLOW_BUILD`` pointed at the run's build, found the stage stamps foreign
+(they hold the inputs' paths) and reran floorplan to global route into the
+same folder before it was stopped in detailed routing. The reruns gave the
+same figures (global route -0.869 ns before repair, +0.005 ns after, no net
+split), and the final database, GDS, parasitics and views, dated before
+the reruns, were not touched. The pin tables were then written with
+``scripts/pin_table.py`` directly.
+
+Run 052: the kit's DRC tables on run 047's GDS
+----------------------------------------------
+
+``make extra-drc-tables`` on three cores, at a lower priority beside run
+051's flow stages, on the GDS of run 047. The tables' only markers are the
+2,048 ``metal1_pin_Offgrid`` on the single-port SRAMs' pin rows that
+release 1.0 had (``runs/013_sram_drc.rst``), none in the block's own
+cells. The deck of extra rules was not run, and neither part ran on run
+051's GDS.
+
+Runs 053 and 054: the record and the release sign-off
+-----------------------------------------------------
+
+Run 053, ``signoff run --only exceptions --record`` on run 051's build,
+renewed the count to 3,390 (``77136c6``). Run 054, ``signoff run
+--release`` with 10 jobs on run 051's build, from the project's own
+checkout of ``77136c6`` with the lock compared, ended in SIGNOFF PASS with 30 checks passed and nothing open, ``record`` among them
+(``054_signoff.txt``). The sources of run 051's layout and of ``77136c6``
+differ only in run records and documents.
+
+Run 055: the memory test's power
+--------------------------------
+
+``make test-power`` on run 051's final database, with five jobs beside run
+054: 139.3 mW at the fast corner over the test's window of 13,513 to
+82,885 ns of the bench run ``test=mbist_faults``, below the peak workload's
+145.5 mW. Fed at the ten taps at that power, the drop is 3.38 mV on VDD and
+4.39 mV on VSS (0.26% and 0.33%), and at 1.25 times it the worst current
+density is 23.8% on VDD and 26.3% on VSS, both on Metal1 rails.
+
+Run 056: the flow's timing models
+---------------------------------
+
+``scripts/check_timing_model.tcl`` on run 051's views with the flow's
+models, once with the derates on both sides and once without
+(``MODEL_OCV=0``). With the derates, the flow's models fail by up to
++0.259 ns on input setup and +0.196 ns on input hold at the slow corner, as
+they carry no OCV; without them every port agrees within 1 ps at every
+corner.
+
+Decision
+--------
+
+Release 1.1 is run 051's layout, signed off by run 054 with the lock
+compared and nothing open, with the derated timing models' check and every
+own check of run 051 passing. ``df8d88e`` holds the sources of its layout;
+its records follow it. The kit's deck of extra rules, and its tables on
+the release GDS, stay open.

@@ -64,6 +64,12 @@ Run   Commit     Stage reached   WNS (ns)   TNS (ns)   Hold    Overflow  DRC    
 048   6c45dab    global route    -0.205     -0.2       n/a     0         n/a    n/a           ``015_release11.rst``
 049   d998849    sign-off        +0.310     0.0        +0.080  0         0      1,438,331     ``016_release11_signoff.rst``
 050   d998849    timing models   n/a        n/a        n/a     n/a       n/a    n/a           ``016_release11_signoff.rst``
+051   df8d88e    sign-off        +0.266     0.0        +0.080  0         0      1,438,344     ``016_release11_signoff.rst``
+052   f2f0afe    extra DRC       n/a        n/a        n/a     n/a       n/a    n/a           ``016_release11_signoff.rst``
+053   77136c6    sign-off        n/a        n/a        n/a     n/a       n/a    n/a           ``016_release11_signoff.rst``
+054   77136c6    sign-off        +0.266     0.0        +0.080  0         0      1,438,344     ``016_release11_signoff.rst``
+055   77136c6    test power      n/a        n/a        n/a     n/a       n/a    n/a           ``016_release11_signoff.rst``
+056   77136c6    timing models   n/a        n/a        n/a     n/a       n/a    n/a           ``016_release11_signoff.rst``
 ====  =========  ==============  =========  =========  ======  ========  =====  ============  ======================================
 
 Runs 005 to 011 were made at 3,030 x 2,020 um, and runs 012 on at the
@@ -148,4 +154,15 @@ Run       Note
 050       Flat timing sessions and models of run 047's views at the fast
           corner, with the netlist view and with a netlist that keeps the
           antenna diodes.
+051       ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of
+          ``df8d88e`` beside the project's own, with nothing taken from an
+          earlier build; the release layout. Its sign-off failed ``record``
+          alone (``051_signoff.txt``).
+052       ``make extra-drc-tables`` on run 047's GDS.
+053       ``signoff run --only exceptions --record`` on run 051's build.
+054       ``signoff run --release`` on run 051's build with the lock
+          compared: SIGNOFF PASS (``054_signoff.txt``).
+055       ``make test-power`` on run 051's final database.
+056       The flow's timing models of run 051's views against its flat
+          netlist, with and without the derates.
 ========  =====================================================================
