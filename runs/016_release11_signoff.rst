@@ -88,7 +88,9 @@ Run 051: release 1.1
 ``df8d88e``, in a folder beside the project's own checkout so that
 ``signoff`` compares the lock, with ``build/`` linked to an empty folder.
 It started at 15:27:48 UTC. Beside its flow stages ran, at the lowest
-priority, the CI run of ``df8d88e``.
+priority, the CI run of ``df8d88e`` (10 of 10 passed, ended 16:14), and at
+a lower priority the kit's DRC tables on run 047's GDS (run 052, ended
+17:45). Nothing ran beside its sign-off step.
 
 ============================  ===========  =======
 Stage                         Ended (UTC)  Took
