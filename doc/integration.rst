@@ -280,11 +280,8 @@ The chip takes over the items below, which the block does not cover.
   halo, since on the whole die that deck runs on one core for an estimated
   ten hours (about two minutes for each of its 316 growth steps). On
   release 1.0's GDS (runs 035 and 037) the only markers lay inside the
-  SRAMs, which the block cannot change. On release 1.1 the tables ran on
-  the GDS of run 047, its first whole layout, with the same 2,048
-  ``metal1_pin_Offgrid`` markers and no other (run 052); they were not run
-  on the release GDS, nor was the deck of extra rules run on any release
-  1.1 layout. The 2,048 ``metal1_pin_Offgrid`` markers
+  SRAMs, which the block cannot change, and on release 1.1's GDS (run 057)
+  both parts give the same markers and no other. The 2,048 ``metal1_pin_Offgrid`` markers
   on the edge SRAMs' Metal1 pin rows (``RM_IHPSG13_1P_512x64_c2_bm_bist``)
   are the kit's layout: the macro alone, in either orientation, has 1,024 at
   the same places (run 039, ``make extra-drc-sram``). The 14 ``M2.c1``

@@ -164,7 +164,7 @@ Run 052: the kit's DRC tables on run 047's GDS
 2,048 ``metal1_pin_Offgrid`` on the single-port SRAMs' pin rows that
 release 1.0 had (``runs/013_sram_drc.rst``), none in the block's own
 cells. The deck of extra rules was not run, and neither part ran on run
-051's GDS.
+051's GDS then (run 057 below).
 
 Runs 053 and 054: the record and the release sign-off
 -----------------------------------------------------
@@ -196,11 +196,23 @@ models, once with the derates on both sides and once without
 they carry no OCV; without them every port agrees within 1 ps at every
 corner.
 
+Run 057: the kit's extra DRC rules on the release GDS
+-----------------------------------------------------
+
+``make extra-drc-tables`` on three cores and ``make extra-drc-maximal`` in
+4 x 2 tiles on eight, side by side on run 051's GDS after run 054, beside
+the CI run of ``7ddba2f`` (10 of 10 passed). Both ended, with markers only
+inside the kit's SRAMs, as on release 1.0's GDS: the tables' 2,048
+``metal1_pin_Offgrid`` on the single-port SRAMs' pin rows, and the deck's
+14 ``M2.c1`` in the two-port SRAMs' row decoder ``RM_IHPSG13_2P_ROWDEC7``;
+none in the block's own drawing (``057_extra_drc.txt``). The slowest tile
+took 5,351 s.
+
 Decision
 --------
 
 Release 1.1 is run 051's layout, signed off by run 054 with the lock
 compared and nothing open, with the derated timing models' check and every
 own check of run 051 passing. ``df8d88e`` holds the sources of its layout;
-its records follow it. The kit's deck of extra rules, and its tables on
-the release GDS, stay open.
+its records follow it. The kit's extra rules mark only places inside the
+SRAMs, which stay open as in release 1.0.

@@ -70,6 +70,7 @@ Run   Commit     Stage reached   WNS (ns)   TNS (ns)   Hold    Overflow  DRC    
 054   77136c6    sign-off        +0.266     0.0        +0.080  0         0      1,438,344     ``016_release11_signoff.rst``
 055   77136c6    test power      n/a        n/a        n/a     n/a       n/a    n/a           ``016_release11_signoff.rst``
 056   77136c6    timing models   n/a        n/a        n/a     n/a       n/a    n/a           ``016_release11_signoff.rst``
+057   809b469    extra DRC       n/a        n/a        n/a     n/a       n/a    n/a           ``016_release11_signoff.rst``
 ====  =========  ==============  =========  =========  ======  ========  =====  ============  ======================================
 
 Runs 005 to 011 were made at 3,030 x 2,020 um, and runs 012 on at the
@@ -165,4 +166,6 @@ Run       Note
 055       ``make test-power`` on run 051's final database.
 056       The flow's timing models of run 051's views against its flat
           netlist, with and without the derates.
+057       ``make extra-drc-tables`` and ``make extra-drc-maximal`` on run
+          051's GDS.
 ========  =====================================================================

@@ -45,7 +45,7 @@ with the run that measured it.
 | Port registers' clock skew | within 0.5 ns of their mean | 0.226 ns slow, 0.139 ns typical, 0.100 ns fast | sign-off, 051 |
 | Router violations, antennas | none | 0 violations, 0 antenna nets | sign-off, 051 |
 | DRC, LVS | clean | 0 markers in 590 rules, LVS pass | sign-off, 051 |
-| DRC, the kit's extra rules | clean | not run on release 1.1's GDS (open); on run 047's GDS markers only inside the SRAMs: the 2,048 `metal1_pin_Offgrid` of release 1.0 | `make extra-drc-tables`, 052 on run 047 |
+| DRC, the kit's extra rules | clean | all 37 tables and the deck of extra rules ended; markers only inside the SRAMs (open), as in release 1.0: 2,048 `metal1_pin_Offgrid` on the single-port SRAMs' pin rows (the kit's layout) and 14 `M2.c1` in the two-port SRAMs' row decoder, from the deck's deep mode | `make extra-drc`, 057 (`runs/057_extra_drc.txt`) |
 | Static IR drop at peak power | 1.6% per rail (2% at 1.25 x peak) | 3.36 mV on VDD, 4.26 mV on VSS (0.25%, 0.32%); 0.32% and 0.40% at 1.25 x peak | sign-off, 051 |
 | Current density at 1.25 x peak | under 70% of the LEF limit | worst 23.0% (VDD) and 27.0% (VSS), Metal1 rails; straps and vias 6.7% or less; keep-out ring segments 0.5% or less | `scripts/check_current_density.py`, 051 |
 | Power, dense band, fast corner | none set | 145.5 mW (window of the sustained run) | sign-off, 051 |
@@ -84,14 +84,16 @@ segments, TopMetal2 spacing).
 
 Open:
 
-- The kit's extra DRC rules were not run on release 1.1's GDS. The deck's
-  37 tables ran on run 047's GDS, release 1.1's first whole layout, with
-  markers only inside the SRAMs: the same 2,048 `metal1_pin_Offgrid` of the
-  single-port SRAMs' pin rows as in release 1.0 (run 052). The deck of extra
-  rules (`sg13g2_maximal`) was not run on any release 1.1 layout.
-- As in release 1.0, the kit's extra rules mark places inside the SRAMs,
-  which the block cannot change (`runs/013_sram_drc.rst`), and the chip's
-  own run of the deck meets them again.
+- Nothing of the specification's targets. The kit's extra DRC rules mark
+  2,062 places inside the SRAMs on release 1.1's GDS, as on release 1.0's
+  (run 057), which the block cannot change: the 2,048 offgrid pins are the
+  kit's layout, and the 14 `M2.c1` markers come from the deck's deep mode
+  (`runs/013_sram_drc.rst`). Both stay open, and the chip's own run of the
+  deck meets them again.
+- The deck of extra rules ran in tiles with a 60 um halo, not on the whole
+  die, as for release 1.0: a rule that reaches further than the halo could
+  miss a marker near a cut. On the layers that the block draws the deck
+  reaches 20 um at most.
 
 Left to the chip, as `doc/integration.rst` section 8 says: metal fill and
 the density rules (the block has filler cells only), and DRC and LVS inside
