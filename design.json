@@ -23,6 +23,7 @@
     "rtl/rast_merge_queue.sv",
     "rtl/rast_merge.sv",
     "rtl/rast_regs.sv",
+    "rtl/rast_rev_bit.sv",
     "rtl/rast_apb.sv",
     "rtl/rast_mbist_link.sv",
     "rtl/rast_mbist.sv",

@@ -3,7 +3,8 @@
 // =============================================================================
 
 module rast_apb #(
-    parameter int SRAMS = 10
+    parameter int       SRAMS     = 10,
+    parameter bit [7:0] METAL_REV = 8'h00
 ) (
     input  logic                   pclk,
     input  logic                   apb_rst_n,
@@ -38,11 +39,13 @@ module rast_apb #(
     input  logic [SRAMS-1:0][12:0] mbist_record
 );
 
-    localparam logic [31:0] BLOCK_ID      = 32'h4D52_0101;
-    localparam logic [9:0]  INDEX_CONFIG  = 10'd2;
-    localparam logic [9:0]  INDEX_CLEAR   = 10'd3;
-    localparam logic [9:0]  INDEX_CONTROL = 10'd10;
-    localparam logic [9:0]  INDEX_LAST    = 10'(11 + SRAMS);
+    localparam logic [31:0] BLOCK_ID        = 32'h4D52_0102;
+    localparam logic [9:0]  INDEX_STATUS    = 10'd1;
+    localparam logic [9:0]  INDEX_CONFIG    = 10'd2;
+    localparam logic [9:0]  INDEX_CLEAR     = 10'd3;
+    localparam logic [9:0]  INDEX_CONTROL   = 10'd10;
+    localparam logic [9:0]  INDEX_LAST      = 10'(11 + SRAMS);
+    localparam logic [9:0]  INDEX_METAL_REV = INDEX_LAST + 10'd1;
 
     typedef enum logic [1:0] {
         APB_IDLE,
@@ -126,6 +129,17 @@ module rast_apb #(
     // Address decode
     // -------------------------------------------------------------------------
 
+    // The metal revision, each bit from its own pair of tie cells
+    logic [7:0]  metal_rev;
+
+    for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : gen_metal_rev
+        rast_rev_bit #(
+            .VALUE (METAL_REV[bit_index])
+        ) u_bit (
+            .q (metal_rev[bit_index])
+        );
+    end
+
     logic [9:0]  index;
     logic        transfer_start;
     logic        core_register;
@@ -137,12 +151,13 @@ module rast_apb #(
     assign index          = apb_paddr[11:2];
     assign transfer_start = apb_psel && !apb_pready;
     assign core_register  = index >= INDEX_CONFIG && index <= INDEX_LAST;
-    assign access_error   = index > INDEX_LAST ||
+    assign access_error   = index > INDEX_METAL_REV ||
                             (apb_pwrite && index != INDEX_CONFIG && index != INDEX_CLEAR &&
                              index != INDEX_CONTROL) ||
                             (!apb_pwrite && (index == INDEX_CLEAR || index == INDEX_CONTROL)) ||
                             (core_register && !core_running);
-    assign local_data     = index[0] ? {31'd0, !core_running} : BLOCK_ID;
+    assign local_data     = index == INDEX_METAL_REV ? {24'd0, metal_rev} :
+                            index == INDEX_STATUS    ? {31'd0, !core_running} : BLOCK_ID;
 
     // -------------------------------------------------------------------------
     // Transfer control

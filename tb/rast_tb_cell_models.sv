@@ -20,3 +20,20 @@ module sg13g2_slgcp_1 (
   assign GCLK = CLK && enable_latched;
 
 endmodule
+
+// Tie cells, as the metal revision bits instantiate them
+module sg13g2_tiehi (
+  output wire L_HI
+);
+
+  assign L_HI = 1'b1;
+
+endmodule
+
+module sg13g2_tielo (
+  output wire L_LO
+);
+
+  assign L_LO = 1'b0;
+
+endmodule
