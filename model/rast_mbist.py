@@ -5,8 +5,6 @@
 
 import argparse
 
-ID_VALUE = 0x4D52_0101
-
 WORDS = 512
 SRAMS = 10
 EDGE_SRAMS = (0, 1)

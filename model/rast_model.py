@@ -7,6 +7,7 @@ import argparse
 import math
 import random
 import sys
+from collections import namedtuple
 from fractions import Fraction
 
 LANES = 4
@@ -363,6 +364,93 @@ def run_stream(records):
 
 
 # -----------------------------------------------------------------------------
+# Registers
+# -----------------------------------------------------------------------------
+
+ID_VALUE  = 0x4D52_0102
+METAL_REV = 0x00
+SRAMS     = 10
+
+APB  = "APB"
+CORE = "core"
+
+Register = namedtuple("Register", "offset name access domain")
+
+REGISTERS = (
+    (Register(0x000, "ID",              "RO", APB),
+     Register(0x004, "STATUS",          "RO", APB),
+     Register(0x008, "CONFIG",          "RW", CORE),
+     Register(0x00C, "COUNTER_CLEAR",   "WO", CORE),
+     Register(0x010, "BANDS_IN",        "RO", CORE),
+     Register(0x014, "EDGES_STORED",    "RO", CORE),
+     Register(0x018, "EDGES_DROPPED",   "RO", CORE),
+     Register(0x01C, "RECORDS_SKIPPED", "RO", CORE),
+     Register(0x020, "BANDS_OUT",       "RO", CORE),
+     Register(0x024, "SPANS_OUT",       "RO", CORE),
+     Register(0x028, "MBIST_CONTROL",   "WO", CORE),
+     Register(0x02C, "MBIST_STATUS",    "RO", CORE))
+    + tuple(Register(0x030 + 4 * n, f"MBIST_FAIL{n}", "RO", CORE) for n in range(SRAMS))
+    + (Register(0x058, "METAL_REV",     "RO", APB),)
+)
+
+
+def register_at(address):
+    """Register at a 12-bit byte address, or None. Bits 1:0 are ignored."""
+    if not 0 <= address <= 0xFFF:
+        raise ValueError(f"address 0x{address:x} is wider than apb_paddr")
+    for register in REGISTERS:
+        if register.offset == address & 0xFFC:
+            return register
+    return None
+
+
+def register(name):
+    for entry in REGISTERS:
+        if entry.name == name:
+            return entry
+    raise KeyError(name)
+
+
+def access_fails(address, write, core_in_reset):
+    """Whether an access completes with apb_pslverr, by address and core state.
+
+    A refused memory test start fails as well. That depends on the traffic
+    in the core and is judged by the testbench.
+    """
+    entry = register_at(address)
+    if entry is None:
+        return True
+    if write and entry.access == "RO":
+        return True
+    if not write and entry.access == "WO":
+        return True
+    return entry.domain == CORE and core_in_reset
+
+
+def local_read(address, core_in_reset, metal_rev=METAL_REV):
+    """Read data of a register that the APB block answers, in either core state."""
+    if not 0 <= metal_rev <= 0xFF:
+        raise ValueError(f"metal revision 0x{metal_rev:x} is wider than 8 bits")
+    entry = register_at(address)
+    if entry is None or entry.domain != APB:
+        raise ValueError(f"address 0x{address:03x} is not answered by the APB block")
+    if entry.name == "ID":
+        return ID_VALUE
+    if entry.name == "STATUS":
+        return int(bool(core_in_reset))
+    return metal_rev
+
+
+def print_registers(metal_rev):
+    print(f"{'offset':8}{'name':18}{'access':8}{'domain':8}value")
+    for entry in REGISTERS:
+        value = ""
+        if entry.domain == APB and entry.name != "STATUS":
+            value = f"0x{local_read(entry.offset, False, metal_rev):08X}"
+        print(f"0x{entry.offset:03X}   {entry.name:18}{entry.access:8}{entry.domain:8}{value}".rstrip())
+
+
+# -----------------------------------------------------------------------------
 # Brute-force cross-check
 # -----------------------------------------------------------------------------
 
@@ -542,10 +630,19 @@ def main():
                         help="compare the model against brute-force sums")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--polygons", type=int, default=40)
+    parser.add_argument("--registers", action="store_true",
+                        help="print the register map with its fixed values")
+    parser.add_argument("--metal-rev", type=lambda text: int(text, 16), default=METAL_REV,
+                        help="metal revision in hex for --registers, default %(default)02X")
     arguments = parser.parse_args()
-    if not arguments.cross_check:
-        parser.error("nothing to do, use --cross-check")
-    sys.exit(0 if cross_check(arguments.seed, arguments.polygons) else 1)
+    if not (arguments.cross_check or arguments.registers):
+        parser.error("nothing to do, use --cross-check or --registers")
+    if not 0 <= arguments.metal_rev <= 0xFF:
+        parser.error("--metal-rev takes two hex digits")
+    if arguments.registers:
+        print_registers(arguments.metal_rev)
+    if arguments.cross_check:
+        sys.exit(0 if cross_check(arguments.seed, arguments.polygons) else 1)
 
 
 if __name__ == "__main__":

@@ -29,14 +29,15 @@ module monoceros_rast_tb;
   localparam real       ACCUMULATE_MIN_PCT = 41.0;
   localparam real       SWEEP_MIN_PCT      = 20.0;
 
-  localparam bit [11:0] ADDR_ID       = 12'h000;
-  localparam bit [11:0] ADDR_STATUS   = 12'h004;
-  localparam bit [11:0] ADDR_CONFIG   = 12'h008;
-  localparam bit [11:0] ADDR_CLEAR    = 12'h00C;
-  localparam bit [11:0] ADDR_COUNTERS = 12'h010;
-  localparam bit [11:0] ADDR_MBIST    = 12'h028;
-  localparam bit [11:0] ADDR_MSTATUS  = 12'h02C;
-  localparam bit [11:0] ADDR_MFAIL    = 12'h030;
+  localparam bit [11:0] ADDR_ID        = 12'h000;
+  localparam bit [11:0] ADDR_STATUS    = 12'h004;
+  localparam bit [11:0] ADDR_CONFIG    = 12'h008;
+  localparam bit [11:0] ADDR_CLEAR     = 12'h00C;
+  localparam bit [11:0] ADDR_COUNTERS  = 12'h010;
+  localparam bit [11:0] ADDR_MBIST     = 12'h028;
+  localparam bit [11:0] ADDR_MSTATUS   = 12'h02C;
+  localparam bit [11:0] ADDR_MFAIL     = 12'h030;
+  localparam bit [11:0] ADDR_METAL_REV = 12'h058;
 
   localparam int        BANDS_IN        = 0;
   localparam int        EDGES_STORED    = 1;
@@ -50,8 +51,10 @@ module monoceros_rast_tb;
   localparam int        KIND_ERROR = 2;
   localparam int        KIND_START = 3;
 
-  // Block identity, from the model
+  // Block identity, from the model. +metal_rev=HH (two hex digits) sets the
+  // metal revision expected in one run, FF for the ECO rehearsal's layout.
   bit [31:0]            id_value   = 32'h0;
+  bit [7:0]             metal_rev  = 8'h0;
 
   // ===========================================================================
   // Clocks
@@ -706,6 +709,7 @@ module monoceros_rast_tb;
       10'h00B, 10'h00C, 10'h00D, 10'h00E, 10'h00F, 10'h010,
       10'h011, 10'h012, 10'h013, 10'h014, 10'h015:
                         return write ? KIND_ERROR : KIND_CORE;
+      10'h016:          return write ? KIND_ERROR : KIND_APB;
       default:          return KIND_ERROR;
     endcase
   endfunction
@@ -860,6 +864,10 @@ module monoceros_rast_tb;
               fail($sformatf("counter 0x%03h read %0d, expected %0d to %0d", addr, rdata, low_bound, high_bound));
           end
         end
+        10'h016: begin
+          if (rdata != {24'h0, metal_rev})
+            fail($sformatf("METAL_REV read 0x%08h, expected 0x%08h", rdata, {24'h0, metal_rev}));
+        end
         default: ;
       endcase
     end
@@ -900,6 +908,31 @@ module monoceros_rast_tb;
     reg_read(addr, rdata);
     if (rdata != value)
       fail($sformatf("read of 0x%03h gave 0x%08h, expected 0x%08h", addr, rdata, value));
+  endtask
+
+  // ===========================================================================
+  // Identity
+  // ===========================================================================
+  function automatic void take_metal_rev();
+    string text;
+    bit    valid;
+    if (!$value$plusargs("metal_rev=%s", text))
+      return;
+    valid = text.len() == 1 || text.len() == 2;
+    for (int i = 0; i < text.len(); i++)
+      if (!((text[i] >= "0" && text[i] <= "9") || (text[i] >= "a" && text[i] <= "f") ||
+            (text[i] >= "A" && text[i] <= "F")))
+        valid = 1'b0;
+    if (!valid)
+      fail($sformatf("+metal_rev=%s is not one or two hex digits", text));
+    metal_rev = 8'(text.atohex());
+  endfunction
+
+  task automatic check_identity();
+    pclk_drive_point();
+    reg_expect(ADDR_ID, id_value);
+    reg_expect(ADDR_METAL_REV, {24'h0, metal_rev});
+    $display("ID 0x%08h, METAL_REV 0x%08h", id_value, {24'h0, metal_rev});
   endtask
 
   // ===========================================================================
@@ -1171,8 +1204,10 @@ module monoceros_rast_tb;
     clear_pools();
     make_junk();
     load_mbist();
+    take_metal_rev();
     power_up();
     check_sram_models();
+    check_identity();
     case (test_name)
       "sustained":     run_sustained();
       "stalls":        run_stalls();

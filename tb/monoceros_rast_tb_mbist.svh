@@ -23,10 +23,13 @@
     string path;
     int    base;
     read_words({case_dir, "/mbist.constants.hex"});
-    for (int i = 0; i < 6; i++)
+    for (int i = 0; i < 7; i++)
       if (word_buf[i] == '1)
         fail("mbist.constants.hex is short");
+    if (word_buf[6][31:8] != 0)
+      fail("mbist.constants.hex gives a metal revision wider than 8 bits");
     id_value     = word_buf[0];
+    metal_rev    = word_buf[6][7:0];
     test_cycles  = int'(word_buf[3]);
     clear_cycles = int'(word_buf[4]);
     fail_latency = int'(word_buf[5]);

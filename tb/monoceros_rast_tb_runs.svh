@@ -257,19 +257,21 @@
     int        waits;
     int        c;
     int        other;
-    bit [11:0] unmapped [12] = '{12'h058, 12'h05C, 12'h060, 12'h07C, 12'h0A8, 12'h080,
+    bit [11:0] unmapped [12] = '{12'h05C, 12'h05F, 12'h060, 12'h07C, 12'h0A8, 12'h080,
                                  12'h100, 12'h208, 12'h408, 12'h80C, 12'hFFC, 12'h814};
+    bit [11:0] local_regs [12] = '{12'h000, 12'h001, 12'h002, 12'h003, 12'h004, 12'h005,
+                                   12'h006, 12'h007, 12'h058, 12'h059, 12'h05A, 12'h05B};
 
     case_list("degenerate,overflow", names);
     c     = load_case(names[0]);
     other = load_case(names[names.size() - 1]);
 
     // APB registers answer with no wait state
-    for (int a = 0; a < 8; a++) begin
+    foreach (local_regs[i]) begin
       pclk_drive_point();
-      apb_access(1'b0, 12'(a), $urandom, rdata, err, aborted, waits);
+      apb_access(1'b0, local_regs[i], $urandom, rdata, err, aborted, waits);
       if (waits != 0)
-        fail($sformatf("read of 0x%03h took %0d wait states", a, waits));
+        fail($sformatf("read of 0x%03h took %0d wait states", local_regs[i], waits));
     end
 
     // Reset values
@@ -295,6 +297,9 @@
     for (int a = 0; a < 22; a++)
       if (a != 2 && a != 3 && a != 10)
         apb_access(1'b1, 12'(4 * a), (a % 2 == 0) ? 32'h0 : 32'hFFFF_FFFF, rdata, err, aborted, waits);
+    apb_access(1'b1, ADDR_METAL_REV, ~{24'h0, metal_rev}, rdata, err, aborted, waits);
+    apb_access(1'b1, ADDR_METAL_REV + 12'h1, {24'h0, metal_rev}, rdata, err, aborted, waits);
+    reg_expect(ADDR_METAL_REV, {24'h0, metal_rev});
     apb_access(1'b0, ADDR_CLEAR, $urandom, rdata, err, aborted, waits);
     apb_access(1'b0, ADDR_CLEAR + 12'h3, $urandom, rdata, err, aborted, waits);
     apb_access(1'b0, ADDR_MBIST, $urandom, rdata, err, aborted, waits);
@@ -358,6 +363,7 @@
     if (aborted || err || rdata != 1)
       fail("CONFIG access in the first pclk cycle after presetn rose did not return 1");
     reg_expect(ADDR_ID, id_value);
+    reg_expect(ADDR_METAL_REV, {24'h0, metal_rev});
     reg_expect(ADDR_STATUS, 0);
     check_counters();
     pclk_drive_point();
@@ -377,6 +383,9 @@
     pclk_drive_point();
     reg_expect(ADDR_STATUS, 1);
     reg_expect(ADDR_ID, id_value);
+    reg_expect(ADDR_METAL_REV, {24'h0, metal_rev});
+    if (rst_n)
+      fail("registers: core reset ended before METAL_REV was read");
     apb_access(1'b0, ADDR_CONFIG, $urandom, rdata, err, aborted, waits);
     apb_access(1'b1, ADDR_CONFIG, 32'h1, rdata, err, aborted, waits);
     apb_access(1'b1, ADDR_CLEAR, 32'h1, rdata, err, aborted, waits);

@@ -30,7 +30,21 @@ module rast_reset_x_tb;
   localparam bit [11:0] ADDR_CONFIG    = 12'h008;
   localparam bit [11:0] ADDR_BANDS_IN  = 12'h010;
   localparam bit [11:0] ADDR_SPANS_OUT = 12'h024;
-  localparam bit [31:0] ID_VALUE       = 32'h4D52_0101;
+  localparam bit [11:0] ADDR_METAL_REV = 12'h058;
+  localparam bit [31:0] ID_VALUE       = 32'h4D52_0102;
+
+  // Metal revision of the release, or +metal_rev=HH (hex) for a layout that
+  // a metal-only change has set
+  bit [7:0] metal_rev = 8'h00;
+
+  initial begin
+    string  text;
+    integer value;
+    if ($value$plusargs("metal_rev=%s", text)) begin
+      value     = text.atohex();
+      metal_rev = value[7:0];
+    end
+  end
 
   // ===========================================================================
   // Clocks
@@ -330,6 +344,7 @@ module rast_reset_x_tb;
       begin
         repeat (4) @(posedge pclk);
         apb_expect(ADDR_ID, ID_VALUE);
+        apb_expect(ADDR_METAL_REV, {24'd0, metal_rev});
         apb_expect(ADDR_STATUS, 32'd0);
         apb_expect(ADDR_CONFIG, 32'd0);
       end
