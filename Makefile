@@ -77,7 +77,7 @@ signoff-model:
 
 own-checks:
 	status=0; \
-	for check in check-reset-x check-lane-busy check-scan check-routed check-sram-clocks check-density check-tm2; do \
+	for check in check-reset-x check-lane-busy check-scan check-routed check-sram-clocks check-density check-tm2 check-spares; do \
 	    $(MAKE) $$check || { echo "own check $$check FAILED"; status=1; }; \
 	done; \
 	exit $$status
@@ -115,6 +115,33 @@ check-density: $(FLOW_BUILD)/final.odb
 
 check-tm2: $(FLOW_BUILD)/final.odb
 	$(PYTHON_EXE) scripts/check_tm2_spacing.py $(FLOW_BUILD)/final.gds monoceros_rast
+
+# Spare groups, shared ties, revision ties and the edge SRAMs' write
+# registers of the final database. The spare report also writes the group
+# table that doc-spares turns into the datasheet's table.
+SPARES_OUT ?= build/spares
+.PHONY: check-spares check-spares-fault doc-spares
+check-spares: $(FLOW_BUILD)/final.odb
+	mkdir -p $(SPARES_OUT)
+	status=0; \
+	REPORT_ODB=$(FLOW_BUILD)/final.odb REPORT_FILE=$(SPARES_OUT)/spares.rpt $(OPENROAD) -exit -no_init \
+	    -log $(FLOW_LOGS)/check_spares.log scripts/report_spares.tcl || status=1; \
+	REPORT_ODB=$(FLOW_BUILD)/final.odb REPORT_FILE=$(SPARES_OUT)/edge_writes.rpt $(OPENROAD) -exit -no_init \
+	    -log $(FLOW_LOGS)/check_edge_writes.log scripts/report_edge_writes.tcl || status=1; \
+	exit $$status
+
+# Both reports on broken copies of a database, about five minutes on a
+# routed one: no group in u_merge, a floating spare input, a tie load moved
+# 100 um, the edge data registers cut off. Never rebuilds it.
+SPARES_FAULT_ODB ?= $(FLOW_BUILD)/final.odb
+check-spares-fault:
+	OPENROAD=$(OPENROAD) SPARES_FAULT_OUT=build/spares_fault scripts/report_spares_fault.sh $(SPARES_FAULT_ODB)
+
+# From the group table of the last check-spares, without touching the
+# flow; DOC_SPARES_RUN names the run that built the final database
+DOC_SPARES_RUN ?=
+doc-spares:
+	$(PYTHON) scripts/spare_table.py $(SPARES_OUT)/spares.tsv --run "$(DOC_SPARES_RUN)" --out doc/integration_spares.rst
 
 # Memory test power over its window at the fast corner, then drop and current
 # density at 1.25 times that power. It reads a routed build and never

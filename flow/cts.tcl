@@ -6,6 +6,7 @@ source flow/settings.tcl
 source flow/lib/design.tcl
 source flow/lib/report.tcl
 source flow/lib/clock.tcl
+source flow/lib/spare.tcl
 open_stage $build_dir/place.odb
 
 set report_dir $build_dir/reports
@@ -36,6 +37,11 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_max_diameter $clock_cluster_diameter \
     -distance_between_buffers $clock_buffer_distance -repair_clock_nets
 repair_clock_sinks $clock_cluster_size $clock_sink_span sg13g2_buf_8
+
+# Spare clock gates were left off the clock until now. As sinks of the root
+# net the builder took them for macros and balanced a macro tree across the
+# core against the registers (397 delay buffers against release 1.1's 114).
+puts "clock: [spare_connect_clock_gates $clock_cluster_size] spare clock gates on leaves of the register tree"
 
 # Port budgets and propagated clocks follow the built tree.
 set ::clock_tree_built 1

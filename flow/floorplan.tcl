@@ -8,6 +8,8 @@ set die_width 3048.0
 source flow/settings.tcl
 source flow/lib/design.tcl
 source flow/lib/scan.tcl
+source flow/lib/ties.tcl
+source flow/lib/spare.tcl
 set_thread_count $thread_count
 
 # ------------------------------------------------------------------------------
@@ -90,13 +92,9 @@ odb::dbBlockage_create $block 0 0 [um $keepout_width] [um $keepout_height]
 # Ties
 # ------------------------------------------------------------------------------
 
-# Ties go in first, so that the unit areas below count them.
-
-foreach tie [list $tie_high $tie_low] {
-    lassign $tie cell port
-    set lib [get_name [get_property [lindex [get_lib_cell $cell] 0] library]]
-    repair_tie_fanout -separation $tie_spacing $lib/$cell/$port
-}
+# Each constant pin gets a tie of its own, so that the unit areas below
+# count them. Placement shares them once their places are known.
+puts "floorplan: [split_ties] tie cells, one for each constant pin"
 
 # ------------------------------------------------------------------------------
 # Macros
@@ -165,6 +163,16 @@ proc cell_area {pattern} {
 proc unit_area {pattern} {
     return [expr {[cell_area $pattern] * $::unit_growth / $::unit_density}]
 }
+
+# Spare groups come in at placement, on a grid that follows the region's
+# size, and their region must hold them at the same density.
+set spare_area [spare_group_area]
+proc spare_allowance {width height} {
+    return [expr {[spare_grid_count $width $height] * $::spare_area / $::unit_density}]
+}
+proc with_spares {area width} {
+    return [expr {$area + [spare_allowance $width [expr {$area / $width}]]}]
+}
 proc rows_for {height} {
     return [expr {ceil($height / $::row_height - 1e-6) * $::row_height}]
 }
@@ -200,7 +208,7 @@ proc plan_region {unit args} {
 # The two edge SRAMs face each other across the setup logic, above the
 # keep-out, so that each write net runs straight across the channel. The
 # memory test's registers for the edge SRAMs share the setup's region.
-set setup_area    [expr {[unit_area u_setup*] + [unit_area u_mbist_edge_link.*]}]
+set setup_area    [with_spares [expr {[unit_area u_setup*] + [unit_area u_mbist_edge_link.*]}] $edge_width]
 set setup_channel [rows_for [expr {$setup_area / $edge_width + 2 * $macro_halo}]]
 set setup_south   [rows_above $notch_y]
 set setup_north   [expr {$setup_south + $edge_height + $setup_channel}]
@@ -247,8 +255,9 @@ dict for {lane pair} $lane_srams {
 }
 set lane_asked   [expr {round([rows_for [expr {$lane_area / $cell_width + 2 * $macro_halo}]] / $row_height)}]
 set lane_channel [expr {$lane_rows * $row_height}]
-set lane_fill    [expr {$lane_cells / ($cell_width * ($lane_channel - 2 * $macro_halo))}]
-puts [format "floorplan: lane channel %d rows, %.1f um; the unit plan asks %d rows; lane cells fill %.1f%% of a lane region" \
+set lane_spares  [expr {[spare_grid_count $cell_width [expr {$lane_channel - 2 * $macro_halo}]] * $spare_area}]
+set lane_fill    [expr {($lane_cells + $lane_spares) / ($cell_width * ($lane_channel - 2 * $macro_halo))}]
+puts [format "floorplan: lane channel %d rows, %.1f um; the unit plan asks %d rows; lane cells and spares fill %.1f%% of a lane region" \
     $lane_rows $lane_channel $lane_asked [expr {100 * $lane_fill}]]
 if {$lane_fill > $place_density} {
     error "floorplan: lane cells fill [format %.1f [expr {100 * $lane_fill}]]% of a lane region, over the placement density $place_density"
@@ -290,14 +299,19 @@ dict for {lane pair} $lane_srams {
 set east_west   [expr {[lindex $column_west 1] + $cell_width + $corridor}]
 set east_width  [expr {$row_east - $east_west}]
 set tier_middle [expr {($south_upper + $cell_height + $north_lower) / 2}]
-set merge_half  [expr {[rows_for [expr {[unit_area u_merge*] / $east_width}]] / 2}]
+set merge_half  [expr {[rows_for [expr {[with_spares [unit_area u_merge*] $east_width] / $east_width}]] / 2}]
 plan_region u_merge $east_west [expr {$tier_middle - $merge_half}] $row_east [expr {$tier_middle + $merge_half}]
 
-# The configuration and the counters in the core domain serve the setup,
-# the lanes and the merger, so they are left to placement by their nets.
-odb::dbStringProperty_create $block unfenced u_apb.u_regs
-set apb_height  [rows_for [expr {([unit_area u_apb*] - [unit_area u_apb.u_regs*]) / $east_width}]]
+set apb_area    [with_spares [expr {[unit_area u_apb*] - [unit_area u_apb.u_regs*]}] $east_width]
+set apb_height  [rows_for [expr {$apb_area / $east_width}]]
 plan_region u_apb $east_west [expr {$row_north - $apb_height}] $row_east $row_north
+
+# The core register block sits below the APB slave. Left unfenced in
+# release 1.1, global placement put one of its cells inside lane 3's region.
+set regs_height [rows_for [expr {[with_spares [unit_area u_apb.u_regs*] $east_width] / $east_width}]]
+set regs_north  [expr {$row_north - $apb_height}]
+plan_region u_regs $east_west [expr {$regs_north - $regs_height}] $row_east $regs_north
+odb::dbStringProperty_create $block members:u_regs u_apb.u_regs
 
 # The core reset synchronizer drives every core register, so its tree starts
 # at the middle of the lanes, where the corridor between the lane columns
@@ -315,7 +329,8 @@ plan_region u_core_reset_sync [expr {$reset_x - $reset_half}] [expr {$tier_middl
 # the tier gap, which it leaves to the core reset synchronizer.
 set mbist_west  [expr {[lindex $column_west 0] + $cell_width + $macro_halo}]
 set mbist_east  [expr {[lindex $column_west 1] - $macro_halo}]
-set mbist_north [rows_above [expr {$north_lower + [unit_area u_mbist.*] / ($mbist_east - $mbist_west)}]]
+set mbist_width [expr {$mbist_east - $mbist_west}]
+set mbist_north [rows_above [expr {$north_lower + [with_spares [unit_area u_mbist.*] $mbist_width] / $mbist_width}]]
 if {$mbist_north > $row_north} {
     error "floorplan: the memory test controller needs the corridor up to $mbist_north um"
 }
@@ -345,6 +360,28 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: %d lanes, lane channel %.1f um (%d rows), tier gap %.1f um, setup channel %.1f um" \
     $lane_count $lane_channel $lane_rows $tier_gap $setup_channel]
+
+# The tier gap, across the lane columns, takes no spare group.
+set tier_gap_box [list [lindex $column_west 0] [expr {$south_upper + $cell_height}] \
+    [expr {[lindex $column_west 1] + $cell_width}] $north_lower]
+odb::dbStringProperty_create $block tier_gap [lmap value $tier_gap_box {format %.3f $value}]
+
+set report_dir $build_dir/reports
+file mkdir $report_dir
+set stream [open $report_dir/floorplan.rpt w]
+puts $stream [format "%-26s %10s" item value]
+puts $stream [format "%-26s %10d" "lane channel rows" $lane_rows]
+puts $stream [format "%-26s %10.2f" "lane channel um" $lane_channel]
+puts $stream [format "%-26s %10.2f" "tier gap um" $tier_gap]
+puts $stream [format "%-26s %10.2f" "setup channel um" $setup_channel]
+puts $stream [format "%-26s %10.1f" "lane fill percent" [expr {100 * $lane_fill}]]
+puts $stream [format "%-26s %10.1f" "spare group um2" $spare_area]
+foreach property [lsort [lmap property [odb::dbProperty_getProperties $block] {$property getName}]] {
+    if {[regexp {^region:(.+)$} $property -> unit]} {
+        puts $stream [format "%-26s %s" "region $unit" [[odb::dbStringProperty_find $block $property] getValue]]
+    }
+}
+close $stream
 
 # Rows stop short of each macro on every side.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo

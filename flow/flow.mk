@@ -13,7 +13,8 @@ SIGNOFF  ?= signoff
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
 
-FLOW_LIBRARY := flow/settings.tcl flow/lib/design.tcl flow/lib/report.tcl flow/lib/scan.tcl
+FLOW_LIBRARY := flow/settings.tcl flow/lib/design.tcl flow/lib/report.tcl flow/lib/scan.tcl \
+                flow/lib/ties.tcl flow/lib/spare.tcl
 CONSTRAINTS  := $(wildcard constraints/*.sdc constraints/*.tcl)
 
 export FLOW_BUILD RTL_FILES
@@ -22,12 +23,14 @@ export FLOW_BUILD RTL_FILES
 # Content stamps
 # ------------------------------------------------------------------------------
 
-# A stamp holds the hash of a stage's input files and of the stamp of the
-# stage before it. It is rewritten only when that hash changes, so a stage
-# reruns when its inputs change in content, whatever their dates.
+# A stamp holds the hashes of a stage's input files and of the stamp of the
+# stage before it, without their paths. It is rewritten only when a hash
+# changes, so a stage reruns when its inputs change in content, whatever
+# their dates, and a build made from another checkout or with another
+# FLOW_BUILD is taken as it stands.
 define flow_stamp
 	@mkdir -p $(FLOW_LOGS)
-	@sha256sum $(1) > $@.new
+	@for input in $(1); do sha256sum < $$input || exit 1; done > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 

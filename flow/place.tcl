@@ -5,6 +5,8 @@
 source flow/settings.tcl
 source flow/lib/design.tcl
 source flow/lib/scan.tcl
+source flow/lib/ties.tcl
+source flow/lib/spare.tcl
 source flow/lib/report.tcl
 open_stage $build_dir/pdn.odb
 
@@ -23,11 +25,6 @@ set_routing_layers -signal $signal_layers
 # units (property members:UNIT), and a cell under two of them, such as
 # u_mbist and u_mbist_edge_link, joins the longer.
 set block [ord::get_db_block]
-set unfenced {}
-set property [odb::dbStringProperty_find $block unfenced]
-if {$property ne "NULL"} {
-    set unfenced [$property getValue]
-}
 proc under {prefixes name} {
     foreach prefix $prefixes {
         if {[string equal -length [string length $prefix] $prefix $name]} {
@@ -60,7 +57,6 @@ set counts {}
 foreach inst [$block getInsts] {
     if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
     set cell [string map {\\ {}} [$inst getName]]
-    if {[under $unfenced $cell]} continue
     foreach prefix $prefixes {
         if {[under [list $prefix] $cell]} {
             set unit [dict get $owners $prefix]
@@ -101,16 +97,161 @@ foreach box $keepout_blockages {
     odb::dbBlockage_create $block {*}$box
 }
 
+# ------------------------------------------------------------------------------
+# Tie sharing
+# ------------------------------------------------------------------------------
+
+set tie_start [tie_summary]
+lassign [share_ties $tie_fanout $tie_reach] tie_before tie_after
+odb::dbStringProperty_create $block ties:before \
+    "tiehi [dict get $tie_start {sg13g2_tiehi count}] tielo [dict get $tie_start {sg13g2_tielo count}]"
+puts "place: $tie_before tie cells shared as $tie_after"
+
+# ------------------------------------------------------------------------------
+# Spare groups
+# ------------------------------------------------------------------------------
+
+# Fenced regions get a grid of their own. The corridors get points of a
+# lattice over the core that lie on free rows, near registers and apart from
+# the fenced groups. No group goes into the keep-out, a macro, a halo or the
+# tier gap, which hold no free rows or are left out by name.
+set spare_regions {gen_lane[0] gen_lane[1] gen_lane[2] gen_lane[3] u_setup u_merge u_apb u_regs u_mbist}
+set spare_block {40.0 11.34}
+proc region_boxes {unit} {
+    set property [odb::dbStringProperty_find $::block "region:$unit"]
+    if {$property eq "NULL"} {
+        error "place: no region recorded for $unit"
+    }
+    return [$property getValue]
+}
+proc on_free_rows {x1 y1 x2 y2} {
+    foreach {x y} [list $x1 $y1 $x2 $y1 $x1 $y2 $x2 $y2] {
+        set found 0
+        foreach row $::free_rows {
+            lassign $row rx1 ry1 rx2 ry2
+            if {$x >= $rx1 && $x <= $rx2 && $y >= $ry1 && $y <= $ry2} {
+                set found 1
+                break
+            }
+        }
+        if {!$found} {
+            return 0
+        }
+    }
+    return 1
+}
+proc inside_box {x1 y1 x2 y2 box} {
+    lassign $box bx1 by1 bx2 by2
+    return [expr {$x2 > $bx1 && $x1 < $bx2 && $y2 > $by1 && $y1 < $by2}]
+}
+
+set row_origin [[lindex [$block getRows] 0] getOrigin]
+set site_step  [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / 1000.0}]
+set row_step   [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / 1000.0}]
+proc snap {x y} {
+    set x0 [expr {[lindex $::row_origin 0] / 1000.0}]
+    set y0 [expr {[lindex $::row_origin 1] / 1000.0}]
+    return [list [expr {$x0 + round(($x - $x0) / $::site_step) * $::site_step}] \
+                 [expr {$y0 + round(($y - $y0) / $::row_step) * $::row_step}]]
+}
+
+set spare_plan {}
+lassign $spare_block block_width block_height
+foreach unit $spare_regions {
+    lassign [region_boxes $unit] x1 y1 x2 y2
+    foreach {x y} [spare_grid_points $x1 $y1 $x2 $y2] {
+        set x [expr {min(max($x - $block_width / 2, $x1), $x2 - $block_width)}]
+        set y [expr {min(max($y - $block_height / 2, $y1), $y2 - $block_height)}]
+        lappend spare_plan [list $unit {*}[snap $x $y]]
+    }
+}
+
+set free_rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend free_rows [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}] \
+        [expr {[$box xMax] / 1000.0}] [expr {[$box yMax] / 1000.0}]]
+}
+set taken_boxes [list [[odb::dbStringProperty_find $block tier_gap] getValue]]
+foreach property [odb::dbProperty_getProperties $block] {
+    if {[regexp {^region:} [$property getName]]} {
+        lappend taken_boxes [[odb::dbStringProperty_find $block [$property getName]] getValue]
+    }
+}
+set registers {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $scan_flop} {
+        lassign [tie_center $inst] x y
+        dict lappend registers "[expr {int($x / 150000)}] [expr {int($y / 150000)}]" [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    }
+}
+proc register_near {x y reach} {
+    set column [expr {int($x / 150)}]
+    set row    [expr {int($y / 150)}]
+    for {set dx -1} {$dx <= 1} {incr dx} {
+        for {set dy -1} {$dy <= 1} {incr dy} {
+            set key "[expr {$column + $dx}] [expr {$row + $dy}]"
+            if {![dict exists $::registers $key]} continue
+            foreach point [dict get $::registers $key] {
+                if {hypot([lindex $point 0] - $x, [lindex $point 1] - $y) <= $reach} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
+set core [$block getCoreArea]
+for {set y [expr {[$core yMin] / 1000.0 + $spare_pitch / 2}]} {$y < [$core yMax] / 1000.0} {set y [expr {$y + $spare_pitch}]} {
+    for {set x [expr {[$core xMin] / 1000.0 + $spare_pitch / 2}]} {$x < [$core xMax] / 1000.0} {set x [expr {$x + $spare_pitch}]} {
+        lassign [snap [expr {$x - $block_width / 2}] [expr {$y - $block_height / 2}]] x1 y1
+        set x2 [expr {$x1 + $block_width}]
+        set y2 [expr {$y1 + $block_height}]
+        if {![on_free_rows $x1 $y1 $x2 $y2]} continue
+        set clear 1
+        foreach box $taken_boxes {
+            if {[inside_box $x1 $y1 $x2 $y2 $box]} {
+                set clear 0
+            }
+        }
+        foreach point $spare_plan {
+            if {hypot([lindex $point 1] - $x1, [lindex $point 2] - $y1) < 100.0} {
+                set clear 0
+            }
+        }
+        if {$clear && [register_near $x $y 150.0]} {
+            lappend spare_plan [list corridor $x1 $y1]
+        }
+    }
+}
+
+set clock_nets [dict create clk [[$block findBTerm clk] getNet] pclk [[$block findBTerm pclk] getNet]]
+set enable_net [[$block findBTerm scan_en] getNet]
+set index 0
+set spare_counts {}
+foreach point $spare_plan {
+    lassign $point unit x y
+    set clock [expr {$unit eq "u_apb" ? "pclk" : "clk"}]
+    set cells [spare_group_create $index $x $y $unit [dict get $clock_nets $clock] $enable_net]
+    if {[dict exists $fences $unit]} {
+        foreach inst $cells {
+            [dict get $fences $unit] addInst $inst
+        }
+    }
+    dict incr spare_counts $unit
+    incr index
+}
+foreach unit [list {*}$spare_regions corridor] {
+    if {![dict exists $spare_counts $unit]} {
+        error "place: no spare group in $unit"
+    }
+    puts "place: [dict get $spare_counts $unit] spare groups in $unit"
+}
+
 # Port, scan and repair cells join no unit and must be placed freely, so
 # the fences go once the units are legalized. The floorplan check holds
-# each lane's cells to its region. An unfenced cell that global placement
-# leaves inside a lane's region must leave it: from the middle of a lane
-# region that is up to 343 um across and 238 um up or down, past the stock
-# reach of 500 sites (240 um) and 100 rows (378 um), and the SRAM rows
-# above and below it and the controller's corridor beside it take no cell
-# (release 1.1's netlist left u_apb.u_regs.g736_ at 1948, 1677 um in lane
-# 3's region, 273 um from its west edge).
-detailed_placement -max_displacement {800 800}
+# each lane's cells to its region.
+detailed_placement
 dict for {unit group} $fences {
     set region [$group getRegion]
     foreach inst [$group getInsts] {
@@ -118,6 +259,43 @@ dict for {unit group} $fences {
     }
     odb::dbGroup_destroy $group
     odb::dbRegion_destroy $region
+}
+
+# Spare groups keep the places that their fences gave them. Port buffers at
+# the north edge crowd the thin APB region, and a later legalization pushed
+# spare cells out of it.
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Metal revision ties
+# ------------------------------------------------------------------------------
+
+# Each bit's pair goes side by side beside the legalized read-data register
+# that reads the bit, and the next legalization settles it.
+for {set bit 0} {$bit < 8} {incr bit} {
+    set register ""
+    foreach term [[[$block findBTerm "apb_prdata\[$bit\]"] getNet] getITerms] {
+        if {[$term isOutputSignal]} {
+            set register [$term getInst]
+        }
+    }
+    if {$register eq ""} {
+        error "place: apb_prdata\[$bit\] has no driver"
+    }
+    lassign [$register getLocation] x y
+    set pair [list u_high [um 3.84] u_low [um 1.92]]
+    foreach {role offset} $pair {
+        set tie [$block findInst "u_apb.gen_metal_rev\\\[$bit\\\].u_bit.$role"]
+        if {$tie eq "NULL"} {
+            error "place: metal revision bit $bit has no tie $role"
+        }
+        $tie setLocation [expr {$x - $offset}] $y
+        $tie setPlacementStatus PLACED
+    }
 }
 
 # ------------------------------------------------------------------------------

@@ -58,7 +58,6 @@ set site           CoreSite
 set pin_layer_ver  Metal2
 set pin_layer_hor  Metal3
 set signal_layers  Metal2-Metal5
-set tie_spacing    10
 
 # The platform's tracks miss the cells' grid. Metal1 to Metal5 take the site
 # width across and a ninth of the row height upwards instead.
@@ -90,6 +89,12 @@ set sync_first_stage   {*.meta$*}
 # it, with 0.2% more wire and 0.18 ns more setup to repair (run 027).
 set place_density  0.62
 set place_modes    {}
+
+# Ties are shared by at most tie_fanout pins, each within tie_reach um of
+# their centre, where the tie goes. The rest of the 50 um allowed is left to
+# legalization, which moves a tie of SRAM pins out of the 12 um halo.
+set tie_fanout     8
+set tie_reach      30.0
 set flow_dont_use {
     sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_*probe*
 }

@@ -22,3 +22,14 @@ lib   = { slow    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P
 [[macro]]
 name  = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 model = ["tb/rast_tb_sram_pkg.sv", "tb/rast_tb_sram_2p.sv"]
+
+# ------------------------------------------------------------------------------
+# Faults
+# ------------------------------------------------------------------------------
+
+# Spare gates have tied inputs and open outputs, which the structure check
+# does not flag. A spare input that nothing drives must fail it.
+[[fault]]
+name  = "floating_spare_input"
+build = "openroad -exit -no_init scripts/fault_spare_input.tcl"
+fails = "structure"
