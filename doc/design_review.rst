@@ -333,3 +333,100 @@ measured 142.6 mW). The faults found are given in the table below.
        the cycle before and stay low in the cycle after (plan section
        11.2).
      - Bench assertion at every macro over both cycles.
+
+5. Spare cell and metal-only ECO review
+=======================================
+
+The spare cells, the metal revision field and the metal-only ECO stage of
+plan section 12 were read for release 1.2 against the requirements, the
+flow and run records of release 1.1, and the sign-off command's account of
+its ``frozen``, ``structure``, ``equiv`` and ``rtl`` checks. The cases that
+held are the synthesized count (the groups are added in the layout, so
+synthesis gains only the revision field), the area that tie sharing frees
+against the area of the groups (utilization stays near 53% in the fixed
+outline), the lanes with their groups (no lane channel gains a row, and the
+tier gap is unchanged), shared ties within the fanout limit of 8, the
+``frozen`` check's match of cells by master and place, ``equiv`` on spare
+flops that nothing reads, and the plan's account of the stage stamps of
+release 1.1, which hold their inputs' paths. The faults found are given in
+the table below. Their IDs S1 to S5 are this section's own, apart from
+section 2's S1 to S3. The last column names the test or run that must show
+each fix, and the results are given in the README and the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - With resizing and cell insertion barred, the ECO rounds cannot mend
+       a new hold or setup miss, since the flow mends hold only by
+       inserting delay cells. On release 1.1's layout (run 051) ECO rounds
+       2 and 3 still inserted 49 and 4 delay cells after rerouting, and
+       hold ends at +0.080 ns. A path into an SRAM input needs about 0.5 ns
+       of delay beyond the clock lead of plan section 5. No spare group
+       held a delay cell.
+     - high
+     - Each group holds three delay cells and two ``sg13g2_buf_4``. The
+       hold and long-net rounds connect the nearest free spare in place of
+       a new cell, the wiring of every untouched net is held, and the stage
+       stops with a report when no spare lies within 250 um.
+     - The rehearsal of plan section 12.7, with a spare gate over 100 um
+       from its loads, spare flops as registers and a change beside an
+       SRAM input. Its sign-off must pass ``slack`` in both modes at every
+       corner and ``electrical``, with no cell added.
+   * - S2
+     - The ECO rounds remove and replace fill, legalize and insert antenna
+       diodes. Rerouted nets in this flow often break the antenna rules
+       (175 to 202 diodes in the runs of release 1.0), and ``frozen`` with
+       ``base_layers`` compares the master and place of every instance,
+       fill included, so one new diode fails it.
+     - high
+     - The ECO stage never touches fill, never legalizes and never inserts
+       a cell. An antenna is mended by a layer jump near the gate or by the
+       spare diode of the group, connected in metal.
+     - The rehearsal's net of a few hundred um onto a spare input.
+       ``antenna`` must pass, and ``frozen`` must pass with no cell added
+       or moved.
+   * - S3
+     - The spare flop first planned (``sdfrbp_1`` on the region's reset) is
+       barred in synthesis and unknown to the flow's stitching. It is left
+       off the chains with its scan pins undriven, and the chain walk of
+       the floorplan check fails on it. Used as a register, it would keep a
+       reset that 93% of the design's registers lack, and ``equiv`` and
+       ``rtl`` would fail on that reset.
+     - medium
+     - The spare flop is ``sg13g2_sdfrbpq_1``, the design's scan flop,
+       stitched by the flow with RESET_B tied high. A fix leaves RESET_B on
+       the tie for a register without reset and moves it to the domain's
+       reset for one with reset (plan section 12.3).
+     - The rehearsal, with one spare flop used as a register without reset
+       and one with reset, where ``equiv`` and ``rtl`` must pass. The scan
+       flush and the chain walk on the layout of release 1.2 must pass
+       through every spare flop.
+   * - S4
+     - ``structure`` flags neither tied inputs nor open outputs of internal
+       cells, and it fails an ``[[allow]]`` entry that matches nothing, so
+       an entry for the spares' open outputs makes it fail.
+     - medium
+     - No ``[[allow]]`` entry for spare cells or revision ties.
+     - ``structure`` on the final database of release 1.2 must pass, and a
+       ``[[fault]]`` that leaves one spare input floating must fail it.
+   * - S5
+     - The revision field as first written gave a low byte of 0x20 for
+       revision 0, and revision 1 would have read 0x4D52_0101, the ``ID``
+       of release 1.1. Its ties were planned beside the core register
+       block, but ``ID`` is answered by the APB side.
+     - medium
+     - ``ID`` keeps its layout and reads 0x4D52_0102. A separate register,
+       ``METAL_REV`` at 0x058, holds the metal revision, 0 in release 1.2
+       and 0xFF in the rehearsal alone. Its tie pairs are in the kept
+       wrapper ``rast_rev_bit`` beside the APB side's read-data register
+       (plan section 12.5).
+     - The bench must check ``ID`` and ``METAL_REV`` exactly after reset,
+       on the release RTL, and on the rehearsal's RTL and ECO netlist in
+       ``gatesim``.

@@ -413,3 +413,51 @@ The edge stream may resume at any time after the write: ``edge_ready``
 stays 0 until the test ends. Configuration and counters keep their values,
 and the next frame is rasterized as if no test had run. A core reset
 abandons a test, and an APB reset alone does not stop it.
+
+12. Metal-only fixes (release 1.2)
+==================================
+
+Release 1.2 carries groups of spare cells and a metal revision register, so
+that a fault found after tapeout can be fixed with new metal masks on the
+same base layers. The block makes the fix with ``make eco-metal`` on its
+release database and signs it off against the same limits (plan section
+12.6). The fix is made only with the cells already placed, so the fault
+must be mendable with the spares that lie within 250 um of the place where
+the change needs them.
+
+The chip team sends the items below for a fix.
+
+- The RTL change, as a patch against the RTL of the release.
+- The netlist change, as connections to spare cells: for each new cell its
+  kind and the nets on its pins, and for each existing pin that moves its
+  new net. Spares are named ``spare_<GGG>_<role>`` (plan section 12.1).
+- The metal revision, a value from 1 to 0xFE that ``METAL_REV`` (0x058)
+  will then read. Release 1.2 reads 0, and 0xFF is used by no release.
+
+The block returns the items below.
+
+- The new database and GDS.
+- The netlists with and without supplies, and the parasitics (SPEF).
+- The timing views of section 1, the derated models included.
+- The sign-off report of the fix, with its ``frozen`` result, which holds
+  the base layers, the pins and the outline to those of the release
+  database.
+
+A fix changes only Metal1 to TopMetal2 and the vias between them. Nothing
+below Metal1 changes, and no cell is added, moved or resized, fillers and
+taps included. The rerouted nets keep to the signal layers of section 4,
+and the pins and the outline stay as they are, so the abstract of the
+release still serves. The chip's metal fill over the block must be redone
+on the changed layers.
+
+The netlists of release 1.2 hold the spare cells, with their inputs on the
+tie cells of their group and their outputs open. The spare flops are on the
+scan chains of section 6, in the chain of their clock. A table of every
+spare group with its region, its place in um from the die's southwest
+corner and its cells is generated from the final database by ``make
+doc-spares`` (``scripts/spare_table.py``) into ``integration_spares.rst``,
+once the layout's spare report passes. The layout of run 059 has 140 groups
+(15 in each lane region, 25 in the setup, 12 in the merger, 4 each in the
+APB and core register regions, 5 in the memory test controller and 30 in
+the corridors), but its report failed on three shared ties, so the table is
+not yet part of this datasheet.

@@ -146,7 +146,7 @@ no wait state.
 =======  ====================  ======  ======  ====================================
 Offset   Name                  Access  Domain  Contents
 =======  ====================  ======  ======  ====================================
-0x000    ``ID``                RO      APB     0x4D52_0101, block and version 1.1
+0x000    ``ID``                RO      APB     0x4D52_0102, block and version 1.2
 0x004    ``STATUS``            RO      APB     bit 0: core in reset
 0x008    ``CONFIG``            RW      core    bit 0: ``FILL_RULE`` (0 nonzero, 1 even-odd)
 0x00C    ``COUNTER_CLEAR``     WO      core    write bit 0 = 1 to clear every counter
@@ -160,6 +160,7 @@ Offset   Name                  Access  Domain  Contents
 0x02C    ``MBIST_STATUS``      RO      core    memory test state and fail bits
 0x030    ``MBIST_FAIL0``       RO      core    first failing read of SRAM 0, and so
          to ``MBIST_FAIL9``                    on to SRAM 9 at 0x054
+0x058    ``METAL_REV``         RO      APB     bits 7:0: metal revision (section 9)
 =======  ====================  ======  ======  ====================================
 
 Unused bits read as 0, and writes to them are ignored. Counters are 32 bits,
@@ -168,10 +169,10 @@ cycle a beat is taken. ``CONFIG`` is 0 after a core reset, and a read returns
 the value held in the core.
 
 An access completes with ``apb_pslverr`` high, and with no other effect, in
-these cases: an address not in the table, a write to an RO register, a read
-of ``COUNTER_CLEAR`` or ``MBIST_CONTROL``, a start of the memory test that is
-refused (section 8), and an access to a core register while the core is in
-reset. The read data of a failed access is 0. The memory test registers are
+these cases: an address not in the table (0x05C and above), a write to an RO
+register, a read of ``COUNTER_CLEAR`` or ``MBIST_CONTROL``, a start of the
+memory test that is refused (section 8), and an access to a core register
+while the core is in reset. The read data of a failed access is 0. The memory test registers are
 described in section 8.
 
 The configuration is taken by the band at its header. A write to
@@ -378,3 +379,18 @@ records read 0 after it, and the lanes clear their cell SRAMs as after every
 core reset. An APB reset alone lets the test run on, and its status and
 records are read after it as usual. With both resets low, the core reset
 applies.
+
+9. Metal revision
+=================
+
+``METAL_REV`` gives the metal revision of the layout in bits 7:0, and bits
+31:8 read 0. The APB side answers it with no wait state, so it reads the
+same at any time, also while the core is in reset, and no reset or access
+changes it. A write completes with ``apb_pslverr``, as on every read-only
+register.
+
+Release 1.2 reads 0. A metal revision is a fix made in the metal layers of
+the release's layout alone, and it sets ``METAL_REV`` to a new value. It
+changes only the value read from ``METAL_REV`` and the logic that it fixes.
+The ports, the timing budgets, ``ID`` and every other register stay as this
+specification gives them. The value 0xFF is used by no release.

@@ -228,7 +228,7 @@ which the setup sends when the band's first pass starts.
 4.4 APB slave
 -------------
 
-The APB side answers ``ID`` and ``STATUS`` itself. For a core register it
+The APB side answers ``ID``, ``STATUS`` and ``METAL_REV`` itself. For a core register it
 holds the address and write data in registers that ``presetn`` does not
 clear, raises a request, and waits for the acknowledge. Both cross through
 two-flop synchronizers. The core side performs the access in one ``clk``
@@ -781,3 +781,220 @@ other SRAM must be clear, and a fault-free test flags none, on RTL and on
 the netlists. The bench also runs the cases of interface section 8, checks
 that every macro's ``BIST_EN`` is high for exactly 10,242 cycles, and asserts
 the enable rule of section 11.2 at every macro.
+
+12. Spare cells and metal-only fixes
+====================================
+
+Release 1.2 adds spare cells, a metal revision field and a scripted
+metal-only ECO stage, so that a fault found after tapeout can be fixed with
+new metal masks on the same base layers. The function, ports, clocks, modes,
+taps and the outline of section 8.1 stay as in release 1.1. A metal-only fix
+changes Metal1 to TopMetal2 and the vias between them, and nothing below
+Metal1, so every cell, filler and tap keeps its master and its place.
+
+12.1 Spare groups
+-----------------
+
+Spare cells are placed in groups, and each kind of cell in a group serves
+one kind of fix. Simple and complex gates take new logic, two scan flops
+take a new register with or without reset, a clock gate takes a new gated
+branch, buffers drive long nets, delay cells mend hold, and a diode mends an
+antenna. Tie cells that belong to the group hold every spare input until a
+fix uses it. Every master is one that the design already uses. The cells of
+a group are given below. Each is named ``spare_<GGG>_<role>``, where
+``GGG`` is the number of the group in three digits.
+
+==========================  ==========================  ====================  ====================
+Role                        Master                      Inputs tied           Fix
+==========================  ==========================  ====================  ====================
+``flop0``, ``flop1``        ``sg13g2_sdfrbpq_1``        D low, RESET_B high   register
+``gate``                    ``sg13g2_slgcp_1``          GATE and SCE low      gated clock branch
+``nand0`` to ``nand3``      ``sg13g2_nand2_1``          all high              logic
+``nor0`` to ``nor3``        ``sg13g2_nor2_1``           all low               logic
+``inv0``, ``inv1``          ``sg13g2_inv_2``            low                   logic
+``mux0``, ``mux1``          ``sg13g2_mux2_1``           all high              selection
+``xor0``, ``xor1``          ``sg13g2_xor2_1``           all low               comparison
+``aoi``                     ``sg13g2_a21oi_1``          all low               logic
+``oai``                     ``sg13g2_o21ai_1``          all high              logic
+``buf0``, ``buf1``          ``sg13g2_buf_4``            low                   long net
+``dly0``, ``dly1``          ``sg13g2_dlygate4sd3_1``    low                   hold
+``dly2``                    ``sg13g2_dlygate4sd1_1``    low                   hold, shorter step
+``diode``                   ``sg13g2_antennanp``        low                   antenna
+``tiehi0`` to ``tiehi2``    ``sg13g2_tiehi``                                  inputs held high
+``tielo0`` to ``tielo3``    ``sg13g2_tielo``                                  inputs held low
+==========================  ==========================  ====================  ====================
+
+A group therefore holds 25 cells that a fix can use and 7 tie cells, 32
+cells with 446.3 um2 of Liberty area in all. Each tie cell holds at most 7
+spare inputs, so that it keeps one pin of free fanout under the Liberty
+limit of 8 for a fix that needs a constant. Spare outputs are left open.
+The gates, buffers, delay cells, diode and ties are ``dont_touch``, so that
+repair neither resizes nor removes them, and they are joined to the supplies
+as they are created, because ``global_connect`` passes over ``dont_touch``
+cells. The flops and the clock gate are not ``dont_touch``, because a
+``dont_touch`` cell on a clock net stops the tree builder.
+
+The groups are added in the layout and not in synthesis, so the synthesized
+count changes only by the revision field of section 12.5 and stays under the
+specification's 66,000 cells (63,058 in release 1.1, run 051).
+
+12.2 Grid and placement
+-----------------------
+
+The groups lie on a grid of about 150 um. In a fenced region of width ``w``
+and height ``h`` the grid has ``max(1, round(w / 150 um))`` columns and
+``max(1, round(h / 150 um))`` rows, and a group sits at the middle of each
+cell of that subdivision, snapped to rows and sites. A lane region of
+section 8.2 (685.44 x 476.28 um) thus holds 5 by 3 groups, and the setup
+region 5 by 5. Each group lies within about 75 um in x and in y of every
+point of its cell, so a spare of each kind lies within about 100 um of any
+register.
+
+The regions that hold groups are the four lane regions (``gen_lane[0]`` to
+``gen_lane[3]``), the setup (``u_setup``), the merger (``u_merge``), the
+APB side (``u_apb``), the core register block (``u_regs``, which has a
+region beside the APB side from release 1.2 on), the memory test controller
+(``u_mbist``) and the corridors, which are the free standard-cell rows
+outside every fence. ``flow/lib/spare.tcl`` finds the regions by query in
+the database, as the floorplan recorded them. In the corridors the grid is a
+150 um lattice over the core, and a lattice point takes a group only where
+it lies on free rows, has a register within 150 um and has no other group
+within 100 um. No group lies in the keep-out, on a macro, in a macro halo
+or in the tier gap between the two tiers of lane SRAMs.
+
+``flow/place.tcl`` inserts the groups after global placement and before the
+scan chains are stitched. Each group is placed as a compact block of rows at
+its point and joins the fence of its region, so that the fences stay
+exclusive, and it is legalized with the rest of the design. Its cells are
+then fixed (``FIRM``), so that no later legalization moves them out of their
+region. The port buffers along the north edge crowd the APB region, which
+is six rows high, and pushed spare cells into the region below it when the
+groups were left movable. The database
+records each group as the block property ``spare:<GGG>``, which holds its
+region and its place in um (``"<region> <x> <y>"``).
+
+12.3 Spare flops and clock gate
+-------------------------------
+
+A spare flop is clocked from the ungated root net of the clock of its
+region, ``pclk`` in the APB side and ``clk`` everywhere else, so that the
+tree builder puts it on the ungated register tree. Its SCE is on
+``scan_en``, and the stitching by location of section 6 takes its SCD and Q
+into the chain of its clock that runs through its place. The scan flush and
+the chain walk of the floorplan check therefore pass through every spare
+flop. Its D is tied low and its RESET_B high, as on the registers of the
+design that have no reset. The spare clock gate has GATE and SCE tied low and
+GCLK open. Its CLK is joined once the tree is built, to the leaf net that
+clocks a flop of its own group, or of the nearest group on the same clock,
+within the fanout limit of 8. As a sink of the root net, a clock gate with
+no load was taken by the tree builder for a macro's clock pin, and the
+builder balanced a macro tree across the whole core against the register
+tree, with 397 delay buffers against release 1.1's 114.
+
+A fix that uses a spare flop connects D and Q in metal. For a register with
+reset it also moves RESET_B from the tie to the reset of the clock domain,
+and for one without reset RESET_B stays on the tie. The flop keeps its
+place in the chain. A fix that uses the clock gate connects GATE to the
+enable, SCE to ``scan_en`` as on every clock gate of section 6, and GCLK to
+the clock pins of its registers. A flop or clock gate for a register of the
+APB side must come from a group on ``pclk``, and one for any other register
+from a group on ``clk``.
+
+12.4 Tie cells
+--------------
+
+Every register without reset ties its RESET_B high, because the kit has no
+scan flop without reset. The layout of release 1.1 gives every tied pin a
+separate tie cell, about 12,400 in all, of which 10,366 are ``tiehi`` cells
+on the RESET_B pins of flops without reset. They take about 6% of the cell
+area.
+
+Release 1.2 shares them. At the floorplan every constant pin still gets a
+tie cell, named after its load, so that the unit areas of section 8.2 count
+them. After global placement ``flow/lib/ties.tcl`` shares the ties of one
+kind within one unit. A shared tie cell drives at most 8 pins, the fanout
+limit of the cells' Liberty, and every pin lies within 50 um (Manhattan) of
+its tie. The clustering keeps every pin within 30 um of the pins' centre,
+where the tie is placed, so that legalization, which moves the tie of SRAM
+pins out of the 12 um halo, still keeps every pin within 50 um. The shared
+ties are then fixed, like the spare groups, because later legalizations
+moved a few of them over 50 um from a pin. A tie is named after its load
+and pin, with a bus pin's bit written without brackets (``A_BM_27``), which
+a SPEF would read as a bus index. The area that sharing frees pays for the spare
+groups inside the fixed outline. The ties of the spare groups and of the
+revision field are never shared. The database keeps the count before
+sharing as the block property ``ties:before`` (``"tiehi <n> tielo <n>"``).
+
+12.5 Revision field
+-------------------
+
+``ID`` keeps its layout and reads 0x4D52_0102 for version 1.2. The metal
+revision is read from ``METAL_REV`` at 0x058 (interface section 9), a
+read-only register that the APB side answers itself, like ``ID`` and
+``STATUS``, so it also reads while the core is in reset. Release 1.2 reads
+0, and no release uses 0xFF.
+
+Each of the eight bits comes from a wrapper, ``rast_rev_bit`` (parameter
+``VALUE``), which holds one ``sg13g2_tiehi`` (``u_high``) and one
+``sg13g2_tielo`` (``u_low``), both kept, and wires its output to one of
+them. The tie cells are instantiated, so synthesis cannot fold the bit into
+the read logic. ``rast_apb`` sets the value with its parameter
+``METAL_REV`` (``8'h00``) through the instances ``gen_metal_rev[N].u_bit``,
+which the layout names ``u_apb.gen_metal_rev[N].u_bit.u_high`` and
+``.u_low``. A metal revision changes a bit by moving its one connection from
+the tielo to the tiehi of its pair, or back. The 16 tie cells are left out
+of tie splitting and sharing, and each pair is placed side by side beside
+the read-data register ``apb_prdata[N]`` that reads it, so the moved wire
+is short.
+
+12.6 Metal-only ECO stage
+-------------------------
+
+``make eco-metal`` makes a metal-only fix on the routed database of the
+release. Its input is a committed change list, which holds the RTL change
+as a patch and the netlist change as connections onto spare cells. The
+stage applies both to a copy, so the RTL and scripts of the release stay as
+they are and ``make`` still rebuilds the release database.
+
+Each new cell of the change is mapped to the nearest free spare of its kind
+and connected in metal. Only the changed nets are routed, and every other
+net keeps its wiring. The stage writes the patched design to DEF and reads
+it into a scratch session, in which every held net becomes a special net.
+The changed nets are routed there around the held wiring, and their wiring
+is spliced back into the patched design.
+
+The stage leaves the base layers as they are. It removes and places no
+fill, never legalizes, resizes no cell and inserts none. Its hold and
+long-net rounds connect the nearest free spare delay cell or buffer where
+the ECO rounds of section 5 would insert one. An antenna is mended by a
+layer jump near the gate or by the spare diode of the group. A spare is
+within reach up to 250 um (Manhattan) from the place that the change asks
+for, which on the 150 um grid takes in at least the groups around that
+place. When no free spare of the kind lies within reach, the stage stops
+with a report.
+
+The stage writes a new database, GDS and views, and has a sign-off
+configuration with the limits of the block. ``signoff`` judges its layout
+with the ``frozen`` check, which keeps ``base_layers``, ``pins`` and
+``outline`` against the start database, and with the ``equiv`` and ``rtl``
+checks against the changed RTL. The project writes no check of the base
+layers beside ``frozen``.
+
+12.7 Verification
+-----------------
+
+The bench reads ``ID`` and ``METAL_REV`` after each reset and requires
+exactly 0x4D52_0102 and the revision that the RTL was built with, on RTL and
+on the netlists of the gate simulation. ``structure`` must pass on the final
+database with no ``[[allow]]`` entry for spare cells or revision ties, and a
+``[[fault]]`` that leaves one spare input floating must fail it.
+
+Release 1.2 rehearses the ECO stage once on its routed database, with
+``METAL_REV`` set to 0xFF and a real logic change. The change uses a spare
+gate more than 100 um from its loads, one spare flop as a register without
+reset and one as a register with reset, a change beside an SRAM input, and
+a net of a few hundred um onto a spare input. Its sign-off must pass
+``slack`` in both modes at every corner, ``electrical``, ``antenna``,
+``equiv``, ``rtl``, ``gatesim`` and ``frozen`` with no cell added or moved.
+The rehearsal is recorded with the runs. It is not released, and the
+repository keeps the sources of release 1.2.

@@ -261,13 +261,18 @@ dict for {unit group} $fences {
     odb::dbRegion_destroy $region
 }
 
-# Spare groups keep the places that their fences gave them. Port buffers at
-# the north edge crowd the thin APB region, and a later legalization pushed
-# spare cells out of it.
+# Spare groups keep the places that their fences gave them, and shared ties
+# the places that keep their pins within 50 um. Port buffers at the north
+# edge crowd the thin APB region, and a later legalization pushed spare
+# cells out of it. Later legalizations moved three ties up to 60 um from a
+# pin (run 059).
 foreach inst [$block getInsts] {
     if {[string match spare_* [$inst getName]]} {
         $inst setPlacementStatus FIRM
     }
+}
+foreach inst [tie_instances] {
+    $inst setPlacementStatus FIRM
 }
 
 # ------------------------------------------------------------------------------

@@ -71,6 +71,10 @@ Run   Commit     Stage reached   WNS (ns)   TNS (ns)   Hold    Overflow  DRC    
 055   77136c6    test power      n/a        n/a        n/a     n/a       n/a    n/a           ``016_release11_signoff.rst``
 056   77136c6    timing models   n/a        n/a        n/a     n/a       n/a    n/a           ``016_release11_signoff.rst``
 057   809b469    extra DRC       n/a        n/a        n/a     n/a       n/a    n/a           ``016_release11_signoff.rst``
+058   1605448    global route    -0.080     -0.1       -0.42   0         n/a    1,465,620     ``017_release12_flow.rst``
+059   604a77d    final           +0.410     0.0        +0.079  0         0      1,452,774     ``017_release12_flow.rst``
+060   604a77d    stage stamps    n/a        n/a        n/a     n/a       n/a    n/a           ``017_release12_flow.rst``
+061   604a77d    sign-off        +0.410     0.0        +0.077  0         0      1,452,774     ``017_release12_flow.rst``
 ====  =========  ==============  =========  =========  ======  ========  =====  ============  ======================================
 
 Runs 005 to 011 were made at 3,030 x 2,020 um, and runs 012 on at the
@@ -168,4 +172,14 @@ Run       Note
           netlist, with and without the derates.
 057       ``make extra-drc-tables`` and ``make extra-drc-maximal`` on run
           051's GDS.
+058       Release 1.2's first placement and global route, from ``1605448``
+          and the spare and tie code then in the working tree
+          (``017_release12_flow.rst``).
+059       ``make final`` of ``604a77d`` from synthesis, with 8 threads.
+060       Stage stamps: ``make place`` and ``make synth`` from a clean clone
+          of ``604a77d`` on a copy of run 059's first stages.
+061       ``make signoff-run SIGNOFF_FLAGS=--record`` and
+          ``make signoff-model`` on run 059's build, then ``signoff run
+          --only faults`` and ``make own-checks``; SIGNOFF FAIL on the tie
+          names of SRAM bus pins and the fault script.
 ========  =====================================================================

@@ -12,6 +12,7 @@ set inst [[ord::get_db_block] findInst spare_000_nand0]
 if {$inst eq "NULL"} {
     error "fault: $database has no spare_000_nand0"
 }
+$inst setDoNotTouch 0
 set input [$inst findITerm A]
 $input disconnect
 $input connect [odb::dbNet_create [ord::get_db_block] spare_000_nand0_floating]

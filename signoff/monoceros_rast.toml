@@ -32,4 +32,5 @@ model = ["tb/rast_tb_sram_pkg.sv", "tb/rast_tb_sram_2p.sv"]
 [[fault]]
 name  = "floating_spare_input"
 build = "openroad -exit -no_init scripts/fault_spare_input.tcl"
+needs = ["build/flow/final.odb"]
 fails = "structure"

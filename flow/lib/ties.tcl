@@ -40,7 +40,9 @@ proc tie_instances {} {
 # ------------------------------------------------------------------------------
 
 # One tie cell for each constant pin, named after its load, so that each
-# joins its load's unit. A tie that drives a port keeps the port.
+# joins its load's unit. A bus pin's brackets would read as a bus index in
+# the SPEF, so the name takes the bit without them. A tie that drives a port
+# keeps the port.
 proc split_ties {} {
     set block [ord::get_db_block]
     set created 0
@@ -60,7 +62,8 @@ proc split_ties {} {
             }
         }
         foreach term $loads {
-            set name "[[$term getInst] getName]_[[$term getMTerm] getName]_tie"
+            set pin_name [string map {[ _ ] {}} [[$term getMTerm] getName]]
+            set name "[[$term getInst] getName]_${pin_name}_tie"
             set tie [odb::dbInst_create $block $master $name]
             set tie_net [odb::dbNet_create $block "${name}_net"]
             [$tie findITerm $pin] connect $tie_net

@@ -31,6 +31,52 @@ the layout; the commits after it change only run records and documents.
 Release 1.0 stays buildable at its commit `6f74fee`; its text and results
 table are kept in `runs/release_1.0.rst`.
 
+## Release 1.2, in progress
+
+Release 1.2 adds spare cells, a metal revision register and a metal-only
+ECO stage (plan section 12, interface section 9, integration datasheet
+section 12). It is not released and not signed off. The function, ports,
+clocks, modes, outline, keep-out, taps and locked limits are those of
+release 1.1.
+
+Closed on main: the specification of the spare groups, shared ties,
+revision field and ECO stage, with the design review's findings S1 to S5;
+`ID` at 0x4D52_0102 and `METAL_REV` at 0x058 in the RTL, the model and the
+bench (all 16 bench items, mutants 28 of 30 and 19 of 20, coverage 99.5%
+of lines and 99.4% of branches); the flow's spare groups, tie sharing,
+the core register block's region and content-only stage stamps; the own
+reports of spares, ties and the edge SRAMs' write registers, with their
+fault script; and a `[[fault]]` that a floating spare input fails
+`structure`.
+
+The layout of run 059 (`604a77d`, `runs/017_release12_flow.rst`) holds 140
+spare groups of 32 cells (4,480 cells, 62,488 um2) and shares the ties
+from 12,081 to 1,705. Its sign-off (run 061) passed 26 checks, among them
+`slack` in both modes at every corner (setup +0.410 ns, hold +0.077 ns),
+`electrical`, `drc`, `lvs`, `equiv`, `rtl`, `gatesim` and `structure`, and
+the derated timing models agree with the flat netlist within 1 ps. Open
+from that run, each with its cause and fix in the run record:
+
+- `parasitics`, `power` and `ir` failed on 247 tie nets of SRAM bus pins,
+  whose names held unescaped brackets. Ties are now named without them;
+  the next layout must show it.
+- `faults` failed on the fault script, which has since passed alone
+  (`signoff run --only faults`).
+- Utilization is 54.0% against 53% within one point (own floorplan
+  check): the clock-tree and ECO stages added more delay cells than in
+  release 1.1.
+- Three shared ties lie 52 to 60 um from a pin against 50 um, moved by
+  later legalizations; shared ties are now fixed once legalized.
+- The largest distance from a register to the nearest free spare of a
+  kind is 111 to 121 um in a straight line, against about 100 um in the
+  plan.
+
+Still to do for release 1.2: the layout with these fixes, `make
+eco-metal` and its rehearsal with `METAL_REV` at 0xFF and its sign-off
+with `frozen`, the release sign-off with the lock compared, one
+uninterrupted `make signoff` from a clean checkout, and the README's
+targets table for release 1.2.
+
 ## Results
 
 The table gives each target of the specification against release 1.1,
@@ -131,8 +177,9 @@ Known weaknesses that no check fails:
   derates on either side, agree with the netlist within 1 ps
   (`doc/integration.rst` section 9).
 - The edge SRAMs' shared write register lay up to 1,171 um from the far
-  SRAM's pins in release 1.0 (6 ns of setup slack, buffered at placement);
-  release 1.1 keeps the same placement rules and was not measured for it.
+  SRAM's pins in release 1.0 (6 ns of setup slack, buffered at placement)
+  and up to 1,312 um in release 1.1 (`scripts/report_edge_writes.tcl` on
+  run 051's final database); run 059 has 993 um.
 
 The history before release 1.0, with the figures of the earlier layouts,
 is in `runs/history.rst`, release 1.0's results in `runs/release_1.0.rst`,
@@ -159,6 +206,7 @@ signed off.
 | `make extra-drc-sram` | the same tables and deck on each kit SRAM alone, in each orientation that the block uses |
 | `make views-ocv`, `make check-timing-model` | the derated timing models from the views as built, and their check against the flat netlist at each corner |
 | `make own-checks` | the own checks alone, on a built layout |
+| `make check-spares`, `make check-spares-fault` | the spare, tie, revision and edge-write reports of the final database, and their fail test on broken copies |
 
 Run times depend on the machine. On the 15-core machine of run 051, at the
 default of 8 threads, `make signoff` took 3 hours 44 minutes: 18 minutes to
@@ -170,10 +218,10 @@ about four hours: the tables about two hours on three cores, the tiles up
 to 1 hour 48 minutes on eight. Run nothing beside the sign-off step: two
 sign-off runs and the extra DRC together exhausted the machine's 47 GB.
 
-`build/` holds every product and is not committed; a stage reruns when the
-content of its inputs changes, and the stamps also hold the paths of the
-inputs, so a make command pointed at another checkout's build reruns its
-stages into it. The hand-off views are written to `build/flow/views/` and
+`build/` holds every product and is not committed. A stage reruns when the
+content of its inputs changes, whatever their dates or paths, so a make
+command from another checkout or with another `FLOW_BUILD` takes a
+finished build's stages as they stand (run 060). The hand-off views are written to `build/flow/views/` and
 described in `doc/integration.rst`.
 
 ## Repository
