@@ -71,9 +71,17 @@ from that run, each with its cause and fix in the run record:
   kind is 111 to 121 um in a straight line, against about 100 um in the
   plan.
 
-Still to do for release 1.2: the layout with these fixes, `make
-eco-metal` and its rehearsal with `METAL_REV` at 0xFF and its sign-off
-with `frozen`, the release sign-off with the lock compared, one
+The metal-only ECO stage's scripts and the rehearsal's change (`METAL_REV`
+at 0xFF and a guard of the edge stores' memory enable, `eco/rehearsal/`)
+are on main but not yet in the Makefile: `make -f Makefile -f
+flow/eco_metal.mk eco-metal` runs it. A trial sign-off of the rehearsal on
+run 059's database passed `equiv`, `frozen` (base layers, pins and outline
+unchanged), `antenna`, `electrical`, `slack`, `lvs`, `drc`, `rtl` and
+`gatesim`; its figures count 8 cells removed, against a goal of none, and
+its run record is still to be written.
+
+Still to do for release 1.2: the layout with these fixes, the rehearsal
+on it with its record, the release sign-off with the lock compared, one
 uninterrupted `make signoff` from a clean checkout, and the README's
 targets table for release 1.2.
 
