@@ -21,8 +21,9 @@ PYTHON_EXE ?= python3
 
 ECO_LOGS := $(ECO_BUILD)/logs
 ECO_ENV  := FLOW_BUILD=$(ECO_BUILD) ECO_THREADS=$(ECO_THREADS)
-# Routes the shell's $$step in up to three passes: a pass that releases held
-# nets exits with 3 and the next one routes them too.
+
+# Routes the step named by the shell variable step in up to three passes. A
+# pass that releases held nets exits with 3, and the next one routes them too.
 ECO_ROUTE = for pass in 1 2 3; do \
         ECO_STEP=$$step ECO_ROUTE_PASS=$$pass $(ECO_ENV) $(OPENROAD) -python -exit -threads $(ECO_THREADS) \
             flow/eco_metal/route.py > $(ECO_LOGS)/route_$${step}_$$pass.log 2>&1; \

@@ -18,7 +18,7 @@ MAIN = "signoff/monoceros_rast.toml"
 TEST_POWER = "signoff/monoceros_rast_test_power.toml"
 
 # Keys that the test power configuration sets for itself
-OWN_KEYS = {"power", "include"}
+OWN_KEYS = {"power", "include", "design"}
 
 
 def load(path):

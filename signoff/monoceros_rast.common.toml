@@ -2,8 +2,6 @@
 # monoceros_rast.common.toml    Shared sign-off settings of the rasterizer block
 # ==============================================================================
 
-design  = "design.json"
-
 # Another flow folder, or a netlist check on an earlier stage:
 # -D flow=build/flow2 -D stage=cts
 [vars]

@@ -3,6 +3,7 @@
 # ==============================================================================
 
 include = ["signoff/monoceros_rast.limits.toml", "signoff/monoceros_rast.common.toml"]
+design  = "design.json"
 
 # ------------------------------------------------------------------------------
 # Macros

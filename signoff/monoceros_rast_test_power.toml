@@ -9,6 +9,7 @@
 # it is repeated below as the specification's value from
 # monoceros_rast.limits.toml. Keep each one identical to that file.
 include = "signoff/monoceros_rast.common.toml"
+design  = "design.json"
 
 kind  = "block"                     # the specification's, monoceros_rast.limits.toml
 kit   = "ihp-sg13g2"                # the specification's, monoceros_rast.limits.toml

@@ -73,12 +73,15 @@ from that run, each with its cause and fix in the run record:
 
 The metal-only ECO stage's scripts and the rehearsal's change (`METAL_REV`
 at 0xFF and a guard of the edge stores' memory enable, `eco/rehearsal/`)
-are on main but not yet in the Makefile: `make -f Makefile -f
-flow/eco_metal.mk eco-metal` runs it. A trial sign-off of the rehearsal on
-run 059's database passed `equiv`, `frozen` (base layers, pins and outline
-unchanged), `antenna`, `electrical`, `slack`, `lvs`, `drc`, `rtl` and
-`gatesim`; its figures count 8 cells removed, against a goal of none, and
-its run record is still to be written.
+are on main: `make eco-metal` builds it from `build/flow/final.odb` and
+`make eco-metal-signoff` signs it off. A trial sign-off of the rehearsal on
+run 059's database, from a copy of its configuration, passed `equiv`,
+`frozen` (base layers, pins and outline unchanged), `antenna`,
+`electrical`, `slack`, `lvs`, `drc`, `rtl` and `gatesim`, with no cell
+added, removed, resized or moved once each revision pair swapped its two
+nets. `make eco-metal-signoff` itself has not yet run, the rehearsal's
+hold round with spare delay cells and its spare diode were not reached,
+and its run record is still to be written.
 
 Still to do for release 1.2: the layout with these fixes, the rehearsal
 on it with its record, the release sign-off with the lock compared, one
