@@ -857,9 +857,14 @@ region beside the APB side from release 1.2 on), the memory test controller
 (``u_mbist``) and the corridors, which are the free standard-cell rows
 outside every fence. ``flow/lib/spare.tcl`` finds the regions by query in
 the database, as the floorplan recorded them. In the corridors the grid is a
-150 um lattice over the core, and a lattice point takes a group only where
-it lies on free rows, has a register within 150 um and has no other group
-within 100 um. No group lies in the keep-out, on a macro, in a macro halo
+150 um lattice over the core. A lattice point takes a group only where it
+lies on free rows, has no other group within 100 um, and has a register
+within 150 um that lies more than 100 um from every group placed before
+it. The fenced groups are placed first and the lattice is walked row by
+row. A corridor point that only needed a register within 150 um gave 30
+corridor groups on the placement of run 062; 12 of them kept the largest
+distance from a register to a group as it was (118 um), and the rest served
+no register that another group did not. No group lies in the keep-out, on a macro, in a macro halo
 or in the tier gap between the two tiers of lane SRAMs.
 
 ``flow/place.tcl`` inserts the groups after global placement and before the

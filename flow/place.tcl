@@ -185,7 +185,25 @@ foreach inst [$block getInsts] {
         dict lappend registers "[expr {int($x / 150000)}] [expr {int($y / 150000)}]" [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
     }
 }
-proc register_near {x y reach} {
+# A corridor point takes a group only where a register within the grid's
+# pitch of it lies further than spare_reach from every group planned so
+# far. Run 062 placed 30 corridor groups on registers within 150 um alone;
+# on its placement, 12 of them kept the largest register to group distance
+# as it was (118 um) and the rest served no register that a fenced group
+# did not.
+set spare_reach 100.0
+proc group_distance {x y} {
+    set best ""
+    foreach point $::spare_plan {
+        set distance [expr {hypot([lindex $point 1] + [lindex $::spare_block 0] / 2 - $x,
+                                  [lindex $point 2] + [lindex $::spare_block 1] / 2 - $y)}]
+        if {$best eq "" || $distance < $best} {
+            set best $distance
+        }
+    }
+    return $best
+}
+proc register_unserved {x y} {
     set column [expr {int($x / 150)}]
     set row    [expr {int($y / 150)}]
     for {set dx -1} {$dx <= 1} {incr dx} {
@@ -193,7 +211,8 @@ proc register_near {x y reach} {
             set key "[expr {$column + $dx}] [expr {$row + $dy}]"
             if {![dict exists $::registers $key]} continue
             foreach point [dict get $::registers $key] {
-                if {hypot([lindex $point 0] - $x, [lindex $point 1] - $y) <= $reach} {
+                lassign $point rx ry
+                if {hypot($rx - $x, $ry - $y) <= $::spare_pitch && [group_distance $rx $ry] > $::spare_reach} {
                     return 1
                 }
             }
@@ -219,7 +238,7 @@ for {set y [expr {[$core yMin] / 1000.0 + $spare_pitch / 2}]} {$y < [$core yMax]
                 set clear 0
             }
         }
-        if {$clear && [register_near $x $y 150.0]} {
+        if {$clear && [register_unserved $x $y]} {
             lappend spare_plan [list corridor $x1 $y1]
         }
     }
