@@ -456,8 +456,8 @@ scan chains of section 6, in the chain of their clock. A table of every
 spare group with its region, its place in um from the die's southwest
 corner and its cells is generated from the final database by ``make
 doc-spares`` (``scripts/spare_table.py``) into ``integration_spares.rst``,
-once the layout's spare report passes. The layout of run 059 has 140 groups
-(15 in each lane region, 25 in the setup, 12 in the merger, 4 each in the
-APB and core register regions, 5 in the memory test controller and 30 in
-the corridors), but its report failed on three shared ties, so the table is
-not yet part of this datasheet.
+once the release layout is signed off. The layout of ``2a28fdf`` (runs 063
+and 064) has 122 groups (15 in each lane region, 25 in the setup, 12 in the
+merger, 4 each in the APB and core register regions, 5 in the memory test
+controller and 12 in the corridors), and its spare report passes; the table
+waits for the release sign-off and is not yet part of this datasheet.

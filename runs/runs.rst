@@ -182,4 +182,16 @@ Run       Note
           ``make signoff-model`` on run 059's build, then ``signoff run
           --only faults`` and ``make own-checks``; SIGNOFF FAIL on the tie
           names of SRAM bus pins and the fault script.
+062       ``make place`` and ``make final`` of ``ee87509``; ended by the
+          session in the second ECO round (``018_release12.rst``).
+063       ``make groute`` and ``make final`` of ``2a28fdf`` from run 062's
+          first stages, then ``make check-spares`` and ``make
+          check-routed`` on it.
+064       ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of
+          ``2a28fdf``; SIGNOFF FAIL on ``record`` alone, and not alone
+          beside its sign-off step.
+065       ``make signoff SIGNOFF_FLAGS=--release`` from a second clean
+          checkout of ``2a28fdf``; ended by the session, no result.
+066       ``make eco-metal`` on run 064's final database; stopped with no
+          free spare flop in reach, from a fault of the stage's free test.
 ========  =====================================================================

@@ -140,14 +140,29 @@ proc spare_tie_net {net group} {
     return 0
 }
 
-# Only loads on the scan chain, the next flop's scan data. A flop that ends
-# a chain drives the port's gate and counts as used.
-proc spare_chain_only {net} {
+# Only loads on the scan chain, the next flop's scan data, either directly
+# or through the buffers and delay cells that hold repair put on the chain
+# (run 066: 70 of 244 spare flops fed their chain through one). A flop that
+# ends a chain drives the port's gate and counts as used.
+proc spare_chain_only {net {depth 0}} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
-        if {[[$iterm getMTerm] getName] ne "SCD"} {
-            return 0
+        if {[[$iterm getMTerm] getName] eq "SCD"} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {$depth < 8 && ![string match spare_* [$inst getName]] &&
+            [regexp {^sg13g2_(buf|dlygate)} $master]} {
+            set output ""
+            foreach term [$inst getITerms] {
+                if {[$term isOutputSignal]} {
+                    set output [$term getNet]
+                }
+            }
+            if {$output ne "" && $output ne "NULL" && [spare_chain_only $output [expr {$depth + 1}]]} {
+                continue
+            }
         }
+        return 0
     }
     return 1
 }

@@ -49,44 +49,40 @@ reports of spares, ties and the edge SRAMs' write registers, with their
 fault script; and a `[[fault]]` that a floating spare input fails
 `structure`.
 
-The layout of run 059 (`604a77d`, `runs/017_release12_flow.rst`) holds 140
-spare groups of 32 cells (4,480 cells, 62,488 um2) and shares the ties
-from 12,081 to 1,705. Its sign-off (run 061) passed 26 checks, among them
-`slack` in both modes at every corner (setup +0.410 ns, hold +0.077 ns),
-`electrical`, `drc`, `lvs`, `equiv`, `rtl`, `gatesim` and `structure`, and
-the derated timing models agree with the flat netlist within 1 ps. Open
-from that run, each with its cause and fix in the run record:
+The layout of `2a28fdf` (runs 063 and 064, `runs/018_release12.rst`)
+holds 122 spare groups of 32 cells (54,454 um2, 3.77% of the cell area):
+corridor groups now go only where a register lies over 100 um from every
+other group. The ties are shared from 12,081 to 1,705, each driving at most
+8 pins within 47.57 um. Utilization is 53.9% (own floorplan check), and the
+spare report passes. The largest distance from a register to the nearest
+free spare of a kind is 110.7 to 121.2 um in a straight line, against about
+100 um in the plan.
 
-- `parasitics`, `power` and `ir` failed on 247 tie nets of SRAM bus pins,
-  whose names held unescaped brackets. Ties are now named without them;
-  the next layout must show it.
-- `faults` failed on the fault script, which has since passed alone
-  (`signoff run --only faults`).
-- Utilization is 54.0% against 53% within one point (own floorplan
-  check): the clock-tree and ECO stages added more delay cells than in
-  release 1.1.
-- Three shared ties lie 52 to 60 um from a pin against 50 um, moved by
-  later legalizations; shared ties are now fixed once legalized.
-- The largest distance from a register to the nearest free spare of a
-  kind is 111 to 121 um in a straight line, against about 100 um in the
-  plan.
+Run 064, one `make signoff SIGNOFF_FLAGS=--release` from a clean checkout
+of `2a28fdf` with the lock compared, passed 30 sign-off checks (setup
++0.377 ns, hold +0.079 ns, `parasitics`, `power` and `ir` among them), the
+derated timing models' check and every own check. It failed `record`
+alone: the wire length, power (157.5 mW) and excepted endpoints (3,418)
+moved from release 1.1's recorded figures. It is not the release run: two
+of the project's own jobs ran beside its sign-off step. A second clean run
+(065) was started and ended with the session.
 
-The metal-only ECO stage's scripts and the rehearsal's change (`METAL_REV`
-at 0xFF and a guard of the edge stores' memory enable, `eco/rehearsal/`)
-are on main: `make eco-metal` builds it from `build/flow/final.odb` and
-`make eco-metal-signoff` signs it off. A trial sign-off of the rehearsal on
-run 059's database, from a copy of its configuration, passed `equiv`,
-`frozen` (base layers, pins and outline unchanged), `antenna`,
-`electrical`, `slack`, `lvs`, `drc`, `rtl` and `gatesim`, with no cell
-added, removed, resized or moved once each revision pair swapped its two
-nets. `make eco-metal-signoff` itself has not yet run, the rehearsal's
-hold round with spare delay cells and its spare diode were not reached,
-and its run record is still to be written.
+The metal-only ECO stage (`make eco-metal`, `make eco-metal-signoff`) and
+the rehearsal's change (`METAL_REV` at 0xFF and a guard of the edge
+stores' memory enable, `eco/rehearsal/`) are on main. Its first run on
+run 064's database (066) stopped with its report for want of a free spare
+flop within 250 um: the stage's free test counted 70 unused spare flops as
+used, because hold repair had put a buffer between their `Q` and the
+chain. That test is fixed, and the rehearsal with its sign-off is still to
+run. A trial sign-off on run 059's database had passed `equiv`, `frozen`,
+`antenna`, `electrical`, `slack`, `lvs`, `drc`, `rtl` and `gatesim`.
 
-Still to do for release 1.2: the layout with these fixes, the rehearsal
-on it with its record, the release sign-off with the lock compared, one
-uninterrupted `make signoff` from a clean checkout, and the README's
-targets table for release 1.2.
+Still to do for release 1.2: renew `runs/signoff.csv` from run 064's
+layout with `--record`, then `signoff run --release` for SIGNOFF PASS; one
+uninterrupted `make signoff` from a clean checkout with nothing beside its
+sign-off step; the rehearsal and its sign-off record; the datasheet's
+spare table; and the README's targets table for release 1.2, with
+release 1.1's figures moved to `runs/release_1.1.rst` (written).
 
 ## Results
 
@@ -245,4 +241,4 @@ described in `doc/integration.rst`.
 | `constraints/`, `flow/` | SDC by mode and the flow's SDC; Tcl flow from synthesis to the views |
 | `scripts/` | own checks that `signoff` does not make, and report generators |
 | `signoff/` | sign-off configuration and locked limits |
-| `runs/` | table of runs (`runs.rst`), a record of each run that decided something, release 1.0's results (`release_1.0.rst`), and the history before release 1.0 (`history.rst`) |
+| `runs/` | table of runs (`runs.rst`), a record of each run that decided something, release 1.0's and 1.1's results (`release_1.0.rst`, `release_1.1.rst`), and the history before release 1.0 (`history.rst`) |
