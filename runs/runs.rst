@@ -191,7 +191,10 @@ Run       Note
           ``2a28fdf``; SIGNOFF FAIL on ``record`` alone, and not alone
           beside its sign-off step.
 065       ``make signoff SIGNOFF_FLAGS=--release`` from a second clean
-          checkout of ``2a28fdf``; ended by the session, no result.
+          checkout of ``2a28fdf``, nothing beside its sign-off step; the
+          release layout. SIGNOFF FAIL on ``record`` alone.
 066       ``make eco-metal`` on run 064's final database; stopped with no
           free spare flop in reach, from a fault of the stage's free test.
+067       ``signoff run --only exceptions,power,parasitics,routing
+          --record`` on run 065's build, with the lock compared.
 ========  =====================================================================

@@ -49,7 +49,7 @@ reports of spares, ties and the edge SRAMs' write registers, with their
 fault script; and a `[[fault]]` that a floating spare input fails
 `structure`.
 
-The layout of `2a28fdf` (runs 063 and 064, `runs/018_release12.rst`)
+The layout of `2a28fdf` (runs 063 to 065, `runs/018_release12.rst`)
 holds 122 spare groups of 32 cells (54,454 um2, 3.77% of the cell area):
 corridor groups now go only where a register lies over 100 um from every
 other group. The ties are shared from 12,081 to 1,705, each driving at most
@@ -58,29 +58,32 @@ spare report passes. The largest distance from a register to the nearest
 free spare of a kind is 110.7 to 121.2 um in a straight line, against about
 100 um in the plan.
 
-Run 064, one `make signoff SIGNOFF_FLAGS=--release` from a clean checkout
-of `2a28fdf` with the lock compared, passed 30 sign-off checks (setup
-+0.377 ns, hold +0.079 ns, `parasitics`, `power` and `ir` among them), the
-derated timing models' check and every own check. It failed `record`
-alone: the wire length, power (157.5 mW) and excepted endpoints (3,418)
-moved from release 1.1's recorded figures. It is not the release run: two
-of the project's own jobs ran beside its sign-off step. A second clean run
-(065) was started and ended with the session.
+Run 065 is release 1.2's layout: one uninterrupted `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of `2a28fdf` beside the
+project's own, with an empty `build/` and nothing beside its sign-off step
+(10:19 to 14:08 UTC). With the lock compared it passed 30 sign-off checks
+(setup +0.377 ns, hold +0.079 ns; `parasitics`, `power`, `ir`, `drc`,
+`lvs`, `gatesim` and `faults` among them), the derated timing models'
+check and every own check. It failed `record` alone: the wire length,
+power (157.5 mW) and excepted endpoints (3,418) moved from release 1.1's
+recorded figures. An earlier run of the same commit (064) gave the same
+DEF and verdict with other jobs beside its sign-off step. Release 1.2 is
+therefore not yet signed off: `signoff run --release` on run 065's build
+with the renewed record is still to run.
 
 The metal-only ECO stage (`make eco-metal`, `make eco-metal-signoff`) and
 the rehearsal's change (`METAL_REV` at 0xFF and a guard of the edge
 stores' memory enable, `eco/rehearsal/`) are on main. Its first run on
-run 064's database (066) stopped with its report for want of a free spare
+run 064's database, whose DEF equals run 065's (066), stopped with its report for want of a free spare
 flop within 250 um: the stage's free test counted 70 unused spare flops as
 used, because hold repair had put a buffer between their `Q` and the
 chain. That test is fixed, and the rehearsal with its sign-off is still to
 run. A trial sign-off on run 059's database had passed `equiv`, `frozen`,
 `antenna`, `electrical`, `slack`, `lvs`, `drc`, `rtl` and `gatesim`.
 
-Still to do for release 1.2: renew `runs/signoff.csv` from run 064's
-layout with `--record`, then `signoff run --release` for SIGNOFF PASS; one
-uninterrupted `make signoff` from a clean checkout with nothing beside its
-sign-off step; the rehearsal and its sign-off record; the datasheet's
+Still to do for release 1.2: renew `runs/signoff.csv` from run 065's
+layout with `--record` (run 067), then `signoff run --release` on that
+build for SIGNOFF PASS; the rehearsal and its sign-off record; the datasheet's
 spare table; and the README's targets table for release 1.2, with
 release 1.1's figures moved to `runs/release_1.1.rst` (written).
 
