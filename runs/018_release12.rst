@@ -119,9 +119,11 @@ derated timing models' check and every own check passed. This is release
    SIGNOFF FAIL monoceros_rast (not signed off): 30 passed; failed: record
 
 Run 067, ``signoff run --only exceptions,power,parasitics,routing
---record`` on run 065's build, renews those figures in
-``runs/signoff.csv``. ``signoff run --release`` on run 065's build with the
-renewed record has not yet run, so release 1.2 is not yet signed off.
+--record`` on run 065's build with the lock compared, renewed those
+figures in ``runs/signoff.csv`` (wire length 4.0487e6 um, power 157.53 mW,
+3,418 excepted endpoints; 4 checks passed, SIGNOFF PARTIAL as an ``--only``
+run is). ``signoff run --release`` on run 065's build with the renewed
+record has not yet run, so release 1.2 is not yet signed off.
 
 Run 066: ECO rehearsal on run 064's final database, first try
 -------------------------------------------------------------

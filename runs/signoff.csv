@@ -9,13 +9,13 @@ monoceros_rast,bench_spandense_pixels_per_kcycle,947
 monoceros_rast,cell_area_um2,1.43833e+06
 monoceros_rast,core_area_um2,5.73551e+06
 monoceros_rast,die_area_um2,6.19354e+06
-monoceros_rast,excepted_endpoints,3390
+monoceros_rast,excepted_endpoints,3418
 monoceros_rast,exceptions,10
 monoceros_rast,hold_slack_ns,0.080296
 monoceros_rast,max_delays_ns,8.417
 monoceros_rast,period_ns,8.417
-monoceros_rast,power_mw,145.1
+monoceros_rast,power_mw,157.532
 monoceros_rast,setup_slack_ns,0.310028
 monoceros_rast,synth_cells,63061
 monoceros_rast,timed_endpoints,48308
-monoceros_rast,wire_length_um,3.80959e+06
+monoceros_rast,wire_length_um,4.04872e+06

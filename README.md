@@ -81,9 +81,9 @@ chain. That test is fixed, and the rehearsal with its sign-off is still to
 run. A trial sign-off on run 059's database had passed `equiv`, `frozen`,
 `antenna`, `electrical`, `slack`, `lvs`, `drc`, `rtl` and `gatesim`.
 
-Still to do for release 1.2: renew `runs/signoff.csv` from run 065's
-layout with `--record` (run 067), then `signoff run --release` on that
-build for SIGNOFF PASS; the rehearsal and its sign-off record; the datasheet's
+Still to do for release 1.2: `signoff run --release` on run 065's build
+for SIGNOFF PASS, now that run 067 has renewed `runs/signoff.csv` from its
+layout; the rehearsal and its sign-off record; the datasheet's
 spare table; and the README's targets table for release 1.2, with
 release 1.1's figures moved to `runs/release_1.1.rst` (written).
 
