@@ -452,12 +452,13 @@ on the changed layers.
 
 The netlists of release 1.2 hold the spare cells, with their inputs on the
 tie cells of their group and their outputs open. The spare flops are on the
-scan chains of section 6, in the chain of their clock. A table of every
-spare group with its region, its place in um from the die's southwest
-corner and its cells is generated from the final database by ``make
-doc-spares`` (``scripts/spare_table.py``) into ``integration_spares.rst``,
-once the release layout is signed off. The layout of ``2a28fdf`` (runs 063
-and 064) has 122 groups (15 in each lane region, 25 in the setup, 12 in the
+scan chains of section 6, in the chain of their clock. The table below
+lists every spare group with its region, its place in um from the die's
+southwest corner and its cells. It is generated from release 1.2's final
+database (run 068) by ``make doc-spares`` (``scripts/spare_table.py``,
+from the group table of ``make check-spares``) and is not edited by hand.
+The 122 groups are 15 in each lane region, 25 in the setup, 12 in the
 merger, 4 each in the APB and core register regions, 5 in the memory test
-controller and 12 in the corridors), and its spare report passes; the table
-waits for the release sign-off and is not yet part of this datasheet.
+controller and 12 in the corridors.
+
+.. include:: integration_spares.rst

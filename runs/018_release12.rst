@@ -107,8 +107,8 @@ about 13:57, and its own checks ran with nothing beside them. Its final
 DEF is byte for byte that of runs 063 and 064. The sign-off step passed
 30 checks with the lock compared (setup +0.377 ns, hold +0.079 ns) and
 failed ``record`` alone, on the same three figures as run 064; the
-derated timing models' check and every own check passed. This is release
-1.2's layout.
+derated timing models' check and every own check passed. Its layout is
+release 1.2's, and run 068 is the release run.
 
 .. code-block:: text
 
@@ -123,7 +123,10 @@ Run 067, ``signoff run --only exceptions,power,parasitics,routing
 figures in ``runs/signoff.csv`` (wire length 4.0487e6 um, power 157.53 mW,
 3,418 excepted endpoints; 4 checks passed, SIGNOFF PARTIAL as an ``--only``
 run is). ``signoff run --release`` on run 065's build with the renewed
-record has not yet run, so release 1.2 is not yet signed off.
+record did not run on that build, whose machine was replaced. Instead,
+run 068 made the whole release run again from a clean checkout of
+``b8be43c``, which holds the renewed figures; it gave the same DEF and
+SIGNOFF PASS, and is release 1.2 (``019_release12_signoff.rst``).
 
 Run 066: ECO rehearsal on run 064's final database, first try
 -------------------------------------------------------------

@@ -75,6 +75,13 @@ Run   Commit     Stage reached   WNS (ns)   TNS (ns)   Hold    Overflow  DRC    
 059   604a77d    final           +0.410     0.0        +0.079  0         0      1,452,774     ``017_release12_flow.rst``
 060   604a77d    stage stamps    n/a        n/a        n/a     n/a       n/a    n/a           ``017_release12_flow.rst``
 061   604a77d    sign-off        +0.410     0.0        +0.077  0         0      1,452,774     ``017_release12_flow.rst``
+062   ee87509    ECO round 2     -0.116     n/a        n/a     0         n/a    1,444,703     ``018_release12.rst``
+063   2a28fdf    final           +0.379     0.0        +0.079  0         0      1,444,324     ``018_release12.rst``
+064   2a28fdf    sign-off        +0.377     0.0        +0.079  0         0      1,444,324     ``018_release12.rst``
+065   2a28fdf    sign-off        +0.377     0.0        +0.079  0         0      1,444,324     ``018_release12.rst``
+066   2a28fdf    ECO rehearsal   n/a        n/a        n/a     n/a       n/a    n/a           ``018_release12.rst``
+067   b7ca1f2    record          n/a        n/a        n/a     n/a       n/a    n/a           ``018_release12.rst``
+068   b8be43c    sign-off        +0.377     0.0        +0.079  0         0      1,444,324     ``019_release12_signoff.rst``
 ====  =========  ==============  =========  =========  ======  ========  =====  ============  ======================================
 
 Runs 005 to 011 were made at 3,030 x 2,020 um, and runs 012 on at the
@@ -183,7 +190,8 @@ Run       Note
           --only faults`` and ``make own-checks``; SIGNOFF FAIL on the tie
           names of SRAM bus pins and the fault script.
 062       ``make place`` and ``make final`` of ``ee87509``; ended by the
-          session in the second ECO round (``018_release12.rst``).
+          session in the second ECO round (``018_release12.rst``). Its
+          figures are those of global route.
 063       ``make groute`` and ``make final`` of ``2a28fdf`` from run 062's
           first stages, then ``make check-spares`` and ``make
           check-routed`` on it.
@@ -197,4 +205,7 @@ Run       Note
           free spare flop in reach, from a fault of the stage's free test.
 067       ``signoff run --only exceptions,power,parasitics,routing
           --record`` on run 065's build, with the lock compared.
+068       ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of
+          ``b8be43c``, nothing beside it; release 1.2, SIGNOFF PASS with
+          the lock compared. Its DEF is that of runs 063 to 065.
 ========  =====================================================================
