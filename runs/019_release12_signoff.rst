@@ -69,3 +69,114 @@ The power rose by 12.0 mW over the same bench window. The spare cells'
 inputs are tied and do not switch. The wire is 6% longer, and the 244
 spare flops add sinks to the ungated register tree; the rise was not
 broken down between these, so neither is measured as its cause.
+
+Run 069: the metal-only ECO rehearsal on run 068's database
+-----------------------------------------------------------
+
+``make eco-metal ECO_START=<run 068>/flow/final.odb`` with the committed
+change folder ``eco/rehearsal/`` (``METAL_REV`` to 0xFF and the guard of
+both edge stores' ``A_MEN``), 4 threads, from 23:22:10 to 23:35:54 UTC.
+It ran beside run 070 and after run 068 had ended.
+
+The change step moved the eight revision bits to their tie-high cells and
+mapped the 18 cells of the two guards onto spares of groups 062, 082 and
+083, each within 250 um of the place named; 52 nets were to route, 30 of
+them losing their wiring. The first routing pass ended with 7 violations
+and released 6 held nets whose Metal2 lay over a new pin; the second pass
+routed those too, with 0 violations and 0 antenna nets. Round 1 (extracted,
+slow setup +0.377 ns, fast +3.089 ns) found nothing to mend, so the stage
+went on to the final stage, GDS and views. Its own comparison found the
+711,218 cells of the start database unchanged, 77,986 nets held and 58
+changed, with 0 faults.
+
+The four kinds of change that the rehearsal must use, measured between
+pin centres (Manhattan) on the ECO's final database by a query of each
+changed net's driver and loads:
+
+==========================================  ===========================================  ==========
+Use                                         Where                                        Distance
+==========================================  ===========================================  ==========
+Spare gate more than 100 um from its load   ``spare_062_inv1`` (refuse0) to              756.6 um
+                                            ``spare_083_flop0/D``
+                                            ``spare_083_inv0`` (fail0) to the edge       103.7 um
+                                            link's ``fail[0]`` register
+                                            ``spare_062_mux0`` (enable0) to edge SRAM    102.7 um
+                                            0's ``A_MEN``
+Spare flop as a register without reset      ``spare_062_flop0``, ``spare_082_flop0``     n/a
+                                            (``bist_enable_before``; ``RESET_B`` kept
+                                            on its group's tie-high)
+Spare flop as a register with reset         ``spare_083_flop0``, ``spare_083_flop1``     276.3 um
+                                            (``refused``; ``RESET_B`` on the core        (reset net)
+                                            reset's buffer net ``net2731``)
+Change beside an SRAM input                 ``A_MEN`` of both edge SRAMs, moved to the   102.7 and
+                                            spare multiplexers' outputs                  97.6 um
+Net of a few hundred um onto a spare input  ``spare_083_flop0/Q`` to ``spare_062_aoi``   759.0 um
+                                            ``B1``; ``edge_bist_enable`` to
+                                            ``spare_062_flop0/D``                        359.0 um
+==========================================  ===========================================  ==========
+
+Not exercised by this rehearsal: the round found no hold endpoint, long
+net or antenna to mend on spares, so no spare delay cell, buffer, layer
+jump or spare diode was used. Those paths of ``flow/eco_metal/round.tcl``
+have not run on release 1.2's database.
+
+Run 070: the memory test's power on release 1.2's layout
+--------------------------------------------------------
+
+``make test-power FLOW_BUILD=<run 068>/flow TEST_POWER_JOBS=5``, from
+23:22:12 to about 23:37 UTC, beside run 069: the power at the fast corner
+over the test's window of 13,614 to 82,986 ns of the bench run
+``test=mbist_faults``, the static drop at that power (4.12 mV on VDD and
+4.70 mV on VSS), and the current density at 1.25 times it. ``signoff`` passed ``power``
+and ``ir`` (SIGNOFF PARTIAL, as an ``--only`` run is), and the current
+density check passed.
+
+=====================================  ===================  ===================
+Figure                                 Release 1.1 (055)    Release 1.2 (070)
+=====================================  ===================  ===================
+Power over the test's window, fast     139.3 mW             151.0 mW
+Peak workload's power (sign-off)       145.5 mW             157.5 mW
+Drop at that power, VDD and VSS        0.26%, 0.33%         0.31%, 0.36%
+Current density at 1.25 times, worst   26.3%                22.5% (VDD Metal1)
+=====================================  ===================  ===================
+
+The memory test stays below the peak workload's power, as in release 1.1.
+
+Run 071: the rehearsal's sign-off
+---------------------------------
+
+``make eco-metal-signoff ECO_START=<run 068>/flow/final.odb
+ECO_SIGNOFF_JOBS=12`` on run 069's ECO build, from the project's checkout
+of ``2d59428`` with the lock compared, from 23:38:00 to about 00:06 UTC
+with nothing beside it. The configuration is
+``signoff/monoceros_rast_rehearsal.toml``: the block's limits and settings,
+the patched RTL with every bench run given ``+metal_rev=FF``, and a
+``[frozen]`` section that names run 068's final database as the start and
+keeps ``base_layers``, ``pins`` and ``outline``. It ended in SIGNOFF FAIL
+with 28 checks passed and three failed (``071_signoff.txt``).
+
+Passed, among the 28: ``frozen`` (0 changes to the base layers, the pins
+and the outline), the goals of 0 cells added, removed, resized or moved,
+``equiv`` and ``rtl`` against the changed RTL, ``slack`` in both modes at
+the three corners (setup +0.377 ns, hold +0.079 ns, as on the release),
+``electrical``, ``antenna``, ``routing``, ``drc`` (590 rules) and ``lvs``,
+and ``bench`` and ``gatesim`` with all twelve runs reading ``METAL_REV`` as
+0xFF on the RTL, the synthesized netlist and the final netlist. The
+changed design has 11,150 registers, the 4 spare flops now in use
+included, and 48 rerouted nets by ``signoff``'s count.
+
+Failed, each a miss with its cause:
+
+- ``power`` and ``ir``: the locked limits set ``power.workload`` to the run
+  ``test=sustained``. Every bench run of the rehearsal carries the plusarg
+  ``+metal_rev=FF``, so that run is named ``test=sustained,metal_rev=FF``
+  and no run matches. A configuration cannot set ``power.workload`` again
+  beside the included limits file (``signoff validate`` of such a copy:
+  "power.workload is already set, to another value, by an included file").
+  The rehearsal's power and drop were therefore not measured. A fix would
+  give the bench its expected revision some other way than a plusarg, so
+  that the run names stay those of the release; that changes the bench and
+  was not made after the release.
+- ``record``: ``runs/signoff.csv`` has no row for the rehearsal's
+  configuration. A run with ``--record`` would write one; the rehearsal is
+  not released, and that run was not made.

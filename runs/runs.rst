@@ -82,6 +82,9 @@ Run   Commit     Stage reached   WNS (ns)   TNS (ns)   Hold    Overflow  DRC    
 066   2a28fdf    ECO rehearsal   n/a        n/a        n/a     n/a       n/a    n/a           ``018_release12.rst``
 067   b7ca1f2    record          n/a        n/a        n/a     n/a       n/a    n/a           ``018_release12.rst``
 068   b8be43c    sign-off        +0.377     0.0        +0.079  0         0      1,444,324     ``019_release12_signoff.rst``
+069   b8be43c    ECO rehearsal   +0.377     0.0        n/a     n/a       0      1,444,324     ``019_release12_signoff.rst``
+070   b8be43c    test power      n/a        n/a        n/a     n/a       n/a    n/a           ``019_release12_signoff.rst``
+071   2d59428    sign-off        +0.377     0.0        +0.079  n/a       0      1,444,324     ``019_release12_signoff.rst``
 ====  =========  ==============  =========  =========  ======  ========  =====  ============  ======================================
 
 Runs 005 to 011 were made at 3,030 x 2,020 um, and runs 012 on at the
@@ -208,4 +211,9 @@ Run       Note
 068       ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of
           ``b8be43c``, nothing beside it; release 1.2, SIGNOFF PASS with
           the lock compared. Its DEF is that of runs 063 to 065.
+069       ``make eco-metal`` of ``eco/rehearsal/`` on run 068's final
+          database; setup is the round's, extracted. Not released.
+070       ``make test-power`` on run 068's layout.
+071       ``make eco-metal-signoff`` on run 069's build; SIGNOFF FAIL on
+          ``power``, ``ir`` and ``record``, every required check passed.
 ========  =====================================================================

@@ -67,8 +67,19 @@ database.
 The rehearsal (`eco/rehearsal/`) sets `METAL_REV` to 0xFF and guards each
 edge store's functional memory enable while its memory test enable is high
 and in the cycle after, with a refusal flag read as a failed memory test.
-The rehearsal on run 068's database (run 069) and its sign-off (run 071)
-are not yet recorded at this commit.
+The rehearsal ran on run 068's database in 14 minutes (run 069): it mapped
+the two guards' 18 cells onto spares of three groups, among them a spare
+gate 757 um from its load, spare flops as registers with and without
+reset, a multiplexer on each edge SRAM's `A_MEN`, and a net of 759 um onto
+a spare input; it routed 58 nets around the held wiring of all others, and
+its round found nothing to mend. Its sign-off (run 071) passed 28 checks:
+`frozen` with no change to the base layers, pins or outline, no cell
+added, removed, resized or moved, `equiv` and `rtl` against the changed
+RTL, `slack` in both modes at every corner, `electrical`, `antenna`, `drc`,
+`lvs`, and `bench` and `gatesim` reading `METAL_REV` as 0xFF. It failed
+`power` and `ir`, whose locked workload names a run that the rehearsal's
+plusarg renames, and `record`, which has no row for the rehearsal
+(`runs/019_release12_signoff.rst`).
 
 ## Results
 
@@ -91,7 +102,7 @@ with the run that measured it. "Sign-off, 068" is the `signoff` run of run
 | Power, dense band, fast corner | none set | 157.5 mW (window of the sustained run) | sign-off, 068 |
 | Memory test length | stated exactly | 10,240 operation cycles, `BIST_EN` high 10,242 cycles at every macro, `DONE` 10,250 cycles after the start is judged (86.3 us at 118.8 MHz), then 512 cycles of clearing | bench `test=mbist_faults`, sign-off 068 |
 | Memory test faults | each flags exactly its own SRAM with the model's first failing address | stuck-at 0 and 1, rising and falling transition, address decoder, three kinds of coupling between neighbouring bits; every SRAM flagged as the model gives, a fault-free test flags none | bench `test=mbist_faults` on RTL and, in `gatesim`, on the synthesized and placed netlists, sign-off 068 |
-| Memory test power, fast corner | measured; drop and density at 1.25 x if above the peak workload | not yet measured on release 1.2 (run 070); 139.3 mW on release 1.1's layout (055) | `make test-power`, 070 on 068's layout |
+| Memory test power, fast corner | measured; drop and density at 1.25 x if above the peak workload | 151.0 mW over the test's window of the bench run, below the peak workload; drop 0.31% on VDD and 0.36% on VSS, current density 22.5% at most at 1.25 times that power | `make test-power`, 070 on 068's layout |
 | Rate, record-dense band | at least 834 px per 1,000 cycles | 1,013 | bench `test=sustained`, 068 |
 | Rate, span-dense band | at least 834 px per 1,000 cycles | 947 | bench `test=sustained`, 068 |
 | Lane activity in the power window | 41% accumulating, 20% sweeping (plan 4.7) | 54.8 to 56.5%, 25.3% | `tb/check_lane_busy.sh`, 068 |
@@ -100,7 +111,7 @@ with the run that measured it. "Sign-off, 068" is the `signoff` run of run
 | Utilization, routed | 53% | 53.9% (1,444,324 um2 of cells, 1,505,406 um2 of SRAM) | `scripts/check_floorplan.tcl`, 068 |
 | Spare cells | groups on a grid of about 150 um in every standard-cell region, inside its fence; reach about 100 um | 122 groups of 32 cells in 10 regions, 54,454 um2 (3.77% of the cell area), all free; largest distance from a register to the nearest free spare of a kind 110.7 to 121.2 um straight, 148.8 to 167.2 um Manhattan | `scripts/report_spares.tcl`, 068 |
 | Tie cells | shared, at most 8 pins within 50 um; spare and revision ties not shared | 11,305 tie-high and 776 tie-low before sharing; 1,562 and 143 after, at most 8 pins, farthest pin 47.57 um; 854 spare and 16 revision ties of their own | `scripts/report_spares.tcl`, 068 |
-| Metal-only ECO, `frozen` | no cell added or moved; base layers, pins and outline kept | not yet recorded | `make eco-metal-signoff`, 071 |
+| Metal-only ECO, `frozen` | no cell added or moved; base layers, pins and outline kept | `frozen` passed with 0 changes to base layers, pins and outline; 0 cells added, removed, resized or moved; 58 nets changed | `make eco-metal-signoff`, 071, on run 069's ECO of 068's database |
 | Outline and keep-out | 1.5:1, fixed at RTL freeze | 3,048 x 2,032 um, keep-out 609.6 x 508 um, empty; lanes inside their regions; lane channels 133 rows, tier gap 44.8 um | `scripts/check_floorplan.tcl` and the floorplan stage, 068 |
 | SRAM clock lead | about 0.5 ns | 0.44 to 0.72 ns | 068, `cts_sram_clocks.rpt` |
 | SRAM clock pins of a port | within 20 ps of each other | 18 ports at three corners, the two pins 0.000 ns apart at most | `scripts/check_sram_clocks.sh`, 068 |
@@ -119,8 +130,12 @@ to S5 (`doc/`); `ID` and `METAL_REV` in the RTL, the model and the bench;
 the flow's spare groups, tie sharing, the core register block's region and
 content-only stage stamps; the own reports of spares, ties and the edge
 SRAMs' write registers, with their fail test; the datasheet's spare table;
-the metal-only ECO stage; and the release sign-off with the lock compared.
-Everything closed for release 1.1 stays closed (`runs/release_1.1.rst`).
+the metal-only ECO stage and its rehearsal on the release database, whose
+sign-off passed every check that the rehearsal had to pass; the memory
+test's power on release 1.2's layout; and the release sign-off with the
+lock compared. What release 1.1 closed (`runs/release_1.1.rst`) was
+measured again on release 1.2's layout, as the table shows, except the
+kit's extra DRC rules (below) and the flow's own timing models (run 056).
 
 Open:
 
@@ -133,8 +148,15 @@ Open:
   with a 60 um halo, not on the whole die: a rule that reaches further than
   the halo could miss a marker near a cut. On the layers that the block
   draws the deck reaches 20 um at most.
-- The ECO rehearsal on release 1.2's database and its sign-off (runs 069
-  and 071), and the memory test's power on release 1.2's layout (run 070).
+- The rehearsal's sign-off (run 071) failed `power` and `ir`: the locked
+  limits name the workload run `test=sustained`, and every run of the
+  rehearsal carries `+metal_rev=FF`, so no run matches and the changed
+  design's power and drop were not measured. It failed `record` too, as
+  `runs/signoff.csv` has no row for the rehearsal. Its other 28 checks,
+  all that the rehearsal had to pass, passed.
+- The rehearsal's round found nothing to mend, so the stage's use of spare
+  delay cells, buffers, layer jumps and spare diodes has not run on release
+  1.2's database.
 
 Left to the chip, as `doc/integration.rst` section 8 says: metal fill and
 the density rules (the block has filler cells only), and DRC and LVS inside
