@@ -98,3 +98,17 @@ eco-metal-signoff:
 	test -f $(ECO_BUILD)/final.odb || { echo "eco-metal-signoff: no ECO database in $(ECO_BUILD)"; exit 1; }
 	signoff run signoff/monoceros_rast_rehearsal.toml -D flow=$(ECO_BUILD) -D eco=$(ECO_BUILD) \
 	    -D start=$(ECO_START) --out build/signoff/$(notdir $(ECO_BUILD)) -j $(ECO_SIGNOFF_JOBS)
+
+# ------------------------------------------------------------------------------
+# Changed nets of an ECO build
+# ------------------------------------------------------------------------------
+
+# Driver, loads and the farthest load's distance of each net that the change
+# step and the rounds changed, on the ECO's final database. Reads the ECO
+# build as it stands and never rebuilds it.
+.PHONY: eco-metal-nets
+eco-metal-nets:
+	test -f $(ECO_BUILD)/final.odb || { echo "eco-metal-nets: no ECO database in $(ECO_BUILD)"; exit 1; }
+	cat $(ECO_BUILD)/change_nets.txt $$(ls $(ECO_BUILD)/round*_nets.txt 2>/dev/null) > $(ECO_BUILD)/reports/eco_nets.txt
+	REPORT_ODB=$(ECO_BUILD)/final.odb REPORT_NETS=$(ECO_BUILD)/reports/eco_nets.txt $(OPENROAD) -exit -no_init \
+	    -log $(ECO_LOGS)/eco_nets.log scripts/report_eco_nets.tcl

@@ -75,7 +75,8 @@ Run 069: the metal-only ECO rehearsal on run 068's database
 
 ``make eco-metal ECO_START=<run 068>/flow/final.odb`` with the committed
 change folder ``eco/rehearsal/`` (``METAL_REV`` to 0xFF and the guard of
-both edge stores' ``A_MEN``), 4 threads, from 23:22:10 to 23:35:54 UTC.
+both edge stores' ``A_MEN``), 4 threads, from the project's checkout of
+``b8be43c``, from 23:22:10 to 23:35:54 UTC.
 It ran beside run 070 and after run 068 had ended.
 
 The change step moved the eight revision bits to their tie-high cells and
@@ -90,8 +91,10 @@ went on to the final stage, GDS and views. Its own comparison found the
 changed, with 0 faults.
 
 The four kinds of change that the rehearsal must use, measured between
-pin centres (Manhattan) on the ECO's final database by a query of each
-changed net's driver and loads:
+pin centres (Manhattan) on the ECO's final database by ``make
+eco-metal-nets`` (``scripts/report_eco_nets.tcl``, added after the run; it
+was seen to fail on a net name missing from the database and on a missing
+database):
 
 ==========================================  ===========================================  ==========
 Use                                         Where                                        Distance

@@ -29,7 +29,8 @@ built from `2a28fdf`: the commits from `2a28fdf` to `b8be43c` change the
 ECO stage's free test, which the flow does not run, the recorded figures
 of `runs/signoff.csv`, and run records. Every figure below comes from run
 068's layout, by the run named in its row. The commits after `b8be43c`
-change only run records and documents.
+change only run records, documents and a report of the ECO stage's
+changed nets (`make eco-metal-nets`), which no flow stage reads.
 
 Release 1.1 stays buildable at its commit `df8d88e`, and release 1.0 at
 `6f74fee`; their text and results tables are kept in
@@ -169,7 +170,7 @@ Known weaknesses that no check fails:
   the plan. The far registers sit at the edges of the setup region and of
   lane 3 (`runs/018_release12.rst`).
 - In the ECO stage's routing, a spare pin under another net's Metal2 can
-  release held nets, which the next pass then routes too.
+  release held nets, which the next pass then routes too (6 in run 069).
 - Of 36,700 compare points of the RTL-to-netlist check, 43 rest on 20,000
   random cycles rather than a proof (sign-off's own note).
 - Three mutants survive in the draw, which the bars allow
@@ -233,6 +234,7 @@ signed off.
 | `make doc-spares SPARES_OUT=build/spares DOC_SPARES_RUN="run N"` | the datasheet's spare table (`doc/integration_spares.rst`) from the group table of the last `make check-spares` |
 | `make eco-metal ECO_START=<final.odb>` | the metal-only ECO of the change folder `ECO_CHANGE` (default `eco/rehearsal`) on a routed database, to a new database, GDS and views in `build/eco_metal/` |
 | `make eco-metal-signoff ECO_START=<final.odb>` | the sign-off of that ECO, with `frozen` against the start database (`signoff/monoceros_rast_rehearsal.toml`) |
+| `make eco-metal-nets` | driver, loads and farthest load of each net that the ECO changed, on its final database |
 
 Run times depend on the machine. On the 15-core machine of run 068, at the
 default of 8 threads and 12 sign-off jobs, `make signoff` took 2 hours 14
