@@ -320,7 +320,8 @@ measured 142.6 mW). The faults found are given in the table below.
      - high
      - A start first lowers ``edge_ready`` and holds the reader, judges the
        idle condition one cycle later, and is refused with ``apb_pslverr``
-       if a record was taken (interface section 8.1).
+       if a header, or a record of an open band, was taken (interface
+       section 8.1).
      - Bench: a start in the cycle a record is taken, and one just after an
        empty band, each followed by frames against the model.
    * - M5

@@ -115,6 +115,11 @@ Port      ``func``                      ``shift``
 ``pclk``  20 ns (50 MHz)                40 ns (25 MHz)
 ========  ============================  ================
 
+``clk`` may run at 25 to 118.8 MHz and ``pclk`` at 25 to 50 MHz, in any
+ratio. ``pclk`` may stop while no APB access is in progress, and ``clk`` while
+the core is idle (interface section 8.1) and no access to a core register is
+in progress.
+
 The port budgets are the external delays below, each way, counted from the
 mean clock arrival at the block's registers.
 
@@ -152,10 +157,12 @@ both low the block is in the state of both.
 ===========  ========  ===============================  ==========================
 Reset        Domain    Minimum low time                 Released
 ===========  ========  ===============================  ==========================
-``rst_n``    ``clk``   60 ns (three ``pclk`` periods)   two ``clk`` edges after
-                                                        the pin rises
-``presetn``  ``pclk``  60 ns (three ``pclk`` periods)   two ``pclk`` edges after
-                                                        the pin rises
+``rst_n``    ``clk``   three periods of the slower      two ``clk`` edges after
+                       clock, 60 ns at the rated        the pin rises
+                       frequencies
+``presetn``  ``pclk``  three periods of the slower      two ``pclk`` edges after
+                       clock, 60 ns at the rated        the pin rises
+                       frequencies
 ===========  ========  ===============================  ==========================
 
 A reset of one domain alone is seen at the ports as follows.

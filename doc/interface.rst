@@ -80,7 +80,8 @@ is rasterized from the first 512.
 
 Two bands can be stored, one being received and one being rasterized. The
 block lowers ``edge_ready`` when a third band would begin before the older one
-has been read out in full.
+has been read out in full, after taking that band's header and at most one
+more record.
 
 2.2 Span stream
 ---------------
@@ -124,7 +125,7 @@ Spans of zero coverage are never sent.
 ===========  =====================  ==========================================
 Bits         Field                  Meaning
 ===========  =====================  ==========================================
-7:0          ``coverage``           coverage, 1 to 255 (255 is full)
+7:0          ``coverage``           coverage, 1 to 255 (1/256, capped at 255)
 17:8         ``length``             pixels in the run, 1 to 512
 26:18        ``x``                  first pixel of the run, 0 to 511
 38:27        ``row``                frame row, 12-bit two's complement
@@ -141,7 +142,8 @@ The registers below sit on APB. Addresses are byte addresses, and
 ``apb_paddr[1:0]`` is ignored. Registers marked core are held in the core
 domain and reached by a request and acknowledge handshake across the clock
 boundary, so their accesses take wait states. Registers marked APB answer with
-no wait state.
+no wait state, and a read returns the value that the register held before the
+``pclk`` edge that samples the setup phase.
 
 =======  ====================  ======  ======  ====================================
 Offset   Name                  Access  Domain  Contents
@@ -150,7 +152,9 @@ Offset   Name                  Access  Domain  Contents
 0x004    ``STATUS``            RO      APB     bit 0: core in reset
 0x008    ``CONFIG``            RW      core    bit 0: ``FILL_RULE`` (0 nonzero, 1 even-odd)
 0x00C    ``COUNTER_CLEAR``     WO      core    write bit 0 = 1 to clear every counter
-0x010    ``BANDS_IN``          RO      core    headers taken
+0x010    ``BANDS_IN``          RO      core    bands begun (a header that waits
+                                               for a free edge store counts when
+                                               it gets one)
 0x014    ``EDGES_STORED``      RO      core    edges written to the edge store
 0x018    ``EDGES_DROPPED``     RO      core    edges dropped beyond 512 in a band
 0x01C    ``RECORDS_SKIPPED``   RO      core    records dropped while no band was open
@@ -196,8 +200,10 @@ consecutive records or at any distance       in the accumulator pipeline.
 Read and write of one cell SRAM address in   Never used: the read data of that cycle is replaced by
 one cycle                                    the newest sum in flight.
 APB write to ``CONFIG`` during a band        The band keeps the setting taken at its header. The
-                                             write applies from the next header taken after the
-                                             write completes.
+                                             write applies to a band whose header is taken while
+                                             the write is in progress or to the next one (section
+                                             5), and from the next header taken after the write
+                                             completes.
 APB read of a counter during its increment   The read returns the value before or after the
                                              increment. The order is free.
 ``COUNTER_CLEAR`` in the cycle of an         The counter is 0 after the clear, and the increment is
@@ -207,14 +213,22 @@ Edge record in the first cycle after         ``edge_ready`` is 0 then. The first
 APB access to a core register in the first   Completes with ``apb_pslverr`` high, or normally. An
 three ``pclk`` cycles after ``rst_n`` rises  access that starts later completes normally.
 APB access in the first ``pclk`` cycle       Completes normally, with wait states until any
-after ``presetn`` rises                      handshake cut by the reset has settled.
+after ``presetn`` rises                      handshake cut by the reset has settled, unless the
+                                             core is in reset, when an access to a core register
+                                             completes with ``apb_pslverr`` (section 7).
 Edge and span streams both stalled           Nothing is lost. The block holds ``span_valid`` and its
                                              data, and lowers ``edge_ready`` once its stores are
                                              full.
-Memory test start in the cycle that an edge  The record is kept, and the start completes with
-record is taken                              ``apb_pslverr``. Nothing else changes.
+Memory test start in the cycle that an edge  A header, or a record of an open band, is kept, and
+record is taken                              the start completes with ``apb_pslverr``. A record
+                                             dropped while no band is open may let the start
+                                             complete either way.
 Memory test start after an empty band, or    Completes with ``apb_pslverr`` until the band's
-any band, has been taken                     ``span_last`` beat has been taken.
+any band, has been taken                     ``span_last`` beat has been taken. The block accepts
+                                             the start when that beat was taken two or more
+                                             ``clk`` edges before the first edge at which
+                                             ``edge_ready`` is 0 after the write, and refuses it
+                                             when the beat is taken later.
 Memory test start while a test runs          Completes with ``apb_pslverr``. The running test goes on.
 APB access during a memory test              Completes normally. ``MBIST_STATUS`` shows ``BUSY`` and
                                              the fail bits found so far.
@@ -224,9 +238,10 @@ APB access during a memory test              Completes normally. ``MBIST_STATUS`
 =========
 
 Each clock domain has its own reset, asserted asynchronously and released
-through a two-flop synchronizer of that domain. Both resets must be held low
-for at least 60 ns (three ``pclk`` periods). The plan derives that length in
-section 5.
+through a two-flop synchronizer of that domain. ``clk`` may run at 25 to
+118.8 MHz and ``pclk`` at 25 to 50 MHz, in any ratio. Each reset must be held
+low for at least three periods of the slower clock, 60 ns at the rated
+frequencies. The plan derives that length in section 5.
 
 A core reset alone (``rst_n``) clears the band being received, the stored
 bands, every lane and the merger, the configuration and the counters. Spans of
@@ -234,12 +249,13 @@ unfinished bands are lost. After the reset each lane writes zero to both of
 its cell SRAMs, which takes 512 cycles, and the block then rasterizes the
 first band taken after the reset. During the core reset, ``edge_ready`` and
 ``span_valid`` are 0. From the second ``pclk`` edge after ``rst_n`` falls,
-``STATUS`` bit 0 is 1 and an access to a core register completes with
-``apb_pslverr``. ``STATUS`` bit 0 falls within three ``pclk`` cycles after
-``rst_n`` rises. An access to a core register that is waiting for the core
-when ``rst_n`` falls completes within four ``pclk`` cycles: with
-``apb_pslverr``, or normally if the core took it before the reset. A normal
-completion comes by the third ``pclk`` edge after the fall.
+whether or not ``presetn`` has been low meanwhile, ``STATUS`` bit 0 is 1 and
+an access to a core register completes with ``apb_pslverr``. ``STATUS`` bit 0
+falls within three ``pclk`` cycles after ``rst_n`` rises. An access to a
+core register that is waiting for the core when ``rst_n`` falls completes
+within four ``pclk`` cycles: with ``apb_pslverr``, or normally if the core
+took it before the reset. A normal completion comes by the third ``pclk``
+edge after the fall.
 
 An APB reset alone (``presetn``) returns the APB slave to idle. The core runs
 on with its configuration. A write to ``CONFIG`` or ``COUNTER_CLEAR`` that is
@@ -262,13 +278,13 @@ only while the core is idle: no edge record is held in the setup, no band is
 open or stored, nothing is on the broadcast or in a lane, every lane has
 finished its clearing pass, and no span is held in the merger. From the third
 cycle after the core takes the write, ``edge_ready`` is 0 and no broadcast
-starts. The idle condition is judged one cycle later, so every record taken
-before ``edge_ready`` falls is seen. If the core is not idle, or a test is
-running, the write
-completes with ``apb_pslverr``, nothing starts, and ``edge_ready`` returns. A
-write of 0 completes normally and has no effect. A host starts a test after
-the ``span_last`` beat of the last band has been taken, with no record
-offered.
+starts. The idle condition is judged one cycle later, so every header, and
+every record of an open band, taken before ``edge_ready`` falls is seen. If
+the core is not idle, or a test is running, the write completes with
+``apb_pslverr``, nothing starts, and ``edge_ready`` returns after three cycles
+at 0. A write of 0 completes normally and has no effect. A host starts a
+test after the ``span_last`` beat of the last band has been taken, with no
+record offered.
 
 8.2 Status and results
 ----------------------

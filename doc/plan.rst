@@ -49,7 +49,7 @@ x, y            16      1/16 px    Q12.4 edge coordinate, signed
 cell area       16      1/512 px2  signed, wraps modulo 2^16
 cell cover      16      1/16 px    signed
 running cover   16      1/16 px    signed, never wraps
-coverage        8       1/255      output coverage, 255 is full
+coverage        8       1/256      output coverage, capped at 255
 ==============  ======  =========  ============================================
 
 An area unit is half a square sub-pixel, so a full pixel is 512 units, and one
@@ -274,10 +274,15 @@ beat taken.
 
 The block must deliver at least one pixel per 1.2 core cycles (834 pixels per
 1,000 cycles) on the dense city-center band of the sustained bench run, with
-``span_ready`` held high. The figure counts ``16 x 512 = 8,192`` pixels over
-the cycles from the ``span_last`` beat of the band before to the band's own
-``span_last`` beat, so a band must take at most 9,822 cycles. A pass lasts at
-least one cycle per stored edge and two more. The eight credits of each lane
+``span_ready`` held high. That band is band 3 of the sustained case, rows 48
+to 63. Its header is followed by 996 edge records, of which 396 are stored,
+and each of its rows has at least 1,284 cell records and at least 4 spans,
+with pieces of one edge in one cell counted once as in section 4.7 (reference
+model ``model/rast_model.py`` on ``tests/cases/sustained.edges.hex``). The
+figure counts ``16 x 512 = 8,192`` pixels over the cycles from the
+``span_last`` beat of the band before to the band's own ``span_last`` beat, so
+a band must take at most 9,822 cycles. A pass lasts at least one cycle per
+stored edge and two more. The eight credits of each lane
 must cover the round trip from the reader's SRAM read to the lane's credit
 return, which is longer than eight cycles, so the broadcast sustains about
 half an item per cycle, and a band of 512 edges takes about 4,100 cycles of
@@ -355,12 +360,13 @@ an asynchronous assertion can never split a transfer between an error
 response and a request. ``scan_mode`` passes the reset pins straight to the
 flops.
 
-The minimum reset length is three ``pclk`` periods (60 ns in ``func``). It is
-set by the slowest path that a reset must clear. The APB side's synchronizer
-of ``rst_n`` must sample the low level at one clean ``pclk`` edge, a second
-edge covers a metastable first stage, and the third lets the cut handshake
-settle on the core side, whose own synchronizers need two ``clk`` edges
-(16.8 ns) within it.
+``clk`` may run at 25 to 118.8 MHz and ``pclk`` at 25 to 50 MHz, in any
+ratio. The minimum reset length is three periods of the slower clock, 60 ns
+at the rated frequencies. It is set by the slowest path that a reset must
+clear. The APB side's synchronizer of ``rst_n`` must sample the low level at
+one clean ``pclk`` edge, a second edge covers a metastable first stage, and
+the third lets the cut handshake settle on the core side, whose own
+synchronizers need two ``clk`` edges within it (16.8 ns at 118.8 MHz).
 
 The clock trees are built after placement. Leaf clusters hold at most eight
 sinks, because the cells' Liberty fanout limit of 8 binds the tree too, and
@@ -707,7 +713,8 @@ takes the hold into its own copy and into the register that drives
 ``edge_ready``, so ``edge_ready`` falls from the next cycle, still straight
 from a register, and the reader stops starting a broadcast; the controller judges the idle condition one cycle
 after that (cycle ``J``), from the units' own registered idle signals, so a
-record taken while ``edge_ready`` was still high is seen: the setup holds no record in its skid or record register, no
+header, or a record of an open band, taken while ``edge_ready`` was still high
+is seen: the setup holds no record in its skid or record register, no
 band open or stored, and nothing in its read pipeline or broadcast register;
 each lane has ``lane_ready``, an empty filter, edge FIFO and span FIFO, an
 idle walker, accumulator and sweep, and nothing owed to the merger; the
