@@ -2,6 +2,7 @@
   "top": "monoceros_rast",
   "files": [
     "rtl/rast_sync.sv",
+    "rtl/rast_sync_free.sv",
     "rtl/rast_reset_sync.sv",
     "rtl/rast_clock_gate.sv",
     "rtl/rast_mbist_check.sv",

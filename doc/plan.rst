@@ -357,8 +357,12 @@ passes the level of ``rst_n`` through a plain two-flop synchronizer in
 ``pclk``, for ``STATUS`` bit 0 and to fail accesses to core registers. The
 state machine therefore sees the core reset change at one ``pclk`` edge, and
 an asynchronous assertion can never split a transfer between an error
-response and a request. ``scan_mode`` passes the reset pins straight to the
-flops.
+response and a request. That synchronizer, and the one of the handshake's
+acknowledge, have no reset: they keep sampling while ``presetn`` is low, so
+that from the first ``pclk`` edge after ``presetn`` rises the APB side sees
+the core reset and the acknowledge as they stood two ``pclk`` edges before,
+and never a reset value that disagrees with the core. ``scan_mode`` passes
+the reset pins straight to the flops.
 
 ``clk`` may run at 25 to 118.8 MHz and ``pclk`` at 25 to 50 MHz, in any
 ratio. The minimum reset length is three periods of the slower clock, 60 ns

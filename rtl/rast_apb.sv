@@ -71,14 +71,15 @@ module rast_apb #(
     // The core reset level reaches the state machine through a plain
     // synchronizer, so that every pclk flop sees it change at one edge. An
     // asynchronously asserted status could split a transfer between an error
-    // response and a request.
+    // response and a request. The synchronizer has no reset: it follows rst_n
+    // through an APB reset, so that the APB side never takes the core for
+    // running while rst_n is low (plan section 5).
     logic core_in_reset;
 
-    rast_sync u_core_state_sync (
-        .clk   (pclk),
-        .rst_n (apb_rst_n),
-        .d     (!rst_n),
-        .q     (core_in_reset)
+    rast_sync_free u_core_state_sync (
+        .clk (pclk),
+        .d   (!rst_n),
+        .q   (core_in_reset)
     );
 
     assign core_running = !core_in_reset;
@@ -90,11 +91,12 @@ module rast_apb #(
         .q     (request_core)
     );
 
-    rast_sync u_acknowledge_sync (
-        .clk   (pclk),
-        .rst_n (apb_rst_n),
-        .d     (acknowledge),
-        .q     (acknowledge_synced)
+    // The acknowledge follows the core through an APB reset in the same way,
+    // so that a handshake cut by presetn is seen to settle before a new one
+    rast_sync_free u_acknowledge_sync (
+        .clk (pclk),
+        .d   (acknowledge),
+        .q   (acknowledge_synced)
     );
 
     rast_regs #(

@@ -656,6 +656,83 @@
       end
     join
     stop_poller();
+
+    // Both resets low, presetn released first
+    for (int quarter = 0; quarter <= 32; quarter++)
+      for (int first = 0; first < 3; first++)
+        presetn_first_step(quarter, first);
+  endtask
+
+  // ===========================================================================
+  // Both resets low for the minimum length, presetn released first, and an
+  // access in the first pclk cycle after presetn rises: a STATUS read, a
+  // write of 1 to CONFIG or a CONFIG read (first = 0, 1, 2), followed by the
+  // other two. rst_n rises quarter / 4 pclk periods after presetn. STATUS
+  // bit 0 is 1 while rst_n is low, an access to a core register in core
+  // reset completes with apb_pslverr and nothing else (interface section 7),
+  // so CONFIG reads 1 afterwards only if the write completed without it.
+  // ===========================================================================
+  task automatic presetn_first_step(int quarter, int first);
+    bit [31:0] rdata;
+    bit        err;
+    bit        aborted;
+    int        waits;
+    bit        written;
+    int        kind;
+    real       released_at;
+    string     access_names[3] = '{"STATUS read", "CONFIG write", "CONFIG read"};
+
+    // rst_n falls 2 ns before presetn, which rises 4.9 ns before a pclk edge
+    @(posedge pclk);
+    #(PCLK_PERIOD - 6.9);
+    clear_of_edges();
+    rst_n = 1'b0;
+    #(2.0);
+    presetn   = 1'b0;
+    cfg_known = 1'b0;
+    #(RESET_MIN);
+    presetn = 1'b1;
+
+    written     = 1'b0;
+    released_at = -1.0;
+    fork
+      begin
+        for (int n = 0; n < 3; n++) begin
+          kind = (first + n) % 3;
+          case (kind)
+            0: apb_access(1'b0, ADDR_STATUS, $urandom, rdata, err, aborted, waits);
+            1: apb_access(1'b1, ADDR_CONFIG, 32'h1, rdata, err, aborted, waits);
+            default: apb_access(1'b0, ADDR_CONFIG, $urandom, rdata, err, aborted, waits);
+          endcase
+          if (aborted)
+            fail($sformatf("presetn first, step %0d: access %0d was cut", quarter, kind));
+          if (kind == 0 && !err && (released_at < 0.0 || released_at > access_setup_time) && rdata[0] != 1'b1)
+            fail($sformatf("presetn first, step %0d: STATUS bit 0 read 0 with rst_n low at the setup edge",
+                           quarter));
+          if (kind == 1)
+            written = !err;
+          tally[{"presetn first: ", access_names[kind], err ? " failed" : " completed"}]++;
+        end
+      end
+      begin
+        #(0.25 * PCLK_PERIOD * quarter);
+        clear_of_edges();
+        rst_n       = 1'b1;
+        released_at = $realtime;
+      end
+    join
+
+    // CONFIG holds the write only where the write completed without error
+    wait_clk(10);
+    repeat (4) pclk_drive_point();
+    reg_expect(ADDR_STATUS, 0);
+    reg_expect(ADDR_CONFIG, {31'd0, written});
+    cfg_known = 1'b1;
+    cfg_value = written;
+    if (written) begin
+      reg_write(ADDR_CONFIG, 32'h0);
+      cfg_value = 1'b0;
+    end
   endtask
 
   // ===========================================================================
