@@ -89,8 +89,12 @@ on all ten taps.
 
 The keep-out is the southwest corner of the block, 609.6 x 508 um (a fifth
 of the width by a quarter of the height), reserved for the chip's process and
-temperature monitor at the hottest spot of the die. The lanes, which draw
-most of the block's power, sit against it. It holds no rows, cells, pins,
+temperature monitor. The block's power-dense logic does not lie against it:
+the lower edge SRAM stands to its north and empty rows to its east (plan
+section 8.2). Run 025's power mapped onto its placement gave 2.1 mW/mm2
+within 300 um of the keep-out, against 97 mW/mm2 at the bottom of the setup
+logic 292 um above it (design review F2), so a monitor placed there reads
+one of the block's coolest places, not its hottest spot. It holds no rows, cells, pins,
 fill or metal on any layer, and the block's core is notched 60 um around it.
 The keep-out is open to the block's west and south edges.
 

@@ -183,3 +183,25 @@ Failed, each a miss with its cause:
 - ``record``: ``runs/signoff.csv`` has no row for the rehearsal's
   configuration. A run with ``--record`` would write one; the rehearsal is
   not released, and that run was not made.
+
+Run 072: the kit's extra DRC rules on release 1.2's GDS
+-------------------------------------------------------
+
+``make extra-drc-tables`` and ``make extra-drc-maximal`` side by side on
+run 068's GDS, from 00:09 UTC: the tables ended after 44 minutes on six
+cores, and the tiles after 20 to 48 minutes, one core each
+(``072_extra_drc.txt``). Bench builds and a sign-off bench run ran
+beside them from about 00:31.
+
+- The deck's 37 tables marked 2,048 ``metal1_pin_Offgrid`` on the
+  single-port SRAMs' pin rows and nothing in the block's own cells, as on
+  release 1.1's GDS (run 057).
+- The deck of extra rules, in 4 x 2 tiles with a 60 um halo, marked 19
+  ``M2.c1`` inside the kit's row decoder ``RM_IHPSG13_2P_ROWDEC7`` of the
+  two-port SRAMs and nothing in the block's own drawing. Run 057 marked 14
+  of them on release 1.1's GDS. The 19 lie at four places of the decoder
+  (x 332.66, 333.14, 352.35 and 352.83 um, y 60.135 um inside the macro),
+  found at 1 to 4 of those places in each of seven of the eight two-port
+  SRAMs. Why the count differs between the two layouts, whose SRAMs stand
+  at the same places, was not looked into; every marker is inside the kit's
+  layout, which the block cannot change.

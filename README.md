@@ -29,8 +29,23 @@ built from `2a28fdf`: the commits from `2a28fdf` to `b8be43c` change the
 ECO stage's free test, which the flow does not run, the recorded figures
 of `runs/signoff.csv`, and run records. Every figure below comes from run
 068's layout, by the run named in its row. The commits after `b8be43c`
-change only run records, documents and a report of the ECO stage's
-changed nets (`make eco-metal-nets`), which no flow stage reads.
+change run records, documents, a report of the ECO stage's changed nets
+(`make eco-metal-nets`), and the APB side's mend below, which is not laid
+out.
+
+Release 1.2's layout has a fault of the APB side that main mends in RTL
+(`6b6c4a3`) but has not laid out. The synchronizers that bring the core
+reset level and the handshake's acknowledge into `pclk` were reset by
+`presetn`, so for two `pclk` edges after every APB reset the slave took the
+core for running whatever `rst_n` was: `STATUS` bit 0 read 0 while `rst_n`
+was low, and a `CONFIG` write taken then could complete with `apb_pslverr`
+and still take effect once the core left its reset. On main the two
+synchronizers have no reset and follow the core through an APB reset (plan
+section 5), and the bench's `apb_reset` run releases `presetn` first with
+`rst_n` released at each quarter `pclk` period up to eight periods later;
+that case fails on release 1.2's RTL and passes on main's. A new layout of
+main's RTL, with the keep-out moved against power-dense logic, and its
+sign-off are open.
 
 Release 1.1 stays buildable at its commit `df8d88e`, and release 1.0 at
 `6f74fee`; their text and results tables are kept in
@@ -97,7 +112,7 @@ with the run that measured it. "Sign-off, 068" is the `signoff` run of run
 | Port registers' clock skew | within 0.5 ns of their mean | 0.235 ns slow, 0.124 ns typical, 0.089 ns fast | sign-off, 068 |
 | Router violations, antennas | none | 0 violations, 0 antenna nets | sign-off, 068 |
 | DRC, LVS | clean | 0 markers in 590 rules, LVS pass | sign-off, 068 |
-| DRC, the kit's extra rules | clean | not run on release 1.2's GDS (open); on release 1.1's GDS, markers only inside the SRAMs | release 1.1: `make extra-drc`, 057 |
+| DRC, the kit's extra rules | clean | all 37 tables and the deck of extra rules ended; markers only inside the SRAMs (open): 2,048 `metal1_pin_Offgrid` on the single-port SRAMs' pin rows (the kit's layout) and 19 `M2.c1` in the two-port SRAMs' row decoder, from the deck's deep mode | `make extra-drc`, 072 (`runs/072_extra_drc.txt`) |
 | Static IR drop at peak power | 1.6% per rail (2% at 1.25 x peak) | 3.64 mV on VDD, 4.63 mV on VSS (0.28%, 0.35%); 0.34% and 0.44% at 1.25 x peak, scaled from the static run | sign-off, 068 |
 | Current density at 1.25 x peak | under 70% of the LEF limit | worst 23.2% (VDD) and 19.9% (VSS), Metal1 rails; straps and vias 7.3% or less; keep-out ring segments 0.5% or less | `scripts/check_current_density.py`, 068 |
 | Power, dense band, fast corner | none set | 157.5 mW (window of the sustained run) | sign-off, 068 |
@@ -136,19 +151,29 @@ sign-off passed every check that the rehearsal had to pass; the memory
 test's power on release 1.2's layout; and the release sign-off with the
 lock compared. What release 1.1 closed (`runs/release_1.1.rst`) was
 measured again on release 1.2's layout, as the table shows, except the
-kit's extra DRC rules (below) and the flow's own timing models (run 056).
+flow's own timing models (run 056).
 
 Open:
 
-- The kit's extra DRC rules (`make extra-drc`, about four hours) have not
-  run on release 1.2's GDS. On release 1.1's GDS (run 057) they marked
-  2,062 places, all inside the SRAMs, which the block cannot change: the
-  2,048 offgrid pins are the kit's layout, and the 14 `M2.c1` markers come
-  from the deck's deep mode (`runs/013_sram_drc.rst`). Both stay open, and
-  the chip's own run of the deck meets them again. That deck ran in tiles
-  with a 60 um halo, not on the whole die: a rule that reaches further than
-  the halo could miss a marker near a cut. On the layers that the block
+- The kit's extra DRC rules mark 2,067 places inside the SRAMs on release
+  1.2's GDS (run 072), which the block cannot change: the 2,048 offgrid pins
+  are the kit's layout, and the 19 `M2.c1` markers (14 on release 1.1's)
+  come from the deck's deep mode (`runs/013_sram_drc.rst`). Both stay open,
+  and the chip's own run of the deck meets them again. That deck ran in
+  tiles with a 60 um halo, not on the whole die: a rule that reaches further
+  than the halo could miss a marker near a cut. On the layers that the block
   draws the deck reaches 20 um at most.
+- The layout and sign-off of main's RTL, which mends the APB side's view
+  of the core reset after an APB reset (`6b6c4a3`). Release 1.2's layout
+  (run 068) still has that fault: after an APB reset with `rst_n` low,
+  `STATUS` reads 0 for the first access, and a `CONFIG` write in the first
+  `pclk` cycles can complete with `apb_pslverr` and still take effect.
+- The keep-out lies at one of the block's coolest places, not against its
+  power-dense logic: the lower edge SRAM stands to its north and empty rows
+  to its east, with 2.1 mW/mm2 within 300 um of it against 97 mW/mm2 at the
+  bottom of the setup logic (run 025's power, design review F2). The one
+  attempt to put lane 0 beside it (run 028) missed setup by 1.59 ns at
+  placement. The integration datasheet, section 4, states this.
 - The rehearsal's sign-off (run 071) failed `power` and `ir`: the locked
   limits name the workload run `test=sustained`, and every run of the
   rehearsal carries `+metal_rev=FF`, so no run matches and the changed
@@ -243,9 +268,9 @@ antenna repair, 56 minutes for three ECO rounds, 9 minutes for the final
 stage, GDS and views, about 25 minutes for the sign-off run with the timing
 models beside it, and 9 minutes of own checks. On the machine of run 051
 the same command took 3 hours 44 minutes.
-`make test-power` took about 20 minutes on five jobs, and `make extra-drc`
-about four hours (the tables about two hours on three cores, the tiles up
-to 1 hour 48 minutes on eight), both on the machine of run 051. Run nothing beside the sign-off step: two
+`make test-power` took about 15 minutes on five jobs (run 070), and the two
+parts of `make extra-drc`, run side by side, 44 and 48 minutes (run 072);
+on the machine of run 051 the extra DRC took about four hours. Run nothing beside the sign-off step: two
 sign-off runs and the extra DRC together exhausted the machine's 47 GB.
 
 `build/` holds every product and is not committed. A stage reruns when the
