@@ -47,9 +47,12 @@ that case fails on release 1.2's RTL and passes on main's. A new layout of
 main's RTL, with the keep-out moved against power-dense logic, and its
 sign-off are open.
 
-Release 1.1 stays buildable at its commit `df8d88e`, and release 1.0 at
-`6f74fee`; their text and results tables are kept in
-`runs/release_1.1.rst` and `runs/release_1.0.rst`.
+Release 1.2 is rebuilt from `b8be43c`, and its ECO rehearsal
+(`eco/rehearsal/`, `make eco-metal`) runs at that commit on that build;
+`make signoff` on main builds the mended RTL. Release 1.1 stays buildable
+at its commit `df8d88e`, and release 1.0 at `6f74fee`; their text and
+results tables are kept in `runs/release_1.1.rst` and
+`runs/release_1.0.rst`.
 
 ## Spare cells and metal-only fixes
 
