@@ -117,6 +117,16 @@ check-density: $(FLOW_BUILD)/final.odb
 check-tm2: $(FLOW_BUILD)/final.odb
 	$(PYTHON_EXE) scripts/check_tm2_spacing.py $(FLOW_BUILD)/final.gds monoceros_rast
 
+# Power density beside the keep-out and at the die's densest places, from
+# the last whole sign-off run's instance power on the final database. Reads
+# both as they stand and never rebuilds them.
+POWER_DENSITY_POWER ?= build/signoff/full/power/instances.tsv
+.PHONY: report-power-density
+report-power-density:
+	test -f $(FLOW_BUILD)/final.odb || { echo "report-power-density: no $(FLOW_BUILD)/final.odb"; exit 1; }
+	REPORT_ODB=$(FLOW_BUILD)/final.odb REPORT_POWER=$(POWER_DENSITY_POWER) $(OPENROAD) -exit -no_init \
+	    -log $(FLOW_LOGS)/power_density.log scripts/report_power_density.tcl
+
 # Spare groups, shared ties, revision ties and the edge SRAMs' write
 # registers of the final database. The spare report also writes the group
 # table that doc-spares turns into the datasheet's table.

@@ -91,10 +91,14 @@ The keep-out is the southwest corner of the block, 609.6 x 508 um (a fifth
 of the width by a quarter of the height), reserved for the chip's process and
 temperature monitor. The block's power-dense logic does not lie against it:
 the lower edge SRAM stands to its north and empty rows to its east (plan
-section 8.2). Run 025's power mapped onto its placement gave 2.1 mW/mm2
-within 300 um of the keep-out, against 97 mW/mm2 at the bottom of the setup
-logic 292 um above it (design review F2), so a monitor placed there reads
-one of the block's coolest places, not its hottest spot. It holds no rows, cells, pins,
+section 8.2). With the sign-off's peak workload at the fast corner on the
+routed layout of release 1.2, the block draws 4.2 mW/mm2 within 300 um of
+the keep-out's north and east edges (2.5 north of it, 0.6 east of it),
+against a mean of 25.4 mW/mm2 over the die and 101.9 mW/mm2 in its densest
+300 x 300 um window, at the bottom of the setup logic from (500, 800) to
+(800, 1100) um, which starts about 270 um above the keep-out (run 073,
+``make report-power-density``). A monitor placed in the keep-out therefore
+reads one of the block's coolest places, not its hottest spot. It holds no rows, cells, pins,
 fill or metal on any layer, and the block's core is notched 60 um around it.
 The keep-out is open to the block's west and south edges.
 

@@ -205,3 +205,30 @@ beside them from about 00:31.
   SRAMs. Why the count differs between the two layouts, whose SRAMs stand
   at the same places, was not looked into; every marker is inside the kit's
   layout, which the block cannot change.
+
+Run 073: power density beside the keep-out
+------------------------------------------
+
+``make report-power-density`` (``scripts/report_power_density.tcl``) on run
+068's final database with its sign-off run's instance power: the peak
+workload over its window at the fast corner, 157.53 mW. Each cell's power
+sits at its centre, and each SRAM's is spread over its outline. The report
+was seen to fail on an instance missing from the database and on a file
+with another header (``073_power_density.txt``).
+
+=============================================  ==============
+Place                                          mW/mm2
+=============================================  ==============
+Within 300 um of the keep-out's north and      4.17
+east edges
+North of it, 300 um deep                       2.45
+East of it, 300 um wide                        0.62
+Off its northeast corner, 300 x 300 um         13.65
+Die mean                                       25.43
+Densest 100 x 100 um tile, (700, 800) um       153.18
+Densest 300 x 300 um window, (500, 800) um     101.88
+=============================================  ==============
+
+The densest window is the bottom of the setup logic, above the lower edge
+SRAM, as the design review's finding F2 found on run 025's placement (2.1
+against 97 mW/mm2). The keep-out is the block's coolest corner.

@@ -86,6 +86,7 @@ Run   Commit     Stage reached   WNS (ns)   TNS (ns)   Hold    Overflow  DRC    
 070   b8be43c    test power      n/a        n/a        n/a     n/a       n/a    n/a           ``019_release12_signoff.rst``
 071   2d59428    sign-off        +0.377     0.0        +0.079  n/a       0      1,444,324     ``019_release12_signoff.rst``
 072   cd40151    extra DRC       n/a        n/a        n/a     n/a       n/a    n/a           ``019_release12_signoff.rst``
+073   5df8d1f    power density   n/a        n/a        n/a     n/a       n/a    n/a           ``019_release12_signoff.rst``
 ====  =========  ==============  =========  =========  ======  ========  =====  ============  ======================================
 
 Runs 005 to 011 were made at 3,030 x 2,020 um, and runs 012 on at the
@@ -219,4 +220,5 @@ Run       Note
           ``power``, ``ir`` and ``record``, every required check passed.
 072       ``make extra-drc-tables`` and ``make extra-drc-maximal`` on run
           068's GDS.
+073       ``make report-power-density`` on run 068's layout and power.
 ========  =====================================================================

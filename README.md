@@ -29,9 +29,9 @@ built from `2a28fdf`: the commits from `2a28fdf` to `b8be43c` change the
 ECO stage's free test, which the flow does not run, the recorded figures
 of `runs/signoff.csv`, and run records. Every figure below comes from run
 068's layout, by the run named in its row. The commits after `b8be43c`
-change run records, documents, a report of the ECO stage's changed nets
-(`make eco-metal-nets`), and the APB side's mend below, which is not laid
-out.
+change run records, documents, two reports that no flow stage reads (`make
+eco-metal-nets`, `make report-power-density`), and the APB side's mend
+below, which is not laid out.
 
 Release 1.2's layout has a fault of the APB side that main mends in RTL
 (`6b6c4a3`) but has not laid out. The synchronizers that bring the core
@@ -44,7 +44,7 @@ synchronizers have no reset and follow the core through an APB reset (plan
 section 5), and the bench's `apb_reset` run releases `presetn` first with
 `rst_n` released at each quarter `pclk` period up to eight periods later;
 that case fails on release 1.2's RTL and passes on main's. A new layout of
-main's RTL, with the keep-out moved against power-dense logic, and its
+main's RTL, with power-dense logic moved against the keep-out, and its
 sign-off are open.
 
 Release 1.2 is rebuilt from `b8be43c`, and its ECO rehearsal
@@ -173,10 +173,12 @@ Open:
   `pclk` cycles can complete with `apb_pslverr` and still take effect.
 - The keep-out lies at one of the block's coolest places, not against its
   power-dense logic: the lower edge SRAM stands to its north and empty rows
-  to its east, with 2.1 mW/mm2 within 300 um of it against 97 mW/mm2 at the
-  bottom of the setup logic (run 025's power, design review F2). The one
-  attempt to put lane 0 beside it (run 028) missed setup by 1.59 ns at
-  placement. The integration datasheet, section 4, states this.
+  to its east. Release 1.2's layout draws 4.2 mW/mm2 within 300 um of it,
+  against a die mean of 25.4 mW/mm2 and 101.9 mW/mm2 in the densest 300 x
+  300 um window, at the bottom of the setup logic (run 073, `make
+  report-power-density`). The one attempt to put lane 0 beside it (run 028)
+  missed setup by 1.59 ns at placement. The integration datasheet, section
+  4, states this.
 - The rehearsal's sign-off (run 071) failed `power` and `ir`: the locked
   limits name the workload run `test=sustained`, and every run of the
   rehearsal carries `+metal_rev=FF`, so no run matches and the changed
@@ -258,6 +260,7 @@ signed off.
 | `make extra-drc-sram` | the same tables and deck on each kit SRAM alone, in each orientation that the block uses |
 | `make views-ocv`, `make check-timing-model` | the derated timing models from the views as built, and their check against the flat netlist at each corner |
 | `make own-checks` | the own checks alone, on a built layout |
+| `make report-power-density` | power density within 300 um of the keep-out and in the densest tile and window of the die, from the last sign-off run's instance power on the final database |
 | `make check-spares`, `make check-spares-fault` | the spare, tie, revision and edge-write reports of the final database, and their fail test on broken copies |
 | `make doc-spares SPARES_OUT=build/spares DOC_SPARES_RUN="run N"` | the datasheet's spare table (`doc/integration_spares.rst`) from the group table of the last `make check-spares` |
 | `make eco-metal ECO_START=<final.odb>` | the metal-only ECO of the change folder `ECO_CHANGE` (default `eco/rehearsal`) on a routed database, to a new database, GDS and views in `build/eco_metal/` |
