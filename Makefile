@@ -127,6 +127,16 @@ report-power-density:
 	REPORT_ODB=$(FLOW_BUILD)/final.odb REPORT_POWER=$(POWER_DENSITY_POWER) $(OPENROAD) -exit -no_init \
 	    -log $(FLOW_LOGS)/power_density.log scripts/report_power_density.tcl
 
+# The same report as an estimate on an earlier stage's database, such as a
+# floorplan trial's clock tree, with a finished run's instance power: cells
+# that the later stages added are left out and counted.
+POWER_DENSITY_STAGE ?= cts
+.PHONY: estimate-power-density
+estimate-power-density:
+	test -f $(FLOW_BUILD)/$(POWER_DENSITY_STAGE).odb || { echo "estimate-power-density: no $(FLOW_BUILD)/$(POWER_DENSITY_STAGE).odb"; exit 1; }
+	REPORT_MISSING=estimate REPORT_ODB=$(FLOW_BUILD)/$(POWER_DENSITY_STAGE).odb REPORT_POWER=$(POWER_DENSITY_POWER) \
+	    $(OPENROAD) -exit -no_init -log $(FLOW_LOGS)/power_density_estimate.log scripts/report_power_density.tcl
+
 # Spare groups, shared ties, revision ties and the edge SRAMs' write
 # registers of the final database. The spare report also writes the group
 # table that doc-spares turns into the datasheet's table.

@@ -17,6 +17,13 @@
 #     the die, with their places.
 # It stops with an error on a missing file, an unparsed line, an instance
 # that the database lacks, or a total that is not positive.
+#
+# With REPORT_MISSING=estimate, the power of a finished run is mapped onto
+# an earlier stage's database, such as a floorplan trial's placement: an
+# instance that the database lacks (a buffer or delay cell that a later
+# stage added) is left out and counted, the figures are marked as an
+# estimate, and the report fails if the left-out power exceeds a tenth of
+# the total.
 
 source flow/settings.tcl
 
@@ -53,6 +60,9 @@ set east_w   0.0
 set corner_w 0.0
 set total_w 0.0
 set count   0
+set estimate [expr {[info exists ::env(REPORT_MISSING)] && $::env(REPORT_MISSING) eq "estimate"}]
+set missing_w 0.0
+set missing   0
 
 # Power at a point, into its tile and into the parts of the band
 proc add_power {x y watts} {
@@ -92,6 +102,11 @@ while {[gets $stream line] >= 0} {
     set inst  [$block findInst $name]
     if {$inst eq "NULL"} {
         set inst [$block findInst [string map {\[ \\\[ \] \\\]} $name]]
+    }
+    if {$inst eq "NULL" && $estimate} {
+        set missing_w [expr {$missing_w + $watts}]
+        incr missing
+        continue
     }
     if {$inst eq "NULL"} {
         puts "report_power_density: FAIL, line $line_number: no instance $name in the database"
@@ -170,6 +185,14 @@ for {set row 0} {$row + 3 <= $rows} {incr row} {
 }
 
 puts [format "report_power_density: %s, %d instances, %.2f mW" $::env(REPORT_ODB) $count [expr {$total_w * 1e3}]]
+if {$estimate} {
+    puts [format "ESTIMATE: %d instances of the power file, %.3f mW, are not in this database and left out" \
+              $missing [expr {$missing_w * 1e3}]]
+    if {$missing_w > 0.1 * ($total_w + $missing_w)} {
+        puts "report_power_density: FAIL, over a tenth of the power has no instance in this database"
+        exit 1
+    }
+}
 puts [format "die %.1f x %.1f um, keep-out %.1f x %.1f um in the southwest corner" $die_w $die_h $keep_w $keep_h]
 puts [format "die mean                               %8.2f mW/mm2" [density $total_w [expr {$die_w * $die_h}]]]
 puts [format "within %.0f um of the keep-out            %8.2f mW/mm2 (%.3f mW over %.0f um2)" $reach \

@@ -261,6 +261,7 @@ signed off.
 | `make views-ocv`, `make check-timing-model` | the derated timing models from the views as built, and their check against the flat netlist at each corner |
 | `make own-checks` | the own checks alone, on a built layout |
 | `make report-power-density` | power density within 300 um of the keep-out and in the densest tile and window of the die, from the last sign-off run's instance power on the final database |
+| `make estimate-power-density POWER_DENSITY_STAGE=cts` | the same report as an estimate on an earlier stage's database, with the cells that later stages added left out and counted; it fails when they carry over a tenth of the power |
 | `make check-spares`, `make check-spares-fault` | the spare, tie, revision and edge-write reports of the final database, and their fail test on broken copies |
 | `make doc-spares SPARES_OUT=build/spares DOC_SPARES_RUN="run N"` | the datasheet's spare table (`doc/integration_spares.rst`) from the group table of the last `make check-spares` |
 | `make eco-metal ECO_START=<final.odb>` | the metal-only ECO of the change folder `ECO_CHANGE` (default `eco/rehearsal`) on a routed database, to a new database, GDS and views in `build/eco_metal/` |
