@@ -207,22 +207,33 @@ proc plan_region {unit args} {
 
 # The setup's slope pipeline draws the most power of any unit (run 068:
 # 18.7 of 157.5 mW, on 0.6 mm2), so it takes the rows directly north of the
-# keep-out, beside the chip's process and temperature monitor. The two
-# edge SRAMs face each other above it, across the rest of the setup: the
-# writer, the reader, and the capture registers, which take each read
-# straight from the DOUT pins. The memory test's registers for the edge
-# SRAMs share that channel.
+# keep-out, beside the chip's process and temperature monitor. Its slope
+# divider and the carry registers that run beside the divider's stages draw
+# 10.6 mW of it on half its area, so they take the lowest rows, and the
+# rest of the pipeline the rows above them. The two edge SRAMs face each
+# other above the pipeline, across the rest of the setup: the writer, the
+# reader, and the capture registers, which take each read straight from the
+# DOUT pins. The memory test's registers for the edge SRAMs share that
+# channel.
 set capture_cells {u_setup.u_slope.capture u_setup.u_slope.u_capture_gate}
-set capture_area  0.0
-foreach prefix $capture_cells {
-    set capture_area [expr {$capture_area + [unit_area $prefix*]}]
+set divider_cells {u_setup.u_slope.u_slope_divider u_setup.u_slope.carry}
+proc prefix_area {prefixes} {
+    set area 0.0
+    foreach prefix $prefixes {
+        set area [expr {$area + [unit_area $prefix*]}]
+    }
+    return $area
 }
-set slope_area    [with_spares [expr {[unit_area u_setup.u_slope.*] - $capture_area}] $edge_width]
+set capture_area  [prefix_area $capture_cells]
+set divider_area  [prefix_area $divider_cells]
+set divider_rows  [rows_for [expr {[with_spares $divider_area $edge_width] / $edge_width}]]
+set slope_area    [with_spares [expr {[unit_area u_setup.u_slope.*] - $capture_area - $divider_area}] $edge_width]
 set slope_height  [rows_for [expr {$slope_area / $edge_width}]]
 set setup_area    [with_spares [expr {[unit_area u_setup*] - [unit_area u_setup.u_slope.*] + $capture_area
                                       + [unit_area u_mbist_edge_link.*]}] $edge_width]
 set setup_channel [rows_for [expr {$setup_area / $edge_width + 2 * $macro_halo}]]
-set slope_south   [rows_above $notch_y]
+set divider_south [rows_above $notch_y]
+set slope_south   [expr {$divider_south + $divider_rows}]
 set slope_north   [expr {$slope_south + $slope_height}]
 set setup_south   [rows_above [expr {$slope_north + $macro_halo}]]
 set setup_north   [expr {$setup_south + $edge_height + $setup_channel}]
@@ -233,6 +244,8 @@ lassign [find_macros {u_setup.u_edge_sram*.u_macro}] edge_lower edge_upper
 place_sram $edge_lower $row_west $setup_south MX
 place_sram $edge_upper $row_west $setup_north R0
 set setup_east [expr {$row_west + $edge_width}]
+plan_region u_slope_divider $row_west $divider_south $setup_east $slope_south
+odb::dbStringProperty_create $block members:u_slope_divider $divider_cells
 plan_region u_slope $row_west $slope_south $setup_east $slope_north
 odb::dbStringProperty_create $block members:u_slope u_setup.u_slope
 plan_region u_setup $row_west [expr {$setup_south + $edge_height + $macro_halo}] \
@@ -374,8 +387,8 @@ foreach inst [$block getInsts] {
         error "floorplan: macro [$inst getName] has no place"
     }
 }
-puts [format "floorplan: %d lanes, lane channel %.1f um (%d rows), tier gap %.1f um, setup channel %.1f um, slope rows %.1f um" \
-    $lane_count $lane_channel $lane_rows $tier_gap $setup_channel $slope_height]
+puts [format "floorplan: %d lanes, lane channel %.1f um (%d rows), tier gap %.1f um, setup channel %.1f um, slope rows %.1f and %.1f um" \
+    $lane_count $lane_channel $lane_rows $tier_gap $setup_channel $divider_rows $slope_height]
 
 # The tier gap, across the lane columns, takes no spare group.
 set tier_gap_box [list [lindex $column_west 0] [expr {$south_upper + $cell_height}] \
@@ -390,6 +403,7 @@ puts $stream [format "%-26s %10d" "lane channel rows" $lane_rows]
 puts $stream [format "%-26s %10.2f" "lane channel um" $lane_channel]
 puts $stream [format "%-26s %10.2f" "tier gap um" $tier_gap]
 puts $stream [format "%-26s %10.2f" "setup channel um" $setup_channel]
+puts $stream [format "%-26s %10.2f" "slope divider rows um" $divider_rows]
 puts $stream [format "%-26s %10.2f" "slope rows um" $slope_height]
 puts $stream [format "%-26s %10.1f" "lane fill percent" [expr {100 * $lane_fill}]]
 puts $stream [format "%-26s %10.1f" "spare group um2" $spare_area]

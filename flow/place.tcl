@@ -115,7 +115,7 @@ puts "place: $tie_before tie cells shared as $tie_after"
 # lattice over the core that lie on free rows, near registers and apart from
 # the fenced groups. No group goes into the keep-out, a macro, a halo or the
 # tier gap, which hold no free rows or are left out by name.
-set spare_regions {gen_lane[0] gen_lane[1] gen_lane[2] gen_lane[3] u_setup u_slope u_merge u_apb u_regs u_mbist}
+set spare_regions {gen_lane[0] gen_lane[1] gen_lane[2] gen_lane[3] u_setup u_slope_divider u_slope u_merge u_apb u_regs u_mbist}
 set spare_block {40.0 11.34}
 proc region_boxes {unit} {
     set property [odb::dbStringProperty_find $::block "region:$unit"]

@@ -196,7 +196,7 @@ foreach property [odb::dbProperty_getProperties $block] {
 }
 set tier_gap [boxes_of [string_property tier_gap]]
 
-set required_regions {gen_lane[0] gen_lane[1] gen_lane[2] gen_lane[3] u_setup u_slope u_merge u_apb u_regs u_mbist corridor}
+set required_regions {gen_lane[0] gen_lane[1] gen_lane[2] gen_lane[3] u_setup u_slope_divider u_slope u_merge u_apb u_regs u_mbist corridor}
 set kinds {flop {clock gate} nand2 nor2 inv mux2 xor2 a21oi o21ai buf_4 {delay cell} diode}
 set kind_of_role {flop flop gate {clock gate} nand nand2 nor nor2 inv inv mux mux2 xor xor2
                   aoi a21oi oai o21ai buf buf_4 dly {delay cell} diode diode}
