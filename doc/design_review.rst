@@ -201,8 +201,8 @@ found are given in the table below.
        and the slack to ``edges_dropped[31]`` fell from 2.31 ns to 0.43 ns
        before repair.
      - medium
-     - The configuration and counters (``u_regs``) have no region and are
-       placed by their nets. Only the APB side is fenced.
+     - The configuration and counters (``u_regs``) take a region of their
+       own below the APB side (plan section 8.2).
      - Run 028, placed and routed timing (``runs/010_floorplan.rst``).
    * - F2
      - The keep-out, where the chip's monitor belongs at the hottest spot,
@@ -211,13 +211,19 @@ found are given in the table below.
        within 300 um of the keep-out, against 97 mW/mm2 at the bottom of the
        setup logic 292 um above it.
      - medium
-     - None in the floorplan. Lane 0's region was given the rows between
-       its SRAMs and the keep-out, and its filter then missed setup by
-       1.59 ns at placement (run 028), so lane 0 keeps its own channel. The
-       setup logic starts 267 um above the keep-out, past the lower edge
-       SRAM, which no order of the setup column can avoid. Section 8.2
-       states the distances for the chip's monitor.
-     - Runs 028 and 029 (``runs/010_floorplan.rst``).
+     - The setup's slope pipeline, the block's densest logic in power,
+       takes the rows directly north of the keep-out, its slope divider
+       and carry registers in the lowest of them, and the edge SRAMs face
+       each other above it across the rest of the setup. Lane 0 keeps its
+       own channel: given the rows between its SRAMs and the keep-out, its
+       filter missed setup by 1.59 ns at placement (run 028). On release
+       1.2.1's layout the 300 um north of the keep-out draws 42.4 mW/mm2
+       against a die mean of 25.5, but the densest 300 um window, 107.2
+       mW/mm2, lies 192 um north of it, so the finding stays open in the
+       README. Plan section 8.2 and the integration datasheet's section 4
+       state the figures.
+     - Run 028 (``runs/010_floorplan.rst``), runs 074 to 081
+       (``runs/020_keepout.rst``).
    * - F3
      - Lane cells crossed their regions' edges by up to 4.75 um, since the
        fences were lifted before legalization and region edges were off the

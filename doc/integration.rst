@@ -9,15 +9,15 @@ and its APB slave at 50 MHz on ``pclk``. The ports, streams, registers and
 resets are specified in the interface specification, and the function in the
 plan.
 
-The figures below come from the release layout of release 1.1. Run 051,
-``make signoff`` from a clean checkout of commit ``df8d88e``, built it with
-its derated timing models' check and every own check passing; its
-``record`` check alone failed, on one count that the RTL change of
-``1e03761`` had moved. Run 054, the release sign-off of run 051's build
-with the count renewed and the locked limits compared, ended in SIGNOFF
-PASS with nothing open. Release 1.0's figures are kept with its results in
-the run records. Every table of figures names the run that made it, so
-that a later layout replaces them row by row.
+The figures below come from the layout of release 1.2.1, which run 080,
+``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit
+``cda6349``, built with every sign-off check passing but ``record``, whose
+recorded figures run 081 then renewed; the locked limits were compared.
+Tables that name a run of release 1.1 keep its figures: the clock arrivals
+of section 5 and the flow's timing models without derates in section 9
+(runs 051 and 056), which were not measured again.
+Every table of figures names the run that made it, so that a later layout
+replaces them row by row.
 
 1. Views
 ========
@@ -54,7 +54,7 @@ View                      Contents                                            Co
 
 The models are written with ``scan_en`` and ``scan_mode`` held at 0, so the
 scan ports have no arcs, and with no driving cell on the inputs. They list
-``VDD`` and ``VSS`` as inputs without arcs. Their area of 5,198,358 um2 is not
+``VDD`` and ``VSS`` as inputs without arcs. Their area of 5,189,322 um2 is not
 the outline, which the LEF gives. The netlists keep the antenna diodes, whose
 pins the SPEF names: a timer that reads the SPEF with a netlist lacking them
 drops those nodes of the nets' parasitics, which on release 1.1's first
@@ -76,10 +76,10 @@ pins are on the north edge. The south edge carries supply taps only.
 Each rail has five taps on TopMetal2 where the chip's straps enter the
 block's core ring, three on the north edge and two on the south edge east of
 the keep-out. The last table of section 2 gives their places, widths and
-currents. The currents come from the sign-off static analysis of run 051,
-which feeds each rail at its five tap shapes at the peak power of 145.5 mW
+currents. The currents come from the sign-off static analysis of run 080,
+which feeds each rail at its five tap shapes at the peak power of 158.1 mW
 (fast corner, 1.32 V, dense band of the sustained bench run). The ten taps
-together carry 110.2 mA per rail, which is that power over the supply
+together carry 119.8 mA per rail, which is that power over the supply
 voltage. Static current scales with power, so the 1.25 times column is the
 same figure scaled. The figures of section 7 hold for chip straps that land
 on all ten taps.
@@ -89,16 +89,22 @@ on all ten taps.
 
 The keep-out is the southwest corner of the block, 609.6 x 508 um (a fifth
 of the width by a quarter of the height), reserved for the chip's process and
-temperature monitor. The block's power-dense logic does not lie against it:
-the lower edge SRAM stands to its north and empty rows to its east (plan
-section 8.2). With the sign-off's peak workload at the fast corner on the
-routed layout of release 1.2, the block draws 4.2 mW/mm2 within 300 um of
-the keep-out's north and east edges (2.5 north of it, 0.6 east of it),
-against a mean of 25.4 mW/mm2 over the die and 101.9 mW/mm2 in its densest
-300 x 300 um window, at the bottom of the setup logic from (500, 800) to
-(800, 1100) um, which starts about 270 um above the keep-out (run 073,
-``make report-power-density``). A monitor placed in the keep-out therefore
-reads one of the block's coolest places, not its hottest spot. It holds no rows, cells, pins,
+temperature monitor. The setup's slope pipeline, the block's densest logic
+in power, fills the rows north of it from 62.8 um above its edge, beyond
+the core ring, with its slope divider and carry registers in the lowest
+rows; empty rows lie to its east, with lane 0's lower SRAM 300 um away
+(plan section 8.2). With the sign-off's peak workload at the fast corner on
+the routed layout of release 1.2.1 (run 083 on run 080's layout, ``make
+report-power-density``), the block draws 27.7 mW/mm2 within 300 um of the
+keep-out's north and east edges: 42.4 mW/mm2 in the 300 um north of it,
+0.8 east of it and 43.3 off its northeast corner. The die's mean is
+25.5 mW/mm2. The block's hottest place is not against the keep-out: the
+densest 300 x 300 um window, 107.2 mW/mm2, spans (500, 700) to (800, 1,000)
+um, 192 um north of the keep-out's edge, above its northeast corner, and
+the densest 100 x 100 um tile, 141.5 mW/mm2, spans (700, 800) to (800, 900)
+um. A monitor placed in the keep-out therefore reads a place at 1.7 times
+the die's mean density, beside the block's densest logic, and at 192 um
+from its hottest window. The keep-out holds no rows, cells, pins,
 fill or metal on any layer, and the block's core is notched 60 um around it.
 The keep-out is open to the block's west and south edges.
 
@@ -212,17 +218,19 @@ A reset of one domain alone is seen at the ports as follows.
 The block has full scan with mux-D flops (``sg13g2_sdfrbpq_1``) in eight
 chains, stitched by the flow after placement. Chain ``n`` runs from
 ``scan_in[n]`` to ``scan_out[n]``, and no chain crosses a clock domain. The
-chains are listed below (build report ``scan_chains.rpt`` of run 051).
+chains are listed below (``scripts/check_floorplan.tcl`` on the final
+database of run 080).
 
 =======  ========  ===========
 Chain    Clock     Flops
 =======  ========  ===========
-0 to 6   ``clk``   1,585 each
-7        ``pclk``  51
+0 to 5   ``clk``   1,618 each
+6        ``clk``   1,617
+7        ``pclk``  59
 =======  ========  ===========
 
 Shift runs at 25 MHz on both clocks with ``scan_en`` and ``scan_mode`` at 1,
-so that a load of the longest chain takes 1,585 cycles (63.4 us). ``scan_in``
+so that a load of the longest chain takes 1,618 cycles (64.7 us). ``scan_in``
 and ``scan_out`` are gated by ``scan_en``, and ``scan_out`` is 0 while
 ``scan_en`` is 0. ``scan_en`` also opens every clock gate and holds the SRAM
 enables off. ``scan_mode`` passes ``rst_n`` and ``presetn`` straight to the
@@ -233,7 +241,7 @@ only modes signed off, and a capture cycle with ``scan_mode`` at 1 and
 7. Supply grid figures
 ======================
 
-The static IR drop of each rail is given below. Sign-off run 051 analysed it
+The static IR drop of each rail is given below. Sign-off run 080 analysed it
 at peak power, fed at the ten taps, and the 1.25 times figures scale it. The
 limit is 2% of 1.32 V per rail at 1.25 times peak power. The chip's own drop
 to the taps adds to these figures.
@@ -241,44 +249,44 @@ to the taps adds to these figures.
 ======  ================  ================  =============================  ========
 Rail    At peak           At 1.25 x peak    Worst place (um)               Run
 ======  ================  ================  =============================  ========
-VDD     3.36 mV (0.25%)   4.20 mV (0.32%)   722.2, 1,032.5 (a clock        051
-                                            buffer's pin)
-VSS     4.26 mV (0.32%)   5.33 mV (0.40%)   847.9, 711.0 (a clock          051
-                                            buffer's pin)
+VDD     3.77 mV (0.29%)   4.71 mV (0.36%)   2,081.0, 744.2 (a clock        080
+                                            delay buffer's pin)
+VSS     4.71 mV (0.36%)   5.89 mV (0.45%)   329.0, 725.4 (a clock          080
+                                            tree load's pin)
 ======  ================  ================  =============================  ========
 
 The worst DC current density of each layer and via type at 1.25 times peak
 power is given below as a share of the technology LEF's limit. The limit is
 70%. ``scripts/check_current_density.py`` read the current files of the
-sign-off step of run 051 on its final database, as an own check of that run.
+sign-off step of run 080 on its final database, as an own check of that run.
 It adds the currents across each stretch of
 metal and shares each via array's current evenly over its cuts.
 
 ==========================  =======  ======================  =======  ======================
 Layer or via                VDD      Place (um)              VSS      Place (um)
 ==========================  =======  ======================  =======  ======================
-Metal1 (rails, 0.44 um)     23.0%    1,947.6, 744.7          27.0%    2,052.8, 740.9
-Via1 to Via4 (4 cuts)       4.6%     2,047.7, 1,016.8        5.0%     1,929.9, 740.9
-Metal4 (SRAM pins)          4.8%     1,285.8, 157.6          3.6%     1,577.9, 1,871.6
-Metal5 (3 um straps)        6.7%     1,286.1, 161.4          5.6%     2,325.8, 55.4
-TopVia1                     1.6%     1,493.3, 61.4           1.7%     1,526.7, 1,871.5
-TopMetal1                   3.3%     787.7, 1,916.8          5.5%     1,459.6, 2,023.9
-TopVia2                     1.6%     787.7, 2,011.5          3.7%     1,156.4, 3.4
-TopMetal2                   6.1%     639.7, 2,011.5          5.2%     608.3, 1,994.5
-TopMetal2, keep-out north   0.3%     587.5, 522.5            0.2%     574.5, 550.5
-TopMetal1, keep-out east    0.3%     624.1, 319.4            0.5%     652.1, 288.5
-TopVia2, keep-out east      0.1%     623.4, 521.8            0.1%     651.4, 85.1
+Metal1 (rails, 0.44 um)     31.7%    1,289.2, 1,009.3        22.4%    1,273.1, 740.9
+Via1 to Via4 (4 cuts)       5.7%     2,047.7, 744.7          4.8%     1,980.3, 740.9
+Metal4 (SRAM pins)          5.5%     1,285.8, 157.6          3.8%     1,577.9, 1,871.6
+Metal5 (3 um straps)        7.7%     1,286.1, 161.4          6.2%     2,325.8, 55.4
+TopVia1                     1.9%     1,493.3, 61.4           1.7%     1,526.7, 1,871.5
+TopMetal1                   3.6%     1,795.7, 2,009.5        5.9%     1,459.6, 2,023.9
+TopVia2                     1.6%     787.7, 2,011.5          4.2%     1,156.4, 3.4
+TopMetal2                   6.3%     1,345.5, 18.4           5.6%     1,616.3, 1,994.5
+TopMetal2, keep-out north   0.1%     587.5, 522.5            0.3%     574.5, 550.5
+TopMetal1, keep-out east    0.4%     624.1, 319.4            0.7%     652.1, 288.5
+TopVia2, keep-out east      0.1%     623.4, 18.2             0.2%     651.4, 85.1
 ==========================  =======  ======================  =======  ======================
 
 The keep-out rows are the loads of the same script read at the 23 um ring
-segments along the keep-out, which carry 0.8 to 1.6 mA at 1.25 times peak
+segments along the keep-out, which carry 0.5 to 2.3 mA at 1.25 times peak
 power.
 
-The memory test draws 139.3 mW at the fast corner over the window of its
-bench run (``make test-power`` on run 051's layout, run 055), less than the peak
-workload. Fed at the same taps, its drop is 3.38 mV on VDD and 4.39 mV on
-VSS (0.26% and 0.33%), and its worst current density at 1.25 times that
-power is 23.8% on VDD and 26.3% on VSS, both on Metal1 rails.
+The memory test draws 150.8 mW at the fast corner over the window of its
+bench run (``make test-power`` on release 1.2.1's layout, run 083), less
+than the peak workload. Fed at the same taps, its drop is 3.55 mV on VDD and
+4.36 mV on VSS (0.27% and 0.33%), and its worst current density at 1.25
+times that power is 32.5% on VDD and 22.1% on VSS, both on Metal1 rails.
 
 8. What the block leaves to the chip
 ====================================
@@ -349,8 +357,9 @@ them. ``MODEL_PLAIN=1`` checks the flow's models instead.
 
 The largest differences, model minus netlist, are given below in ns, on
 the views of the release layout: for the derated models from ``make
-signoff`` itself (run 051), and for the flow's models from ``make
-check-timing-model MODEL_PLAIN=1`` on the same views after it (run 056).
+signoff`` itself (run 080, release 1.2.1), and for the flow's models from
+``make check-timing-model MODEL_PLAIN=1`` on release 1.1's views after its
+release run (run 056 on run 051's views).
 
 =============  =======  ===========  ==========  =======  ======  =======
 Models         Corner   Input setup  Input hold  Outputs  Resets  Verdict
@@ -386,7 +395,7 @@ line or a session that crashes fails the check as well.
 10. Limits of the views
 =======================
 
-The views of run 051 have the limits below, none of which sign-off judges.
+The views have the limits below, none of which sign-off judges.
 
 - The flow's timing models carry no OCV; the derated models of
   ``make views-ocv`` carry it as margins on the input constraints, one per
@@ -397,17 +406,16 @@ The views of run 051 have the limits below, none of which sign-off judges.
   from two registers through logic would get the longer path's delay as its
   earliest too. Run 050 found ``edge_ready`` so, 0.25 to 0.77 ns
   optimistic in hold; it comes straight from a register again since
-  ``1e03761``, and on run 051 every timed output agrees within 1 ps
+  ``1e03761``, and on run 080 every timed output agrees within 1 ps
   (section 9). A change that puts logic from two registers in front of an
   output brings the difference back, and the check fails on it.
 
 11. Memory test (release 1.1)
 =============================
 
-Release 1.1 tests its ten SRAMs at speed over APB, with no port beyond
-those of release 1.0. Its layout is signed off (run 054), and sections 1 to
-10 give its figures. The registers and every outcome are
-specified in section 8 of the interface specification.
+From release 1.1 on, the block tests its ten SRAMs at speed over APB,
+with no port beyond those of release 1.0. The registers and every outcome
+are specified in section 8 of the interface specification.
 
 A test is run in the steps below.
 
@@ -447,7 +455,8 @@ The chip team sends the items below for a fix.
   kind and the nets on its pins, and for each existing pin that moves its
   new net. Spares are named ``spare_<GGG>_<role>`` (plan section 12.1).
 - The metal revision, a value from 1 to 0xFE that ``METAL_REV`` (0x058)
-  will then read. Release 1.2 reads 0, and 0xFF is used by no release.
+  will then read. Releases 1.2 and 1.2.1 read 0, and 0xFF is used by no
+  release.
 
 The block returns the items below.
 
@@ -465,15 +474,16 @@ and the pins and the outline stay as they are, so the abstract of the
 release still serves. The chip's metal fill over the block must be redone
 on the changed layers.
 
-The netlists of release 1.2 hold the spare cells, with their inputs on the
+The netlists of release 1.2.1 hold the spare cells, with their inputs on the
 tie cells of their group and their outputs open. The spare flops are on the
 scan chains of section 6, in the chain of their clock. The table below
 lists every spare group with its region, its place in um from the die's
-southwest corner and its cells. It is generated from release 1.2's final
-database (run 068) by ``make doc-spares`` (``scripts/spare_table.py``,
+southwest corner and its cells. It is generated from release 1.2.1's final
+database (run 080) by ``make doc-spares`` (``scripts/spare_table.py``,
 from the group table of ``make check-spares``) and is not edited by hand.
-The 122 groups are 15 in each lane region, 25 in the setup, 12 in the
-merger, 4 each in the APB and core register regions, 5 in the memory test
-controller and 12 in the corridors.
+The 119 groups are 15 in each lane region, 10 in each of the slope
+pipeline's two regions, 5 in the setup channel, 12 in the merger, 4 each in
+the APB and core register regions, 5 in the memory test controller and 9 in
+the corridors.
 
 .. include:: integration_spares.rst

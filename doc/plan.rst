@@ -458,8 +458,10 @@ cells, pins or metal. The core sits 45 um inside the die for the ring and is
 notched 60 um around the keep-out.
 
 The floorplan follows the data flow from west to east. Edges enter on the
-west edge into the setup, whose two edge SRAMs face each other across the
-setup logic in a column above the keep-out. The setup broadcasts to four
+west edge into the setup, in a column above the keep-out. The setup's slope
+pipeline, the block's densest logic in power, fills the rows directly north
+of the keep-out, and the two edge SRAMs face each other above it across the
+rest of the setup. The setup broadcasts to four
 lanes in two columns of two, lanes 0 and 1 in the south tier and lanes 2 and
 3 above them. Each lane's logic lies between its own two cell SRAMs, the
 lower one MX with its pins facing up and the upper one R0 with its pins
@@ -500,42 +502,68 @@ The rest of the growth from the netlist to the routed design (15% in all,
 1,217,000 to 1,402,758 um2 in run 025) lies in the corridors. Region edges
 keep the 12 um halo of the SRAMs and are drawn in to the sites and rows. The
 lane and setup regions are exactly as wide as their SRAMs. The regions are
-given in the table below, in um from the die's southwest corner.
+given in the table below, in um from the die's southwest corner, with the
+cell area that each holds on the synthesized netlist of release 1.2.1.
 
-=============  =============  =====================  =====================  ==========
-Region         Cells (um2)    x (um)                 y (um)                 Area (um2)
-=============  =============  =====================  =====================  ==========
-Setup          333,260        45.12 to 829.44        774.90 to 1,527.12     589,981
-Lane 0         184,230        909.60 to 1,595.04     279.72 to 756.00       326,461
-Lane 1         183,990        1,675.20 to 2,360.64   279.72 to 756.00       326,461
-Lane 2         184,140        909.60 to 1,595.04     1,270.08 to 1,746.36   326,461
-Lane 3         184,040        1,675.20 to 2,360.64   1,270.08 to 1,746.36   326,461
-Merger         119,282        2,440.80 to 3,002.88   827.82 to 1,202.04     210,342
-APB side       1,570          2,440.80 to 3,002.88   1,965.60 to 1,984.50   10,623
-Core reset     181            1,615.20 to 1,655.04   994.14 to 1,031.94     1,506
-=============  =============  =====================  =====================  ==========
+=========================  ===========  =====================  =====================  ==========
+Region                     Cells (um2)  x (um)                 y (um)                 Area (um2)
+=========================  ===========  =====================  =====================  ==========
+Slope divider and carry    151,401      45.12 to 829.44        570.78 to 926.10       278,685
+Slope pipeline, the rest   134,567      45.12 to 829.44        926.10 to 1,239.84     246,073
+Setup channel              49,896       45.12 to 829.44        1,459.08 to 1,576.26   91,907
+Lane 0                     184,581      909.60 to 1,595.04     279.72 to 756.00       326,461
+Lane 1                     184,488      1,675.20 to 2,360.64   279.72 to 756.00       326,461
+Lane 2                     184,608      909.60 to 1,595.04     1,270.08 to 1,746.36   326,461
+Lane 3                     184,612      1,675.20 to 2,360.64   1,270.08 to 1,746.36   326,461
+Merger                     119,404      2,440.80 to 3,002.88   820.26 to 1,209.60     218,840
+Core registers             24,534       2,440.80 to 3,002.88   1,878.66 to 1,961.82   46,743
+APB side                   5,550        2,440.80 to 3,002.88   1,961.82 to 1,984.50   12,748
+Memory test controller     21,009       1,607.52 to 1,663.20   1,035.72 to 1,753.92   39,989
+Core reset                 181          1,615.20 to 1,655.04   994.14 to 1,031.94     1,506
+=========================  ===========  =====================  =====================  ==========
+
+Each lane's memory test link has a region of about 3,060 um2 for its 1,657
+um2 of cells in the outer corridor beside the middle of its lane channel.
+The setup channel holds the writer, the reader, the capture registers of
+the two edge SRAMs with their clock gates, and the memory test's registers
+for the edge SRAMs. The slope pipeline's regions hold the rest of
+``u_setup.u_slope``: the slope divider and the carry registers that run
+beside the dividers' stages in the lowest rows, which draw 10.8 of the
+pipeline's 18.7 mW (run 080), and the step divider, the products and the
+broadcast register above them.
 
 The SRAMs of a lane are 505.99 um apart, the tiers 44.8 um, and the edge
-SRAMs 780.12 um, with 80 um corridors between the setup column, the two lane
-columns and the east column. An edge SRAM write net therefore runs about
-800 um straight across the setup.
+SRAMs 145.08 um, with 80 um corridors between the setup column, the two
+lane columns and the east column. The write registers that both edge
+SRAMs share lie in the channel between them, at most 460 um from the far
+SRAM's pins (``scripts/report_edge_writes.tcl``, run 080). The edge SRAMs stand
+between the slope pipeline and the setup channel, so the capture registers'
+outputs run around the lower edge SRAM to the pipeline, in one cycle.
 
 Two parts are placed apart from their unit. The core reset synchronizer
 drives every core register and sits where the corridor between the lane
 columns crosses the gap between the tiers, so that its tree starts among its
 loads. The configuration and the counters of the APB slave (``u_regs``) run
-on the core clock and serve the setup, the lanes and the merger, so they
-have no region and are placed by their nets. The regions take 2.12 mm2 of the
-3.97 mm2 of core that the keep-out and the SRAMs leave, and the corridors and
-the rest hold the port, clock-tree and repair cells.
+on the core clock and take the region below the APB side. The regions take
+2.25 mm2 of the 3.68 mm2 of rows that the keep-out, the SRAMs and their
+halos leave, and the corridors and the rest hold the port, clock-tree and
+repair cells.
 
-The keep-out has the lower edge SRAM to its north and lane 0's lower SRAM
-300 um to its east, with empty rows between. The setup logic, which is the
-densest in power, starts 267 um above it, past the lower edge SRAM, and no
-order of the setup column can bring it closer while its SRAMs face each
-other. Giving lane 0 the rows between its SRAMs and the keep-out stretched
-its logic over 240 um more and left its filter 1.59 ns short at placement
-(run 028), so lane 0 keeps its own channel.
+The keep-out has the slope divider's rows to its north, from 62.8 um above
+its edge beyond the core ring, and lane 0's lower SRAM 300 um to its east,
+with empty rows between. On the routed layout of release 1.2.1, with the
+sign-off's peak workload at the fast corner (run 083 on run 080's layout,
+``make report-power-density``), the 300 um north of the keep-out draws
+42.4 mW/mm2 and the 300 um square off its northeast corner 43.3 mW/mm2,
+against a die mean of 25.5 mW/mm2; the 300 um east of it draws 0.8 mW/mm2.
+The densest 300 x 300 um window, 107.2 mW/mm2 from (500, 700) to (800,
+1,000) um, lies 192 um north of the keep-out, in the upper part of the
+divider's rows: of its 9.7 mW the carry registers draw 3.6 mW and the clock
+tree's buffers 4.4 mW. The placer puts most of the carry registers there,
+toward the rest of the pipeline above them, and the rows below 700 um, which
+hold part of the slope divider, draw 24.5 mW/mm2 over the setup
+column's width. So the keep-out lies beside the block's densest logic but
+not at its hottest window.
 
 Each unit is fenced to its region for global placement and legalization.
 The fences are then lifted, because port, scan, clock-tree and repair cells
@@ -552,21 +580,22 @@ Every link between units is registered at both ends and has one core cycle
 of wire, with no multicycle path. The table below gives each link's longest
 distance from its launching to its capturing register and its worst setup
 slack at the slow corner, measured by ``scripts/report_links.tcl`` on the
-routed database of run 029 with its extraction.
+routed database of release 1.2.1 with its extraction (run 083 on run
+080's layout).
 
 =================================  ==============  ==============
 Link                               Longest (um)    Slack (ns)
 =================================  ==============  ==============
-Broadcast, setup to lanes          2,234           4.596
-Credits, lanes to setup            1,398           4.990
-Spans, lanes to merger             1,650           3.860
-Span credits, merger to lanes      1,309           5.710
-Band start, setup to merger        2,283           4.093
-Band done, merger to setup         2,463           1.284
+Broadcast, setup to lanes          2,166           4.429
+Credits, lanes to setup            2,088           5.873
+Spans, lanes to merger             1,698           5.091
+Span credits, merger to lanes      1,420           6.208
+Band start, setup to merger        2,535           4.202
+Band done, merger to setup         2,600           1.373
 =================================  ==============  ==============
 
 The broadcast runs further than the 1.8 mm of the first estimate, because
-the setup column lies west of both lane columns, and still keeps 4.6 ns.
+the setup column lies west of both lane columns, and still keeps 4.4 ns.
 ``band_done`` crosses the die from the merger to the setup and has the
 least slack of the links. At global route, on placement estimates, the SRAM
 read paths kept 0.87 ns or more (run 027) and the edge SRAM inputs 6.08 ns of
@@ -1012,5 +1041,6 @@ reset and one as a register with reset, a change beside an SRAM input, and
 a net of a few hundred um onto a spare input. Its sign-off must pass
 ``slack`` in both modes at every corner, ``electrical``, ``antenna``,
 ``equiv``, ``rtl``, ``gatesim`` and ``frozen`` with no cell added or moved.
-The rehearsal is recorded with the runs. It is not released, and the
-repository keeps the sources of release 1.2.
+The rehearsal is recorded with the runs. It is not released; it runs at
+commit ``b8be43c`` on release 1.2's build, and its RTL patch applies to the
+sources of release 1.2.1 as well.

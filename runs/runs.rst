@@ -87,6 +87,15 @@ Run   Commit     Stage reached   WNS (ns)   TNS (ns)   Hold    Overflow  DRC    
 071   2d59428    sign-off        +0.377     0.0        +0.079  n/a       0      1,444,324     ``019_release12_signoff.rst``
 072   cd40151    extra DRC       n/a        n/a        n/a     n/a       n/a    n/a           ``019_release12_signoff.rst``
 073   5df8d1f    power density   n/a        n/a        n/a     n/a       n/a    n/a           ``019_release12_signoff.rst``
+074   5d93e6a    clock tree      -0.051     n/a        n/a     n/a       n/a    n/a           ``020_keepout.rst``
+075   d0fc915    global route    +0.012     n/a        n/a     0         n/a    n/a           ``020_keepout.rst``
+076   d0fc915    placement       -8.422     n/a        n/a     n/a       n/a    n/a           ``020_keepout.rst``
+077   cda6349    global route    -0.064     n/a        n/a     0         n/a    n/a           ``020_keepout.rst``
+078   d0fc915    global route    n/a        n/a        n/a     n/a       n/a    n/a           ``020_keepout.rst``
+079   cda6349    detailed route  -0.046     n/a        n/a     0         n/a    n/a           ``020_keepout.rst``
+080   cda6349    sign-off        +0.180     0.0        +0.080  0         0      1,435,766     ``020_keepout.rst``
+081   cda6349    record          n/a        n/a        n/a     n/a       n/a    n/a           ``020_keepout.rst``
+083   61b788a    reports         n/a        n/a        n/a     n/a       n/a    n/a           ``020_keepout.rst``
 ====  =========  ==============  =========  =========  ======  ========  =====  ============  ======================================
 
 Runs 005 to 011 were made at 3,030 x 2,020 um, and runs 012 on at the
@@ -221,4 +230,23 @@ Run       Note
 072       ``make extra-drc-tables`` and ``make extra-drc-maximal`` on run
           068's GDS.
 073       ``make report-power-density`` on run 068's layout and power.
+074       ``make place`` to ``make cts`` of main's RTL on release 1.2's
+          floorplan; WNS is the clock tree's.
+075 to    Trials of the keep-out's floorplan, each from the working tree
+077       before the commit named, which holds its floorplan (run 076's
+          was not committed); WNS is the last stage's.
+078       ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout;
+          stopped at global route when run 077 replaced its floorplan.
+079       ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout;
+          ended in detailed route by the machine's restart. WNS is that of
+          global route after repair.
+080       ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout;
+          SIGNOFF FAIL on ``record`` alone, every other check and own check
+          passed. Release 1.2.1's layout.
+081       ``signoff run --only
+          bench,size,placement,parasitics,slack,power,routing,exceptions
+          --record`` on run 080's build, with the lock compared; its
+          figures are commit ``61b788a``.
+083       ``make report-power-density``, ``scripts/report_links.tcl`` and
+          ``make test-power`` on run 080's layout.
 ========  =====================================================================

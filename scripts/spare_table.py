@@ -10,8 +10,8 @@ import re
 import sys
 
 COLUMNS = ["group", "region", "x_um", "y_um", "cells", "missing", "other_master", "in_use"]
-REGIONS = ["gen_lane[0]", "gen_lane[1]", "gen_lane[2]", "gen_lane[3]", "u_setup", "u_merge",
-           "u_apb", "u_regs", "u_mbist", "corridor"]
+REGIONS = ["gen_lane[0]", "gen_lane[1]", "gen_lane[2]", "gen_lane[3]", "u_slope_divider", "u_slope",
+           "u_setup", "u_merge", "u_apb", "u_regs", "u_mbist", "corridor"]
 
 
 class TableError(Exception):

@@ -4,8 +4,10 @@ Metal-only ECO rehearsal
 
 The rehearsal runs the metal-only ECO stage once on release 1.2's routed
 database. It sets the metal revision to 0xFF and adds a guard to both edge
-stores, using spare cells only. It is recorded and not released, and main
-keeps release 1.2's sources.
+stores, using spare cells only. It is recorded and not released. It runs at
+commit ``b8be43c``, on the build of release 1.2 that ``make signoff`` makes
+there; neither the flow nor CI runs it. Its RTL patch still applies to the
+sources of release 1.2.1, but the stage has not run on that layout.
 
 1. Change
 ===============================================================================

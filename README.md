@@ -13,62 +13,80 @@ fault found after tapeout can be fixed with new metal masks on the same
 base layers (plan section 12, interface section 9, integration datasheet
 section 12).
 
-![Routed layout of release 1.2](doc/layout.png)
+Release 1.2.1 mends the APB side's view of the core reset after an APB
+reset and moves the setup's slope pipeline, the block's densest logic in
+power, against the keep-out for the chip's temperature monitor.
 
-Release 1.2 is the layout that one `make signoff SIGNOFF_FLAGS=--release`
-built from a clean checkout of commit `b8be43c` with an empty `build/`, with
-no stage taken from an earlier build (run 068,
-`runs/019_release12_signoff.rst`). The checkout lay beside the project's
-own, so that `signoff` compared the locked limits. The flow ran
-uninterrupted in 1 hour 40 minutes, and nothing else ran beside its
-sign-off step or its own checks. The sign-off step ended in
-**SIGNOFF PASS** with 31 checks passed and nothing open
-(`runs/068_signoff.txt`), and the derated timing models' check and every
-own check passed. Its final DEF is byte for byte that of runs 063 to 065,
-built from `2a28fdf`: the commits from `2a28fdf` to `b8be43c` change the
-ECO stage's free test, which the flow does not run, the recorded figures
-of `runs/signoff.csv`, and run records. Every figure below comes from run
-068's layout, by the run named in its row. The commits after `b8be43c`
-change run records, documents, two reports that no flow stage reads (`make
-eco-metal-nets`, `make report-power-density`), and the APB side's mend
-below, which is not laid out.
+![Routed layout of release 1.2.1](doc/layout.png)
 
-Release 1.2's layout has a fault of the APB side that main mends in RTL
-(`6b6c4a3`) but has not laid out. The synchronizers that bring the core
-reset level and the handshake's acknowledge into `pclk` were reset by
-`presetn`, so for two `pclk` edges after every APB reset the slave took the
-core for running whatever `rst_n` was: `STATUS` bit 0 read 0 while `rst_n`
-was low, and a `CONFIG` write taken then could complete with `apb_pslverr`
-and still take effect once the core left its reset. On main the two
-synchronizers have no reset and follow the core through an APB reset (plan
-section 5), and the bench's `apb_reset` run releases `presetn` first with
-`rst_n` released at each quarter `pclk` period up to eight periods later;
-that case fails on release 1.2's RTL and passes on main's. A new layout of
-main's RTL, with power-dense logic moved against the keep-out, and its
-sign-off are open.
+Release 1.2.1's layout is the one that `make signoff
+SIGNOFF_FLAGS=--release` built from a clean checkout of commit `cda6349`
+with an empty `build/` and no stage taken from an earlier build (run 080,
+`runs/020_keepout.rst`). The checkout lay beside the project's own, so
+that `signoff` compared the locked limits. The flow ran uninterrupted in 2
+hours 29 minutes; the sign-off step passed 30 checks and failed `record`
+alone, because the wire is 3.3% longer and 40 fewer endpoints are excepted
+than the figures recorded from release 1.2 (`runs/080_signoff.txt`). The
+derated timing models' check and every own check passed. Run 081 wrote run
+080's figures to `runs/signoff.csv` (commit `61b788a`). The release run,
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of `61b788a`,
+is open. Every figure below comes from run 080's layout, by the run named
+in its row. The commits after `cda6349` change the recorded figures, run
+records and documents, and regenerate the datasheet's pin and spare tables
+and the layout picture from run 080.
+
+Release 1.2.1 differs from release 1.2 in two places.
+
+- The synchronizers that bring the core reset level and the handshake's
+  acknowledge into `pclk` have no reset and follow the core through an
+  APB reset (plan section 5). In release 1.2 they were reset by `presetn`,
+  so for two `pclk` edges after every APB reset the slave took the core
+  for running whatever `rst_n` was: `STATUS` bit 0 read 0 while `rst_n`
+  was low, and a `CONFIG` write taken then could complete with
+  `apb_pslverr` and still take effect once the core left its reset. The
+  bench's `apb_reset` run releases `presetn` first, with `rst_n` released
+  at each quarter `pclk` period up to eight periods later, and checks
+  `STATUS`, the error response and that a failed `CONFIG` write leaves
+  `CONFIG` at 0; that case fails on release 1.2's RTL.
+- The slope pipeline takes the rows directly north of the keep-out, its
+  slope divider and carry registers in the lowest of them, and the edge
+  SRAMs face each other above it across the rest of the setup (plan
+  section 8.2). With the sign-off's peak workload at the fast corner, the
+  300 um north of the keep-out draws 42.4 mW/mm2 (2.5 in release 1.2)
+  against a die mean of 25.5 mW/mm2, but the densest 300 x 300 um window,
+  107.2 mW/mm2, lies 192 um north of the keep-out, so the monitor still
+  does not sit at the block's hottest spot (open, below).
+
+`ID` still reads 0x4D52_0102 and `METAL_REV` 0, as in release 1.2, so
+software cannot tell the two releases apart: release 1.2.1 changes no
+register field.
 
 Release 1.2 is rebuilt from `b8be43c`, and its ECO rehearsal
-(`eco/rehearsal/`, `make eco-metal`) runs at that commit on that build;
-`make signoff` on main builds the mended RTL. Release 1.1 stays buildable
+(`eco/rehearsal/`, `make eco-metal`) runs at that commit on that build; its
+text and results table are kept in `runs/release_1.2.rst`. The
+rehearsal's RTL patch applies to release 1.2.1's sources as well, but the
+stage has not run on release 1.2.1's layout. Release 1.1 stays buildable
 at its commit `df8d88e`, and release 1.0 at `6f74fee`; their text and
 results tables are kept in `runs/release_1.1.rst` and
 `runs/release_1.0.rst`.
 
 ## Spare cells and metal-only fixes
 
-Release 1.2 places 122 groups of 32 spare cells on a grid of about 150 um,
-each inside its region's fence: 15 in each lane region, 25 in the setup,
-12 in the merger, 4 each in the APB and core register regions, 5 in the
-memory test controller and 12 in the corridors between them. A group holds
+Release 1.2.1 places 119 groups of 32 spare cells on a grid of about 150
+um, each inside its region's fence: 15 in each lane region, 10 in each of
+the slope pipeline's two regions, 5 in the setup channel, 12 in the
+merger, 4 each in the APB and core register regions, 5 in the memory test
+controller and 9 in the corridors between them. A group holds
 two scan flops with reset, a clock gate, NAND, NOR, inverters,
 multiplexers, XOR, AOI and OAI gates, buffers, three delay cells and a
 diode; its inputs sit on the group's own ties, and its flops are on the
 ungated register tree and in their region's scan chain. The table of
 groups with their places is in the integration datasheet, section 12,
-generated from run 068's database. Tie cells are now shared, at most 8
-pins within 50 um, which took 12,081 ties down to 1,705.
+generated from run 080's database. Tie cells are shared, at most 8 pins
+within 50 um, which takes 12,085 ties down to 1,723.
 
-`ID` reads 0x4D52_0102 and `METAL_REV` (0x058) reads 0 in release 1.2.
+`ID` reads 0x4D52_0102 and `METAL_REV` (0x058) reads 0 in releases 1.2
+and 1.2.1.
 Each bit of `METAL_REV` comes from a kept pair of tie cells beside
 `apb_prdata`, so a metal fix moves the bit from one tie to the other.
 
@@ -83,7 +101,7 @@ fill, runs no legalizer, resizes nothing and inserts no cell.
 `[frozen]` section holds the base layers, pins and outline to the start
 database.
 
-The rehearsal (`eco/rehearsal/`) sets `METAL_REV` to 0xFF and guards each
+The rehearsal (`eco/rehearsal/`), at `b8be43c` on release 1.2's database, sets `METAL_REV` to 0xFF and guards each
 edge store's functional memory enable while its memory test enable is high
 and in the cycle after, with a refusal flag read as a failed memory test.
 The rehearsal ran on run 068's database in 14 minutes (run 069): it mapped
@@ -102,92 +120,96 @@ plusarg renames, and `record`, which has no row for the rehearsal
 
 ## Results
 
-The table gives each target of the specification against release 1.2,
-with the run that measured it. "Sign-off, 068" is the `signoff` run of run
-068; own checks are named by their script.
+The table gives each target of the specification against release 1.2.1,
+with the run that measured it. "Sign-off, 080" is the `signoff` run of run
+080; own checks are named by their script and ran in run 080's `make
+signoff`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, `func`, slow corner | 0 ns or better | +0.377 ns | sign-off, 068 |
-| Hold, `func` and `shift` | 0 ns or better | +0.079 ns at the fast corner, +0.143 ns typical, +0.219 ns slow | sign-off, 068 |
-| Slew, capacitance, fanout | Liberty limits, fanout 8 | no miss | sign-off, 068 |
-| Clock pin slew | 150 ps at the typical corner | 65.8 ps worst | sign-off, 068 |
-| Port registers' clock skew | within 0.5 ns of their mean | 0.235 ns slow, 0.124 ns typical, 0.089 ns fast | sign-off, 068 |
-| Router violations, antennas | none | 0 violations, 0 antenna nets | sign-off, 068 |
-| DRC, LVS | clean | 0 markers in 590 rules, LVS pass | sign-off, 068 |
-| DRC, the kit's extra rules | clean | all 37 tables and the deck of extra rules ended; markers only inside the SRAMs (open): 2,048 `metal1_pin_Offgrid` on the single-port SRAMs' pin rows (the kit's layout) and 19 `M2.c1` in the two-port SRAMs' row decoder, from the deck's deep mode | `make extra-drc`, 072 (`runs/072_extra_drc.txt`) |
-| Static IR drop at peak power | 1.6% per rail (2% at 1.25 x peak) | 3.64 mV on VDD, 4.63 mV on VSS (0.28%, 0.35%); 0.34% and 0.44% at 1.25 x peak, scaled from the static run | sign-off, 068 |
-| Current density at 1.25 x peak | under 70% of the LEF limit | worst 23.2% (VDD) and 19.9% (VSS), Metal1 rails; straps and vias 7.3% or less; keep-out ring segments 0.5% or less | `scripts/check_current_density.py`, 068 |
-| Power, dense band, fast corner | none set | 157.5 mW (window of the sustained run) | sign-off, 068 |
-| Memory test length | stated exactly | 10,240 operation cycles, `BIST_EN` high 10,242 cycles at every macro, `DONE` 10,250 cycles after the start is judged (86.3 us at 118.8 MHz), then 512 cycles of clearing | bench `test=mbist_faults`, sign-off 068 |
-| Memory test faults | each flags exactly its own SRAM with the model's first failing address | stuck-at 0 and 1, rising and falling transition, address decoder, three kinds of coupling between neighbouring bits; every SRAM flagged as the model gives, a fault-free test flags none | bench `test=mbist_faults` on RTL and, in `gatesim`, on the synthesized and placed netlists, sign-off 068 |
-| Memory test power, fast corner | measured; drop and density at 1.25 x if above the peak workload | 151.0 mW over the test's window of the bench run, below the peak workload; drop 0.31% on VDD and 0.36% on VSS, current density 22.5% at most at 1.25 times that power | `make test-power`, 070 on 068's layout |
-| Rate, record-dense band | at least 834 px per 1,000 cycles | 1,013 | bench `test=sustained`, 068 |
-| Rate, span-dense band | at least 834 px per 1,000 cycles | 947 | bench `test=sustained`, 068 |
-| Lane activity in the power window | 41% accumulating, 20% sweeping (plan 4.7) | 54.8 to 56.5%, 25.3% | `tb/check_lane_busy.sh`, 068 |
-| `ID` and `METAL_REV` after reset | 0x4D52_0102 and 0 | read exactly, on RTL and on the synthesized and placed netlists | bench, sign-off 068 |
-| Cells | about 33,000 estimated, 66,000 at most | 63,093 synthesized (11,146 registers); 81,455 in the final layout without fill, 3,904 of them in the spare groups | sign-off and final area report, 068 |
-| Utilization, routed | 53% | 53.9% (1,444,324 um2 of cells, 1,505,406 um2 of SRAM) | `scripts/check_floorplan.tcl`, 068 |
-| Spare cells | groups on a grid of about 150 um in every standard-cell region, inside its fence; reach about 100 um | 122 groups of 32 cells in 10 regions, 54,454 um2 (3.77% of the cell area), all free; largest distance from a register to the nearest free spare of a kind 110.7 to 121.2 um straight, 148.8 to 167.2 um Manhattan | `scripts/report_spares.tcl`, 068 |
-| Tie cells | shared, at most 8 pins within 50 um; spare and revision ties not shared | 11,305 tie-high and 776 tie-low before sharing; 1,562 and 143 after, at most 8 pins, farthest pin 47.57 um; 854 spare and 16 revision ties of their own | `scripts/report_spares.tcl`, 068 |
-| Metal-only ECO, `frozen` | no cell added or moved; base layers, pins and outline kept | `frozen` passed with 0 changes to base layers, pins and outline; 0 cells added, removed, resized or moved; 58 nets changed | `make eco-metal-signoff`, 071, on run 069's ECO of 068's database |
-| Outline and keep-out | 1.5:1, fixed at RTL freeze | 3,048 x 2,032 um, keep-out 609.6 x 508 um, empty; lanes inside their regions; lane channels 133 rows, tier gap 44.8 um | `scripts/check_floorplan.tcl` and the floorplan stage, 068 |
-| SRAM clock lead | about 0.5 ns | 0.44 to 0.72 ns | 068, `cts_sram_clocks.rpt` |
-| SRAM clock pins of a port | within 20 ps of each other | 18 ports at three corners, the two pins 0.000 ns apart at most | `scripts/check_sram_clocks.sh`, 068 |
-| Scan | eight chains, none across a domain | 8 chains, 11,390 flops, flushed on the final netlist | `scripts/scan_flush.py`, 068 |
-| Four-state reset | no unknown control output | none, SRAMs starting unknown | `scripts/check_reset_x.sh`, 068 and CI |
-| TopMetal2 spacing, TM2.bR | 5.0 um beside lines over 5 um | 5.000 um smallest, 0 misses | `scripts/check_tm2_spacing.py`, 068 |
-| Timing models against the flat netlist | within 20 ps | derated models within 1 ps at every port and corner | `make signoff`, 068 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off, 068, and CI |
-| Coverage | 90% of lines and branches | 99.5% of lines, 99.4% of branches | sign-off, 068, and CI |
+| Setup, `func`, slow corner | 0 ns or better | +0.180 ns | sign-off, 080 |
+| Hold, `func` and `shift` | 0 ns or better | +0.080 ns at the fast corner, +0.159 ns typical, +0.262 ns slow | sign-off, 080 |
+| Slew, capacitance, fanout | Liberty limits, fanout 8 | no miss | sign-off, 080 |
+| Clock pin slew | 150 ps at the typical corner | 68.2 ps worst | sign-off, 080 |
+| Port registers' clock skew | within 0.5 ns of their mean | 0.174 ns slow, 0.105 ns typical, 0.073 ns fast | sign-off, 080 |
+| Router violations, antennas | none | 0 violations, 0 antenna nets | sign-off, 080 |
+| DRC, LVS | clean | 0 markers in 590 rules, LVS pass | sign-off, 080 |
+| DRC, the kit's extra rules | clean | not run on release 1.2.1's GDS; on release 1.2's, all 37 tables and the deck of extra rules ended with markers only inside the SRAMs: 2,048 `metal1_pin_Offgrid` on the single-port SRAMs' pin rows (the kit's layout) and 19 `M2.c1` in the two-port SRAMs' row decoder, from the deck's deep mode | `make extra-drc`, 072 on release 1.2 |
+| Static IR drop at peak power | 1.6% per rail (2% at 1.25 x peak) | 3.77 mV on VDD, 4.71 mV on VSS (0.29%, 0.36%); 0.36% and 0.45% at 1.25 x peak, scaled from the static run | sign-off, 080 |
+| Current density at 1.25 x peak | under 70% of the LEF limit | worst 31.7% (VDD) and 22.4% (VSS), Metal1 rails; straps and vias 7.7% or less; keep-out ring segments 0.7% or less | `scripts/check_current_density.py`, 080 |
+| Power, dense band, fast corner | none set | 158.1 mW (window of the sustained run) | sign-off, 080 |
+| Power density beside the keep-out | the monitor at the hottest spot | 42.4 mW/mm2 in the 300 um north of the keep-out, 27.7 mW/mm2 within 300 um of it, die mean 25.5 mW/mm2; densest 300 um window 107.2 mW/mm2, 192 um north of it (open) | `make report-power-density`, 083 on 080's layout and power |
+| Memory test length | stated exactly | 10,240 operation cycles, `BIST_EN` high 10,242 cycles at every macro, `DONE` 10,250 cycles after the start is judged (86.3 us at 118.8 MHz), then 512 cycles of clearing | bench `test=mbist_faults`, sign-off 080 |
+| Memory test faults | each flags exactly its own SRAM with the model's first failing address | stuck-at 0 and 1, rising and falling transition, address decoder, three kinds of coupling between neighbouring bits; every SRAM flagged as the model gives, a fault-free test flags none | bench `test=mbist_faults` on RTL and, in `gatesim`, on the synthesized and final netlists, sign-off 080 |
+| Memory test power, fast corner | measured; drop and density at 1.25 x if above the peak workload | 150.8 mW over the test's window of the bench run, below the peak workload; drop 0.27% on VDD and 0.33% on VSS, current density 32.5% at most at 1.25 times that power | `make test-power`, 083 on 080's layout |
+| APB access after an APB reset with the core in reset | `STATUS` bit 0 is 1, a core register access fails with no effect | `presetn` released first, `rst_n` at each quarter `pclk` period up to 8 periods later: `STATUS`, `apb_pslverr` and `CONFIG` as specified | bench `test=apb_reset` on RTL and, in `gatesim`, on the synthesized and final netlists, sign-off 080 |
+| Rate, record-dense band | at least 834 px per 1,000 cycles | 1,013 | bench `test=sustained`, 080 |
+| Rate, span-dense band | at least 834 px per 1,000 cycles | 947 | bench `test=sustained`, 080 |
+| Lane activity in the power window | 41% accumulating, 20% sweeping (plan 4.7) | 54.8 to 56.5%, 25.3% | `tb/check_lane_busy.sh`, 080 |
+| `ID` and `METAL_REV` after reset | 0x4D52_0102 and 0 | read exactly, on RTL and on the synthesized and final netlists | bench, sign-off 080 |
+| Cells | about 33,000 estimated, 66,000 at most | 63,093 synthesized (11,146 registers); 80,781 in the final layout without fill, 3,808 of them in the spare groups | sign-off and final area report, 080 |
+| Utilization, routed | 53% | 53.7% (1,435,766 um2 of cells, 1,505,406 um2 of SRAM) | `scripts/check_floorplan.tcl`, 080 |
+| Spare cells | groups on a grid of about 150 um in every standard-cell region, inside its fence; reach about 100 um | 119 groups of 32 cells in 12 regions, 53,115 um2 (3.70% of the cell area), all free; largest distance from a register to the nearest free spare of a kind 111.1 to 121.4 um straight, 152.2 to 168.3 um Manhattan | `scripts/report_spares.tcl`, 080 |
+| Tie cells | shared, at most 8 pins within 50 um; spare and revision ties not shared | 11,309 tie-high and 776 tie-low before sharing; 1,580 and 143 after, at most 8 pins, farthest pin 47.45 um; 833 spare and 16 revision ties of their own | `scripts/report_spares.tcl`, 080 |
+| Metal-only ECO, `frozen` | no cell added or moved; base layers, pins and outline kept | on release 1.2: `frozen` passed with 0 changes to base layers, pins and outline; 0 cells added, removed, resized or moved; 58 nets changed; not run on release 1.2.1 | `make eco-metal-signoff`, 071, on run 069's ECO of 068's database |
+| Outline and keep-out | 1.5:1, fixed at RTL freeze | 3,048 x 2,032 um, keep-out 609.6 x 508 um, empty; lanes inside their regions; lane channels 133 rows, tier gap 44.8 um | `scripts/check_floorplan.tcl` and the floorplan stage, 080 |
+| SRAM clock lead | about 0.5 ns | 0.505 to 0.735 ns | 080, `cts_sram_clocks.rpt` |
+| SRAM clock pins of a port | within 20 ps of each other | 18 ports at three corners, the two pins 0.000 ns apart at most | `scripts/check_sram_clocks.sh`, 080 |
+| Scan | eight chains, none across a domain | 8 chains, 11,384 flops, flushed on the final netlist | `scripts/scan_flush.py`, 080 |
+| Four-state reset | no unknown control output | none, SRAMs starting unknown | `scripts/check_reset_x.sh`, 080 and CI |
+| TopMetal2 spacing, TM2.bR | 5.0 um beside lines over 5 um | 5.000 um smallest, 0 misses | `scripts/check_tm2_spacing.py`, 080 |
+| Timing models against the flat netlist | within 20 ps | derated models within 1 ps at every port and corner | `make signoff`, 080 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off, 080, and CI |
+| Coverage | 90% of lines and branches | 99.5% of lines, 99.4% of branches | sign-off, 080, and CI |
 
 ## Closed and open
 
-Closed for release 1.2: the specification of the spare groups, shared
-ties, revision field and ECO stage, with the design review's findings S1
-to S5 (`doc/`); `ID` and `METAL_REV` in the RTL, the model and the bench;
-the flow's spare groups, tie sharing, the core register block's region and
-content-only stage stamps; the own reports of spares, ties and the edge
-SRAMs' write registers, with their fail test; the datasheet's spare table;
-the metal-only ECO stage and its rehearsal on the release database, whose
-sign-off passed every check that the rehearsal had to pass; the memory
-test's power on release 1.2's layout; and the release sign-off with the
-lock compared. What release 1.1 closed (`runs/release_1.1.rst`) was
-measured again on release 1.2's layout, as the table shows, except the
-flow's own timing models (run 056).
+Closed for release 1.2.1: the APB side's view of the core reset through an
+APB reset, mended in RTL with its bench case and laid out; the
+slope pipeline's regions north of the keep-out, with the power density
+beside the keep-out and at the die's densest place stated from the routed
+layout's power (plan section 8.2, integration datasheet section 4); and
+every sign-off check of the layout but `record`, with the lock compared
+(run 080), whose figures run 081 renewed. What release 1.2 closed
+(`runs/release_1.2.rst`) was measured again on release 1.2.1's layout, as
+the table shows, except the metal-only ECO rehearsal and the flow's own
+timing models without derates (run 056, release 1.1).
 
 Open:
 
-- The kit's extra DRC rules mark 2,067 places inside the SRAMs on release
-  1.2's GDS (run 072), which the block cannot change: the 2,048 offgrid pins
-  are the kit's layout, and the 19 `M2.c1` markers (14 on release 1.1's)
-  come from the deck's deep mode (`runs/013_sram_drc.rst`). Both stay open,
-  and the chip's own run of the deck meets them again. That deck ran in
-  tiles with a 60 um halo, not on the whole die: a rule that reaches further
-  than the halo could miss a marker near a cut. On the layers that the block
-  draws the deck reaches 20 um at most.
-- The layout and sign-off of main's RTL, which mends the APB side's view
-  of the core reset after an APB reset (`6b6c4a3`). Release 1.2's layout
-  (run 068) still has that fault: after an APB reset with `rst_n` low,
-  `STATUS` reads 0 for the first access, and a `CONFIG` write in the first
-  `pclk` cycles can complete with `apb_pslverr` and still take effect.
-- The keep-out lies at one of the block's coolest places, not against its
-  power-dense logic: the lower edge SRAM stands to its north and empty rows
-  to its east. Release 1.2's layout draws 4.2 mW/mm2 within 300 um of it,
-  against a die mean of 25.4 mW/mm2 and 101.9 mW/mm2 in the densest 300 x
-  300 um window, at the bottom of the setup logic (run 073, `make
-  report-power-density`). The one attempt to put lane 0 beside it (run 028)
-  missed setup by 1.59 ns at placement. The integration datasheet, section
-  4, states this.
-- The rehearsal's sign-off (run 071) failed `power` and `ir`: the locked
-  limits name the workload run `test=sustained`, and every run of the
-  rehearsal carries `+metal_rev=FF`, so no run matches and the changed
-  design's power and drop were not measured. It failed `record` too, as
-  `runs/signoff.csv` has no row for the rehearsal. Its other 28 checks,
-  all that the rehearsal had to pass, passed.
-- The rehearsal's round found nothing to mend, so the stage's use of spare
-  delay cells, buffers, layer jumps and spare diodes has not run on release
-  1.2's database.
+- The release run of `61b788a`, whose sign-off must pass with the renewed
+  figures.
+- The keep-out for the chip's temperature monitor is not at the block's
+  hottest spot. On release 1.2.1's layout the 300 um north of it draws
+  42.4 mW/mm2, 1.7 times the die's mean of 25.5 mW/mm2, but the densest
+  300 x 300 um window, 107.2 mW/mm2 from (500, 700) to (800, 1,000) um,
+  lies 192 um north of its edge (run 083 on run 080's layout and power,
+  `make report-power-density`). Of that window's 9.7 mW the carry
+  registers draw 3.6 mW and the clock tree's buffers 4.4 mW: the placer
+  puts most of the carry registers in the upper part of the divider's
+  rows, toward the rest of the pipeline above them, and the rows below
+  700 um, with part of the slope divider, draw 24.5 mW/mm2. Three
+  floorplans were tried (runs 075 to 077, `runs/020_keepout.rst`): the
+  pipeline in one region put its densest window 392 um north of the
+  keep-out, a second box east of the keep-out missed setup by 8.42 ns at
+  placement, and the divider and carry in the lowest rows, release 1.2.1's
+  floorplan, brought it to 192 um. The rows within 62.8 um of the keep-out
+  hold the core ring and no cells.
+- The kit's extra DRC rules have not run on release 1.2.1's GDS. On
+  release 1.2's (run 072) they marked 2,067 places inside the SRAMs, which
+  the block cannot change: the 2,048 offgrid pins are the kit's layout,
+  and the 19 `M2.c1` markers come from the deck's deep mode
+  (`runs/013_sram_drc.rst`). Both stay open, and the chip's own run of the
+  deck meets them again. That deck ran in tiles with a 60 um halo, not on
+  the whole die: a rule that reaches further than the halo could miss a
+  marker near a cut. On the layers that the block draws the deck reaches
+  20 um at most.
+- The metal-only ECO stage has not run on release 1.2.1's layout. Its
+  rehearsal ran on release 1.2's (runs 069 and 071), whose sign-off failed
+  `power` and `ir` (the locked workload names a run that the rehearsal's
+  plusarg renames) and `record` (no row for the rehearsal), and passed the
+  other 28 checks. Its round found nothing to mend, so the stage's use of
+  spare delay cells, buffers, layer jumps and spare diodes has not run.
 
 Left to the chip, as `doc/integration.rst` section 8 says: metal fill and
 the density rules (the block has filler cells only), and DRC and LVS inside
@@ -195,10 +217,13 @@ the SRAMs, which sign-off treats as black boxes.
 
 Known weaknesses that no check fails:
 
+- `ID` and `METAL_REV` read the same in releases 1.2 and 1.2.1, so
+  software cannot tell whether a part has the APB side's fault of release
+  1.2.
 - The largest distance from a register to the nearest free spare of a
-  kind is 110.7 to 121.2 um in a straight line, against about 100 um in
-  the plan. The far registers sit at the edges of the setup region and of
-  lane 3 (`runs/018_release12.rst`).
+  kind is 111.1 to 121.4 um in a straight line, against about 100 um in
+  the plan. The far registers sit in the slope divider's and carry
+  registers' rows north of the keep-out (run 080).
 - In the ECO stage's routing, a spare pin under another net's Metal2 can
   release held nets, which the next pass then routes too (6 in run 069).
 - Of 36,700 compare points of the RTL-to-netlist check, 43 rest on 20,000
@@ -208,7 +233,7 @@ Known weaknesses that no check fails:
   (14), which `make prove-mutants` proves equal to the design with
   `scan_mode` at 0, as the specification holds it during a test; the
   walker's 91, proved equal as in release 1.0; and the merger queue's
-  `stored` stuck at 0 (15), argued only, with every output equal in all
+  `stored` stuck at 0 (16 in this draw), argued only, with every output equal in all
   twelve bench runs and its proof undecided.
 - `DONE` is held to its cycle only within a few cycles through APB; the
   `BIST_EN` window and every operation are checked to the cycle.
@@ -229,15 +254,15 @@ Known weaknesses that no check fails:
   sessions that their check compares with, so for the inputs the check
   shows that each margin reached its arcs. The flow's models without the
   derates agreed with the netlist within 1 ps on release 1.1's layout
-  (run 056); that comparison has not run on release 1.2's.
-- The edge SRAMs' shared write register lies up to 993 um from the far
-  SRAM's pins (`scripts/report_edge_writes.tcl`, 068), against 1,171 um in
-  release 1.0 and 1,312 um in release 1.1.
+  (run 056); that comparison has not run on release 1.2's or 1.2.1's.
+- The edge SRAMs' shared write registers lie up to 460 um from the far
+  SRAM's pins (`scripts/report_edge_writes.tcl`, 080), against 993 um in
+  release 1.2.
 
 The history before release 1.0, with the figures of the earlier layouts,
-is in `runs/history.rst`, release 1.0's and 1.1's results in
-`runs/release_1.0.rst` and `runs/release_1.1.rst`, and every run in
-`runs/runs.rst`.
+is in `runs/history.rst`, the results of releases 1.0, 1.1 and 1.2 in
+`runs/release_1.0.rst`, `runs/release_1.1.rst` and `runs/release_1.2.rst`,
+and every run in `runs/runs.rst`.
 
 ## Build and sign-off
 
@@ -268,14 +293,15 @@ signed off.
 | `make eco-metal-signoff ECO_START=<final.odb>` | the sign-off of that ECO, with `frozen` against the start database (`signoff/monoceros_rast_rehearsal.toml`) |
 | `make eco-metal-nets` | driver, loads and farthest load of each net that the ECO changed, on its final database |
 
-Run times depend on the machine. On the 15-core machine of run 068, at the
-default of 8 threads and 12 sign-off jobs, `make signoff` took 2 hours 14
-minutes: 10 minutes to global route, 24 minutes of detailed routing and
-antenna repair, 56 minutes for three ECO rounds, 9 minutes for the final
-stage, GDS and views, about 25 minutes for the sign-off run with the timing
-models beside it, and 9 minutes of own checks. On the machine of run 051
-the same command took 3 hours 44 minutes.
-`make test-power` took about 15 minutes on five jobs (run 070), and the two
+Run times depend on the machine. On the 15-core machine of run 080, at the
+default of 8 threads and 12 sign-off jobs, `make signoff` took 3 hours 13
+minutes: 17 minutes to global route, 33 minutes of detailed routing and
+antenna repair, 95 minutes for three ECO rounds, 4 minutes for the final
+stage, GDS and views, 35 minutes for the sign-off run with the timing
+models beside it (run 081 ran beside its last 25 minutes), and 9 minutes of
+own checks. Release 1.2's layout took 2 hours 14 minutes on the same
+machine (run 068), 56 minutes of it in the ECO rounds.
+`make test-power` took about 17 minutes on four jobs (run 083), and the two
 parts of `make extra-drc`, run side by side, 44 and 48 minutes (run 072);
 on the machine of run 051 the extra DRC took about four hours. Run nothing beside the sign-off step: two
 sign-off runs and the extra DRC together exhausted the machine's 47 GB.
@@ -297,4 +323,4 @@ described in `doc/integration.rst`.
 | `scripts/` | own checks that `signoff` does not make, and report generators |
 | `signoff/` | sign-off configurations (the block, the memory test's power, the ECO rehearsal) and locked limits |
 | `eco/` | change folders of the metal-only ECO stage: `eco/rehearsal/` holds the rehearsal's RTL patch, netlist change and description |
-| `runs/` | table of runs (`runs.rst`), a record of each run that decided something, release 1.0's and 1.1's text and results (`release_1.0.rst`, `release_1.1.rst`), and the history before release 1.0 (`history.rst`) |
+| `runs/` | table of runs (`runs.rst`), a record of each run that decided something, the text and results of releases 1.0 to 1.2 (`release_1.0.rst`, `release_1.1.rst`, `release_1.2.rst`), and the history before release 1.0 (`history.rst`) |
