@@ -211,3 +211,17 @@ region, toward the rest of the pipeline above it. Of the three floorplans tried,
 run 077's, which the release has, brought the densest window from 392 um
 (run 075) to 192 um north of the keep-out.
 
+Run 084: the kit's extra DRC rules on run 080's GDS
+---------------------------------------------------
+
+``make extra-drc-tables`` (three parts on cores 0 to 5) and ``make
+extra-drc-maximal`` (4 x 2 tiles with a 60 um halo, eight jobs) side by
+side on run 080's GDS, from 07:23 to 08:33 UTC, beside run 082's flow
+stages (``084_extra_drc.txt``). All 37 tables and all eight tiles ended.
+The tables marked the 2,048 ``metal1_pin_Offgrid`` places on the
+single-port SRAMs' pin rows, as on release 1.2's GDS, and the deck of extra
+rules 14 ``M2.c1`` places in the two-port SRAMs' row decoder
+(``RM_IHPSG13_2P_ROWDEC7``), against 19 on release 1.2's; 0 markers lie in
+the block's own drawing. Which five of release 1.2's markers went, and
+why, was not traced.
+

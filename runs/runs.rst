@@ -96,6 +96,7 @@ Run   Commit     Stage reached   WNS (ns)   TNS (ns)   Hold    Overflow  DRC    
 080   cda6349    sign-off        +0.180     0.0        +0.080  0         0      1,435,766     ``020_keepout.rst``
 081   cda6349    record          n/a        n/a        n/a     n/a       n/a    n/a           ``020_keepout.rst``
 083   61b788a    reports         n/a        n/a        n/a     n/a       n/a    n/a           ``020_keepout.rst``
+084   61b788a    extra DRC       n/a        n/a        n/a     n/a       n/a    n/a           ``020_keepout.rst``
 ====  =========  ==============  =========  =========  ======  ========  =====  ============  ======================================
 
 Runs 005 to 011 were made at 3,030 x 2,020 um, and runs 012 on at the
@@ -249,4 +250,6 @@ Run       Note
           figures are commit ``61b788a``.
 083       ``make report-power-density``, ``scripts/report_links.tcl`` and
           ``make test-power`` on run 080's layout.
+084       ``make extra-drc-tables`` and ``make extra-drc-maximal`` on run
+          080's GDS.
 ========  =====================================================================

@@ -134,7 +134,7 @@ signoff`.
 | Port registers' clock skew | within 0.5 ns of their mean | 0.174 ns slow, 0.105 ns typical, 0.073 ns fast | sign-off, 080 |
 | Router violations, antennas | none | 0 violations, 0 antenna nets | sign-off, 080 |
 | DRC, LVS | clean | 0 markers in 590 rules, LVS pass | sign-off, 080 |
-| DRC, the kit's extra rules | clean | not run on release 1.2.1's GDS; on release 1.2's, all 37 tables and the deck of extra rules ended with markers only inside the SRAMs: 2,048 `metal1_pin_Offgrid` on the single-port SRAMs' pin rows (the kit's layout) and 19 `M2.c1` in the two-port SRAMs' row decoder, from the deck's deep mode | `make extra-drc`, 072 on release 1.2 |
+| DRC, the kit's extra rules | clean | all 37 tables and the deck of extra rules ended; markers only inside the SRAMs (open): 2,048 `metal1_pin_Offgrid` on the single-port SRAMs' pin rows (the kit's layout) and 14 `M2.c1` in the two-port SRAMs' row decoder, from the deck's deep mode | `make extra-drc`, 084 on 080's GDS (`runs/084_extra_drc.txt`) |
 | Static IR drop at peak power | 1.6% per rail (2% at 1.25 x peak) | 3.77 mV on VDD, 4.71 mV on VSS (0.29%, 0.36%); 0.36% and 0.45% at 1.25 x peak, scaled from the static run | sign-off, 080 |
 | Current density at 1.25 x peak | under 70% of the LEF limit | worst 31.7% (VDD) and 22.4% (VSS), Metal1 rails; straps and vias 7.7% or less; keep-out ring segments 0.7% or less | `scripts/check_current_density.py`, 080 |
 | Power, dense band, fast corner | none set | 158.1 mW (window of the sustained run) | sign-off, 080 |
@@ -195,11 +195,10 @@ Open:
   placement, and the divider and carry in the lowest rows, release 1.2.1's
   floorplan, brought it to 192 um. The rows within 62.8 um of the keep-out
   hold the core ring and no cells.
-- The kit's extra DRC rules have not run on release 1.2.1's GDS. On
-  release 1.2's (run 072) they marked 2,067 places inside the SRAMs, which
-  the block cannot change: the 2,048 offgrid pins are the kit's layout,
-  and the 19 `M2.c1` markers come from the deck's deep mode
-  (`runs/013_sram_drc.rst`). Both stay open, and the chip's own run of the
+- The kit's extra DRC rules mark 2,062 places inside the SRAMs on release
+  1.2.1's GDS (run 084), which the block cannot change: the 2,048 offgrid
+  pins are the kit's layout, and the 14 `M2.c1` markers (19 on release
+  1.2's) come from the deck's deep mode (`runs/013_sram_drc.rst`). Both stay open, and the chip's own run of the
   deck meets them again. That deck ran in tiles with a 60 um halo, not on
   the whole die: a rule that reaches further than the halo could miss a
   marker near a cut. On the layers that the block draws the deck reaches
@@ -303,6 +302,7 @@ own checks. Release 1.2's layout took 2 hours 14 minutes on the same
 machine (run 068), 56 minutes of it in the ECO rounds.
 `make test-power` took about 17 minutes on four jobs (run 083), and the two
 parts of `make extra-drc`, run side by side, 44 and 48 minutes (run 072);
+beside a flow run of eight threads they took 61 and 67 minutes (run 084);
 on the machine of run 051 the extra DRC took about four hours. Run nothing beside the sign-off step: two
 sign-off runs and the extra DRC together exhausted the machine's 47 GB.
 
