@@ -222,7 +222,7 @@ found are given in the table below.
        mW/mm2, lies 192 um north of it, so the finding stays open in the
        README. Plan section 8.2 and the integration datasheet's section 4
        state the figures.
-     - Run 028 (``runs/010_floorplan.rst``), runs 074 to 081
+     - Run 028 (``runs/010_floorplan.rst``), runs 074 to 084
        (``runs/020_keepout.rst``).
    * - F3
      - Lane cells crossed their regions' edges by up to 4.75 um, since the

@@ -9,10 +9,11 @@ and its APB slave at 50 MHz on ``pclk``. The ports, streams, registers and
 resets are specified in the interface specification, and the function in the
 plan.
 
-The figures below come from the layout of release 1.2.1, which run 080,
-``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit
-``cda6349``, built with every sign-off check passing but ``record``, whose
-recorded figures run 081 then renewed; the locked limits were compared.
+The figures below come from the layout of release 1.2.1. Run 082, ``make
+signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit
+``61b788a``, built it and signed it off (SIGNOFF PASS with nothing open and
+the locked limits compared). Its final DEF is byte for byte that of run
+080, built from ``cda6349``, whose figures the tables give.
 Tables that name a run of release 1.1 keep its figures: the clock arrivals
 of section 5 and the flow's timing models without derates in section 9
 (runs 051 and 056), which were not measured again.

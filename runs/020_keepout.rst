@@ -225,3 +225,40 @@ rules 14 ``M2.c1`` places in the two-port SRAMs' row decoder
 the block's own drawing. Which five of release 1.2's markers went, and
 why, was not traced.
 
+
+Run 082: ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of ``61b788a``
+---------------------------------------------------------------------------------------
+
+The release run of release 1.2.1. A clean clone of ``61b788a``, the commit
+that holds run 081's figures, beside the project's checkout, with an empty
+``build/`` under ``/var/cache`` and no stage taken from an earlier build,
+from 06:41:52 to 09:31:34 UTC on the 15-core machine, with the flow's 8
+threads and 12 sign-off jobs. Run 084 ran beside its flow stages from
+07:23 to 08:33 UTC. A CI run of ``022b8df`` ran beside it from 08:33 UTC,
+through the end of the flow and the first 2.5 minutes of the sign-off step
+(the CI's placement step), and was stopped at 08:55:47 UTC; nothing else
+ran beside the sign-off step or the own checks.
+
+=====================================  ==========================
+Step                                   Ended (UTC)
+=====================================  ==========================
+Floorplan and grid                     06:43:20
+Placement                              06:50:29
+Clock tree                             06:54:10
+Global route                           06:58:05
+Detailed route, antenna repair         07:28:01
+ECO round 1                            08:13:32
+ECO round 2                            08:41:13
+ECO round 3                            08:49:23
+Final stage, GDS, views                08:53:22
+Sign-off run and timing models         09:24:53
+Own checks                             09:31:34
+=====================================  ==========================
+
+The sign-off step ended in SIGNOFF PASS, 31 checks passed with the lock
+compared, ``frozen``, ``rebuilt`` and ``levels`` not applicable
+(``082_signoff.txt``). The derated timing models' check and every own
+check passed. Its final DEF has MD5 ``e96fb97862be5deeca7ee51ef950fff7``,
+that of run 080, and its figures line equals run 080's in every figure:
+setup +0.180 ns, hold +0.080 ns, wire 4,182,433 um, power 158.11 mW,
+cell area 1,435,766 um2, 3,378 excepted endpoints.

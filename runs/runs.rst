@@ -95,6 +95,7 @@ Run   Commit     Stage reached   WNS (ns)   TNS (ns)   Hold    Overflow  DRC    
 079   cda6349    detailed route  -0.046     n/a        n/a     0         n/a    n/a           ``020_keepout.rst``
 080   cda6349    sign-off        +0.180     0.0        +0.080  0         0      1,435,766     ``020_keepout.rst``
 081   cda6349    record          n/a        n/a        n/a     n/a       n/a    n/a           ``020_keepout.rst``
+082   61b788a    sign-off        +0.180     0.0        +0.080  0         0      1,435,766     ``020_keepout.rst``
 083   61b788a    reports         n/a        n/a        n/a     n/a       n/a    n/a           ``020_keepout.rst``
 084   61b788a    extra DRC       n/a        n/a        n/a     n/a       n/a    n/a           ``020_keepout.rst``
 ====  =========  ==============  =========  =========  ======  ========  =====  ============  ======================================
@@ -248,6 +249,9 @@ Run       Note
           bench,size,placement,parasitics,slack,power,routing,exceptions
           --record`` on run 080's build, with the lock compared; its
           figures are commit ``61b788a``.
+082       ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout;
+          SIGNOFF PASS, every own check passed, final DEF equal to run
+          080's. The release run of release 1.2.1.
 083       ``make report-power-density``, ``scripts/report_links.tcl`` and
           ``make test-power`` on run 080's layout.
 084       ``make extra-drc-tables`` and ``make extra-drc-maximal`` on run

@@ -19,21 +19,26 @@ power, against the keep-out for the chip's temperature monitor.
 
 ![Routed layout of release 1.2.1](doc/layout.png)
 
-Release 1.2.1's layout is the one that `make signoff
-SIGNOFF_FLAGS=--release` built from a clean checkout of commit `cda6349`
-with an empty `build/` and no stage taken from an earlier build (run 080,
-`runs/020_keepout.rst`). The checkout lay beside the project's own, so
-that `signoff` compared the locked limits. The flow ran uninterrupted in 2
-hours 29 minutes; the sign-off step passed 30 checks and failed `record`
-alone, because the wire is 3.3% longer and 40 fewer endpoints are excepted
-than the figures recorded from release 1.2 (`runs/080_signoff.txt`). The
-derated timing models' check and every own check passed. Run 081 wrote run
-080's figures to `runs/signoff.csv` (commit `61b788a`). The release run,
-`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of `61b788a`,
-is open. Every figure below comes from run 080's layout, by the run named
-in its row. The commits after `cda6349` change the recorded figures, run
-records and documents, and regenerate the datasheet's pin and spare tables
-and the layout picture from run 080.
+Release 1.2.1 is the layout that one `make signoff
+SIGNOFF_FLAGS=--release` built from a clean checkout of commit `61b788a`
+with an empty `build/`, with no stage taken from an earlier build (run
+082, `runs/020_keepout.rst`). The checkout lay beside the project's own,
+so that `signoff` compared the locked limits. The flow ran uninterrupted
+in 2 hours 11 minutes (06:41:52 to 08:53:22 UTC). Run 084's extra DRC ran
+beside its flow stages from 07:23 to 08:33, and a CI run of commit
+`022b8df` from 08:33 through the first 2.5 minutes of its sign-off step,
+when it was stopped (08:55:47); nothing else ran beside the sign-off step
+or the own checks, which ended at 09:31:34. The sign-off step ended in
+**SIGNOFF PASS** with 31 checks passed and nothing open
+(`runs/082_signoff.txt`), and the derated timing models' check and every
+own check passed. Its final DEF is byte for byte that of run 080, built
+from `cda6349`, whose sign-off passed every check but `record`
+(`runs/080_signoff.txt`); the one commit between them, `61b788a`, holds
+the figures that run 081 recorded from run 080's build. Run 082's sign-off
+figures equal run 080's. Every figure below comes from that layout, by the
+run named in its row. The commits after `61b788a` change run records and
+documents, and regenerate the datasheet's pin and spare tables and the
+layout picture from run 080's build.
 
 Release 1.2.1 differs from release 1.2 in two places.
 
@@ -101,21 +106,22 @@ fill, runs no legalizer, resizes nothing and inserts no cell.
 `[frozen]` section holds the base layers, pins and outline to the start
 database.
 
-The rehearsal (`eco/rehearsal/`), at `b8be43c` on release 1.2's database, sets `METAL_REV` to 0xFF and guards each
-edge store's functional memory enable while its memory test enable is high
-and in the cycle after, with a refusal flag read as a failed memory test.
-The rehearsal ran on run 068's database in 14 minutes (run 069): it mapped
-the two guards' 18 cells onto spares of three groups, among them a spare
-gate 757 um from its load, spare flops as registers with and without
-reset, a multiplexer on each edge SRAM's `A_MEN`, and a net of 759 um onto
-a spare input; it routed 58 nets around the held wiring of all others, and
-its round found nothing to mend. Its sign-off (run 071) passed 28 checks:
-`frozen` with no change to the base layers, pins or outline, no cell
-added, removed, resized or moved, `equiv` and `rtl` against the changed
-RTL, `slack` in both modes at every corner, `electrical`, `antenna`, `drc`,
-`lvs`, and `bench` and `gatesim` reading `METAL_REV` as 0xFF. It failed
-`power` and `ir`, whose locked workload names a run that the rehearsal's
-plusarg renames, and `record`, which has no row for the rehearsal
+The rehearsal (`eco/rehearsal/`), at `b8be43c` on release 1.2's database,
+sets `METAL_REV` to 0xFF and guards each edge store's functional memory
+enable while its memory test enable is high and in the cycle after, with a
+refusal flag read as a failed memory test. The rehearsal ran on run 068's
+database in 14 minutes (run 069): it mapped the two guards' 18 cells onto
+spares of three groups, among them a spare gate 757 um from its load,
+spare flops as registers with and without reset, a multiplexer on each
+edge SRAM's `A_MEN`, and a net of 759 um onto a spare input; it routed 58
+nets around the held wiring of all others, and its round found nothing to
+mend. Its sign-off (run 071) passed 28 checks: `frozen` with no change to
+the base layers, pins or outline, no cell added, removed, resized or
+moved, `equiv` and `rtl` against the changed RTL, `slack` in both modes at
+every corner, `electrical`, `antenna`, `drc`, `lvs`, and `bench` and
+`gatesim` reading `METAL_REV` as 0xFF. It failed `power` and `ir`, whose
+locked workload names a run that the rehearsal's plusarg renames, and
+`record`, which has no row for the rehearsal
 (`runs/019_release12_signoff.rst`).
 
 ## Results
@@ -123,7 +129,8 @@ plusarg renames, and `record`, which has no row for the rehearsal
 The table gives each target of the specification against release 1.2.1,
 with the run that measured it. "Sign-off, 080" is the `signoff` run of run
 080; own checks are named by their script and ran in run 080's `make
-signoff`.
+signoff`. Run 082, the release run, built the same final DEF, and its
+sign-off and own checks gave the same figures (`runs/082_signoff.txt`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -165,20 +172,18 @@ signoff`.
 ## Closed and open
 
 Closed for release 1.2.1: the APB side's view of the core reset through an
-APB reset, mended in RTL with its bench case and laid out; the
+APB reset, mended in RTL with its bench case, laid out and signed off; the
 slope pipeline's regions north of the keep-out, with the power density
 beside the keep-out and at the die's densest place stated from the routed
-layout's power (plan section 8.2, integration datasheet section 4); and
-every sign-off check of the layout but `record`, with the lock compared
-(run 080), whose figures run 081 renewed. What release 1.2 closed
+layout's power (plan section 8.2, integration datasheet section 4); the
+kit's extra DRC rules on the new GDS; and the release sign-off with the
+lock compared (run 082). What release 1.2 closed
 (`runs/release_1.2.rst`) was measured again on release 1.2.1's layout, as
 the table shows, except the metal-only ECO rehearsal and the flow's own
 timing models without derates (run 056, release 1.1).
 
 Open:
 
-- The release run of `61b788a`, whose sign-off must pass with the renewed
-  figures.
 - The keep-out for the chip's temperature monitor is not at the block's
   hottest spot. On release 1.2.1's layout the 300 um north of it draws
   42.4 mW/mm2, 1.7 times the die's mean of 25.5 mW/mm2, but the densest
@@ -198,11 +203,11 @@ Open:
 - The kit's extra DRC rules mark 2,062 places inside the SRAMs on release
   1.2.1's GDS (run 084), which the block cannot change: the 2,048 offgrid
   pins are the kit's layout, and the 14 `M2.c1` markers (19 on release
-  1.2's) come from the deck's deep mode (`runs/013_sram_drc.rst`). Both stay open, and the chip's own run of the
-  deck meets them again. That deck ran in tiles with a 60 um halo, not on
-  the whole die: a rule that reaches further than the halo could miss a
-  marker near a cut. On the layers that the block draws the deck reaches
-  20 um at most.
+  1.2's) come from the deck's deep mode (`runs/013_sram_drc.rst`). Both
+  stay open, and the chip's own run of the deck meets them again. That
+  deck ran in tiles with a 60 um halo, not on the whole die: a rule that
+  reaches further than the halo could miss a marker near a cut. On the
+  layers that the block draws the deck reaches 20 um at most.
 - The metal-only ECO stage has not run on release 1.2.1's layout. Its
   rehearsal ran on release 1.2's (runs 069 and 071), whose sign-off failed
   `power` and `ir` (the locked workload names a run that the rehearsal's
@@ -232,8 +237,8 @@ Known weaknesses that no check fails:
   (14), which `make prove-mutants` proves equal to the design with
   `scan_mode` at 0, as the specification holds it during a test; the
   walker's 91, proved equal as in release 1.0; and the merger queue's
-  `stored` stuck at 0 (16 in this draw), argued only, with every output equal in all
-  twelve bench runs and its proof undecided.
+  `stored` stuck at 0 (16 in this draw), argued only, with every output
+  equal in all twelve bench runs and its proof undecided.
 - `DONE` is held to its cycle only within a few cycles through APB; the
   `BIST_EN` window and every operation are checked to the cycle.
 - The bench raises `scan_en` during a test only between clock edges, since
@@ -297,20 +302,25 @@ default of 8 threads and 12 sign-off jobs, `make signoff` took 3 hours 13
 minutes: 17 minutes to global route, 33 minutes of detailed routing and
 antenna repair, 95 minutes for three ECO rounds, 4 minutes for the final
 stage, GDS and views, 35 minutes for the sign-off run with the timing
-models beside it (run 081 ran beside its last 25 minutes), and 9 minutes of
-own checks. Release 1.2's layout took 2 hours 14 minutes on the same
-machine (run 068), 56 minutes of it in the ECO rounds.
-`make test-power` took about 17 minutes on four jobs (run 083), and the two
-parts of `make extra-drc`, run side by side, 44 and 48 minutes (run 072);
-beside a flow run of eight threads they took 61 and 67 minutes (run 084);
-on the machine of run 051 the extra DRC took about four hours. Run nothing beside the sign-off step: two
-sign-off runs and the extra DRC together exhausted the machine's 47 GB.
+models beside it (run 081 ran beside its last 25 minutes), and 9 minutes
+of own checks. Run 082, the release run of the same layout, took 2 hours
+50 minutes: 16 minutes to global route, 30 minutes of detailed routing and
+antenna repair, 81 minutes for the ECO rounds, 4 minutes for the final
+stage, GDS and views, 32 minutes for the sign-off run and 7 minutes of own
+checks. Release 1.2's layout took 2 hours 14 minutes on the same machine
+(run 068), 56 minutes of it in the ECO rounds. `make test-power` took
+about 17 minutes on four jobs (run 083), and the two parts of `make
+extra-drc`, run side by side, 44 and 48 minutes (run 072); beside a flow
+run of eight threads they took 61 and 67 minutes (run 084); on the machine
+of run 051 the extra DRC took about four hours. Run nothing beside the
+sign-off step: two sign-off runs and the extra DRC together exhausted the
+machine's 47 GB.
 
 `build/` holds every product and is not committed. A stage reruns when the
 content of its inputs changes, whatever their dates or paths, so a make
 command from another checkout or with another `FLOW_BUILD` takes a
-finished build's stages as they stand (run 060). The hand-off views are written to `build/flow/views/` and
-described in `doc/integration.rst`.
+finished build's stages as they stand (run 060). The hand-off views are
+written to `build/flow/views/` and described in `doc/integration.rst`.
 
 ## Repository
 
