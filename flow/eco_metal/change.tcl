@@ -137,7 +137,8 @@ proc change::net {reference iterm} {
 }
 
 # The reset pin's net of the nearest register that matches, driven by
-# logic and not by a tie
+# logic and not by a tie, with a load to spare under Liberty's fanout limit
+# of 8 (antenna diodes count as no load)
 proc change::reset_net {pattern place} {
     set best NULL
     set best_distance 1e9
@@ -153,6 +154,13 @@ proc change::reset_net {pattern place} {
             }
         }
         if {!$driven} continue
+        set loads 0
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal] && ![string match *antenna* [[[$load getInst] getMaster] getName]]} {
+                incr loads
+            }
+        }
+        if {$loads >= 8} continue
         set distance [eco_distance [eco_center $inst] $place]
         if {$distance < $best_distance} {
             set best [$iterm getNet]

@@ -140,13 +140,14 @@ dict for {pin need} $hold_needs {
 # ------------------------------------------------------------------------------
 
 # Changed nets whose slew or capacitance at the slow corner passes a pin's
-# own limit get a spare buffer between driver and loads. The search lists
-# every checked pin, as in the flow's own rounds, and stops the round if the
-# list was cut short.
+# own limit get a spare buffer between driver and loads. A buffer takes every
+# load, so a changed net over Liberty's fanout limit stops the stage: its
+# change must name another net. The search lists every checked pin, as in
+# the flow's own rounds, and stops the round if the list was cut short.
 proc long_nets {} {
     set path $::report_dir/${::step}_electrical_search.rpt
     set depth 1000000
-    tee -file $path -quiet [list report_check_types -max_slew -max_capacitance -max_count $depth -digits 4 -no_line_splits -scenes slow]
+    tee -file $path -quiet [list report_check_types -max_slew -max_capacitance -max_fanout -max_count $depth -digits 4 -no_line_splits -scenes slow]
     set stream [open $path r]
     set said [read $stream]
     close $stream
@@ -154,20 +155,35 @@ proc long_nets {} {
     set listed {}
     set check ""
     foreach line [split $said \n] {
-        if {[regexp {^max (slew|capacitance)$} $line -> check]} continue
-        if {![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+\((VIOLATED|MET)\)$} $line -> name limit value slack]} continue
+        if {[regexp {^max (slew|capacitance|fanout)$} $line -> check]} continue
+        # The fanout search leaves the slack blank where it is -1.
+        if {![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(?:(\S+)\s+)?\((VIOLATED|MET)\)$} $line -> name limit value slack]} continue
         dict incr listed $check
         if {$value <= $limit} continue
         set pin [sta::find_pin $name]
         if {$pin eq "NULL" || $pin eq ""} continue
         set net [$pin net]
         if {$net eq "NULL" || $net eq ""} continue
-        set name [get_full_name $net]
-        if {[dict exists $::changed_nets $name] && [lsearch -exact $nets $name] < 0} {
-            lappend nets $name
+        set net_name [get_full_name $net]
+        if {![dict exists $::changed_nets $net_name]} continue
+        # The timer counts antenna diodes as fanout, and sign-off does not.
+        if {$check eq "fanout"} {
+            set loads 0
+            foreach load [[sta::sta_to_db_net $net] getITerms] {
+                if {[$load isInputSignal] && ![string match *antenna* [[[$load getInst] getMaster] getName]]} {
+                    incr loads
+                }
+            }
+            if {$loads > $limit} {
+                eco_fail "changed net $net_name drives $loads pins from $name, over the fanout limit of $limit"
+            }
+            continue
+        }
+        if {[lsearch -exact $nets $net_name] < 0} {
+            lappend nets $net_name
         }
     }
-    foreach check {slew capacitance} {
+    foreach check {slew capacitance fanout} {
         if {![dict exists $listed $check]} {
             eco_fail "the $check search in $path listed no pins"
         }
