@@ -11,9 +11,9 @@ ECO_BUILD   ?= build/eco_metal/$(notdir $(ECO_CHANGE))
 ECO_THREADS ?= 4
 ECO_ROUNDS  ?= 3
 
-# Added to every bench run of the changed design: the metal revision that
-# the bench must read in METAL_REV (0xFF in the rehearsal)
-ECO_BENCH_PLUSARGS ?= +metal_rev=FF
+# Bench defines of the changed design: the metal revision that the bench
+# must read in METAL_REV, in decimal (0xFF in the rehearsal)
+ECO_BENCH_DEFINES ?= RAST_TB_METAL_REV=255
 
 OPENROAD   ?= openroad
 YOSYS      ?= yosys
@@ -50,7 +50,7 @@ eco-metal:
 
 	cp -r rtl $(ECO_BUILD)/rtl
 	if [ -f $(ECO_CHANGE)/rtl.patch ]; then patch -p1 -d $(ECO_BUILD) < $(ECO_CHANGE)/rtl.patch; fi
-	$(PYTHON_EXE) flow/eco_metal/design.py design.json $(ECO_BUILD) "$(ECO_BENCH_PLUSARGS)" > $(ECO_BUILD)/rtl_files.txt
+	$(PYTHON_EXE) flow/eco_metal/design.py design.json $(ECO_BUILD) "$(ECO_BENCH_DEFINES)" > $(ECO_BUILD)/rtl_files.txt
 	FLOW_BUILD=$(ECO_BUILD) RTL_FILES="$$(cat $(ECO_BUILD)/rtl_files.txt)" \
 	    $(YOSYS) -q -c flow/synth.tcl -l $(ECO_LOGS)/synth.log
 

@@ -33,8 +33,9 @@ model = ["tb/rast_tb_sram_pkg.sv", "tb/rast_tb_sram_2p.sv"]
 # Frozen layout
 # ------------------------------------------------------------------------------
 
-# Release 1.2's final database. A metal-only change keeps every cell, fill
-# included, with its master and place, and the pins and outline.
+# The start database, a release's final database. A metal-only change keeps
+# every cell, fill included, with its master and place, and the pins and
+# outline.
 [frozen]
 start  = "$start"
 keep   = ["base_layers", "pins", "outline"]

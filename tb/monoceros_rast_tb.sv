@@ -51,8 +51,9 @@ module monoceros_rast_tb;
   localparam int        KIND_ERROR = 2;
   localparam int        KIND_START = 3;
 
-  // Block identity, from the model. +metal_rev=HH (two hex digits) sets the
-  // metal revision expected in one run, FF for the ECO rehearsal's layout.
+  // Block identity, from the model. The bench define RAST_TB_METAL_REV (a
+  // decimal number) sets the metal revision expected in every run, 255 for
+  // the ECO rehearsal's layout, and +metal_rev=HH (two hex digits) in one.
   bit [31:0]            id_value   = 32'h0;
   bit [7:0]             metal_rev  = 8'h0;
 
@@ -916,6 +917,9 @@ module monoceros_rast_tb;
   function automatic void take_metal_rev();
     string text;
     bit    valid;
+`ifdef RAST_TB_METAL_REV
+    metal_rev = 8'(`RAST_TB_METAL_REV);
+`endif
     if (!$value$plusargs("metal_rev=%s", text))
       return;
     valid = text.len() == 1 || text.len() == 2;

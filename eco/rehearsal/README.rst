@@ -51,9 +51,11 @@ sets the default of ``METAL_REV`` in ``rast_apb`` to 8'hFF, and changes
 
 The testbench is unchanged. Its runs keep both rules on ``BIST_EN`` that the
 wrapper asserts, so the guard never holds off an access in a passing run,
-and ``refused`` stays low. Each run gets one plusarg more, the metal
-revision that the bench expects to read (``ECO_BENCH_PLUSARGS`` in
-``flow/eco_metal.mk``, ``+metal_rev=FF``).
+and ``refused`` stays low. The bench is built with one define more, the
+metal revision that it expects to read (``ECO_BENCH_DEFINES`` in
+``flow/eco_metal.mk``, ``RAST_TB_METAL_REV=255``), so every run keeps its
+name and the locked peak workload names the changed design's sustained
+run.
 
 3. Netlist change
 ===============================================================================
@@ -101,8 +103,8 @@ Net of a few hundred um onto a spare input  ``refuse0`` to ``refused0/D``, and
                                             ``refused0/Q`` to ``refuse_low0``
 ==========================================  ===================================
 
-The distances depend on release 1.2's placement and are stated in the run
-record, from the stage's report of each mapped cell.
+The distances depend on the start database's placement and are stated in
+the run record, from the stage's report of each mapped cell.
 
 5. Running
 ===============================================================================

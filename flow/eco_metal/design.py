@@ -7,7 +7,7 @@ import os
 import sys
 
 source, build_dir = sys.argv[1:3]
-plusargs = sys.argv[3] if len(sys.argv) > 3 else ""
+defines = sys.argv[3].split() if len(sys.argv) > 3 else []
 
 with open(source) as stream:
     design = json.load(stream)
@@ -24,10 +24,12 @@ for path in design["files"]:
         files.append(path)
 design["files"] = files
 
-# Every bench run also gets the ECO's own plusargs, such as the metal
-# revision that it expects to read.
-if plusargs:
-    design["bench"]["plusargs"] = [f"{run} {plusargs}" for run in design["bench"]["plusargs"]]
+# The bench is built with the ECO's own defines, such as the metal revision
+# that it expects to read. Its runs keep their plusargs, and so their names.
+for define in defines:
+    if "=" not in define:
+        sys.exit(f"design: define {define} is not NAME=VALUE")
+design["bench"]["defines"] = design["bench"].get("defines", []) + defines
 
 target = os.path.join(build_dir, "design.json")
 with open(target, "w") as stream:
