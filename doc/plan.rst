@@ -1016,7 +1016,10 @@ layer jump near the gate or by the spare diode of the group. A spare is
 within reach up to 250 um (Manhattan) from the place that the change asks
 for, which on the 150 um grid takes in at least the groups around that
 place. When no free spare of the kind lies within reach, the stage stops
-with a report.
+with a report. A new register's reset joins the reset net of the nearest
+matching register that has a load to spare under the fanout limit of 8,
+and a changed net over that limit also stops the stage, since a buffer
+that takes every load cannot mend it.
 
 The stage writes a new database, GDS and views, and has a sign-off
 configuration with the limits of the block. ``signoff`` judges its layout
@@ -1034,13 +1037,12 @@ on the netlists of the gate simulation. ``structure`` must pass on the final
 database with no ``[[allow]]`` entry for spare cells or revision ties, and a
 ``[[fault]]`` that leaves one spare input floating must fail it.
 
-Release 1.2 rehearses the ECO stage once on its routed database, with
+The ECO stage is rehearsed once on the released routed database, with
 ``METAL_REV`` set to 0xFF and a real logic change. The change uses a spare
 gate more than 100 um from its loads, one spare flop as a register without
 reset and one as a register with reset, a change beside an SRAM input, and
 a net of a few hundred um onto a spare input. Its sign-off must pass
 ``slack`` in both modes at every corner, ``electrical``, ``antenna``,
 ``equiv``, ``rtl``, ``gatesim`` and ``frozen`` with no cell added or moved.
-The rehearsal is recorded with the runs. It is not released; it runs at
-commit ``b8be43c`` on release 1.2's build, and its RTL patch applies to the
-sources of release 1.2.1 as well.
+The rehearsal is recorded with the runs. It is not released; it runs on
+release 1.2.1's build, and at commit ``b8be43c`` on release 1.2's.

@@ -98,6 +98,11 @@ Run   Commit     Stage reached   WNS (ns)   TNS (ns)   Hold    Overflow  DRC    
 082   61b788a    sign-off        +0.180     0.0        +0.080  0         0      1,435,766     ``020_keepout.rst``
 083   61b788a    reports         n/a        n/a        n/a     n/a       n/a    n/a           ``020_keepout.rst``
 084   61b788a    extra DRC       n/a        n/a        n/a     n/a       n/a    n/a           ``020_keepout.rst``
+085   b040180    ECO rehearsal   +0.180     0.0        n/a     n/a       0      1,435,766     ``021_eco_rehearsal.rst``
+086   b040180    sign-off        +0.180     0.0        +0.080  n/a       0      1,435,766     ``021_eco_rehearsal.rst``
+087   a09d855    ECO rehearsal   +0.180     0.0        n/a     n/a       0      1,435,766     ``021_eco_rehearsal.rst``
+088   a09d855    record          n/a        n/a        n/a     n/a       n/a    n/a           ``021_eco_rehearsal.rst``
+089   c40331e    sign-off        +0.180     0.0        +0.080  n/a       0      1,435,766     ``021_eco_rehearsal.rst``
 ====  =========  ==============  =========  =========  ======  ========  =====  ============  ======================================
 
 Runs 005 to 011 were made at 3,030 x 2,020 um, and runs 012 on at the
@@ -256,4 +261,13 @@ Run       Note
           ``make test-power`` on run 080's layout.
 084       ``make extra-drc-tables`` and ``make extra-drc-maximal`` on run
           080's GDS.
+085       ``make eco-metal`` of ``eco/rehearsal/`` on run 082's database.
+086       ``make eco-metal-signoff`` on run 085's build; SIGNOFF FAIL on
+          ``electrical`` (a reset net at fanout 9), ``power``, ``ir`` and
+          ``record``.
+087       ``make eco-metal`` on run 082's database with the stage's fanout
+          mends and the bench define.
+088       ``signoff run --only ... --record`` on run 087's build, the
+          rehearsal's figures (commit ``c40331e``).
+089       ``make eco-metal-signoff`` on run 087's build; SIGNOFF PASS.
 ========  =====================================================================

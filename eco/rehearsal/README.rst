@@ -2,12 +2,13 @@
 Metal-only ECO rehearsal
 ===============================================================================
 
-The rehearsal runs the metal-only ECO stage once on release 1.2's routed
+The rehearsal runs the metal-only ECO stage once on a release's routed
 database. It sets the metal revision to 0xFF and adds a guard to both edge
-stores, using spare cells only. It is recorded and not released. It runs at
-commit ``b8be43c``, on the build of release 1.2 that ``make signoff`` makes
-there; neither the flow nor CI runs it. Its RTL patch still applies to the
-sources of release 1.2.1, but the stage has not run on that layout.
+stores, using spare cells only. It is recorded and not released, and
+neither the flow nor CI runs it. From commit ``a09d855`` on, it runs on the
+build of release 1.2.1 that ``make signoff`` makes at ``61b788a`` (runs 087
+and 089, ``runs/021_eco_rehearsal.rst``); at commit ``b8be43c`` it runs on
+release 1.2's build (runs 069 and 071).
 
 1. Change
 ===============================================================================

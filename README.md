@@ -37,8 +37,11 @@ from `cda6349`, whose sign-off passed every check but `record`
 the figures that run 081 recorded from run 080's build. Run 082's sign-off
 figures equal run 080's. Every figure below comes from that layout, by the
 run named in its row. The commits after `61b788a` change run records and
-documents, and regenerate the datasheet's pin and spare tables and the
-layout picture from run 080's build.
+documents, regenerate the datasheet's pin and spare tables and the layout
+picture from run 080's build, and change what the layout does not depend
+on: the metal-only ECO stage's fanout handling, the bench's way of taking
+an expected metal revision from a define, and the ECO rehearsal's recorded
+figures (runs 085 to 089).
 
 Release 1.2.1 differs from release 1.2 in two places.
 
@@ -66,14 +69,12 @@ Release 1.2.1 differs from release 1.2 in two places.
 software cannot tell the two releases apart: release 1.2.1 changes no
 register field.
 
-Release 1.2 is rebuilt from `b8be43c`, and its ECO rehearsal
-(`eco/rehearsal/`, `make eco-metal`) runs at that commit on that build; its
-text and results table are kept in `runs/release_1.2.rst`. The
-rehearsal's RTL patch applies to release 1.2.1's sources as well, but the
-stage has not run on release 1.2.1's layout. Release 1.1 stays buildable
-at its commit `df8d88e`, and release 1.0 at `6f74fee`; their text and
-results tables are kept in `runs/release_1.1.rst` and
-`runs/release_1.0.rst`.
+Release 1.2 is rebuilt from `b8be43c`, where its ECO rehearsal also runs
+on its build; its text and results table are kept in
+`runs/release_1.2.rst`. From `a09d855` on, the rehearsal runs on release
+1.2.1's build (below). Release 1.1 stays buildable at its commit
+`df8d88e`, and release 1.0 at `6f74fee`; their text and results tables are
+kept in `runs/release_1.1.rst` and `runs/release_1.0.rst`.
 
 ## Spare cells and metal-only fixes
 
@@ -100,29 +101,32 @@ netlist change onto spares) and a routed database. It maps each new cell to
 the nearest free spare of its kind within 250 um, routes only the changed
 nets around the held wiring of all others, mends hold, long nets and
 antennas in rounds with spare delay cells, buffers, layer jumps and spare
-diodes, and stops with a report when no spare is in reach. It touches no
+diodes, and stops with a report when no spare is in reach or a changed
+net passes the fanout limit, which a buffer cannot mend. It touches no
 fill, runs no legalizer, resizes nothing and inserts no cell.
 `make eco-metal-signoff` signs the result off on a configuration whose
 `[frozen]` section holds the base layers, pins and outline to the start
 database.
 
-The rehearsal (`eco/rehearsal/`), at `b8be43c` on release 1.2's database,
-sets `METAL_REV` to 0xFF and guards each edge store's functional memory
-enable while its memory test enable is high and in the cycle after, with a
-refusal flag read as a failed memory test. The rehearsal ran on run 068's
-database in 14 minutes (run 069): it mapped the two guards' 18 cells onto
-spares of three groups, among them a spare gate 757 um from its load,
-spare flops as registers with and without reset, a multiplexer on each
-edge SRAM's `A_MEN`, and a net of 759 um onto a spare input; it routed 58
-nets around the held wiring of all others, and its round found nothing to
-mend. Its sign-off (run 071) passed 28 checks: `frozen` with no change to
-the base layers, pins or outline, no cell added, removed, resized or
-moved, `equiv` and `rtl` against the changed RTL, `slack` in both modes at
-every corner, `electrical`, `antenna`, `drc`, `lvs`, and `bench` and
-`gatesim` reading `METAL_REV` as 0xFF. It failed `power` and `ir`, whose
-locked workload names a run that the rehearsal's plusarg renames, and
-`record`, which has no row for the rehearsal
-(`runs/019_release12_signoff.rst`).
+The rehearsal (`eco/rehearsal/`) sets `METAL_REV` to 0xFF and guards each
+edge store's functional memory enable while its memory test enable is high
+and in the cycle after, with a refusal flag read as a failed memory test.
+`make eco-metal ECO_START=<release build>/flow/final.odb` runs it on
+release 1.2.1's final database, from this commit or any after `a09d855`.
+On run 082's database it took 17 minutes (run 087): it mapped the two
+guards' 18 cells onto spares of three groups, among them a spare gate 484
+um from its load, spare flops as registers with and without reset, a
+multiplexer on each edge SRAM's `A_MEN`, and a net of 474 um onto a spare
+input; it routed 50 nets around the held wiring of all others, and its
+round found nothing to mend. Its sign-off (run 089) ended in **SIGNOFF
+PASS** with 31 checks: `frozen` with no change to the base layers, pins or
+outline and no cell added, removed, resized or moved, `equiv` and `rtl`
+against the changed RTL, `bench` and `gatesim` reading `METAL_REV` as 0xFF,
+`slack`, `electrical`, `power`, `ir`, `antenna`, `drc`, `lvs` and `record`
+(`runs/021_eco_rehearsal.rst`, `runs/089_signoff.txt`). The stage's first
+run on that database (runs 085 and 086) had put a refusal flag's reset on
+a buffer net already at the fanout limit of 8, which its round did not
+check and sign-off's `electrical` failed; commit `c46ac1e` mends both.
 
 ## Results
 
@@ -158,7 +162,7 @@ sign-off and own checks gave the same figures (`runs/082_signoff.txt`).
 | Utilization, routed | 53% | 53.7% (1,435,766 um2 of cells, 1,505,406 um2 of SRAM) | `scripts/check_floorplan.tcl`, 080 |
 | Spare cells | groups on a grid of about 150 um in every standard-cell region, inside its fence; reach about 100 um | 119 groups of 32 cells in 12 regions, 53,115 um2 (3.70% of the cell area), all free; largest distance from a register to the nearest free spare of a kind 111.1 to 121.4 um straight, 152.2 to 168.3 um Manhattan | `scripts/report_spares.tcl`, 080 |
 | Tie cells | shared, at most 8 pins within 50 um; spare and revision ties not shared | 11,309 tie-high and 776 tie-low before sharing; 1,580 and 143 after, at most 8 pins, farthest pin 47.45 um; 833 spare and 16 revision ties of their own | `scripts/report_spares.tcl`, 080 |
-| Metal-only ECO, `frozen` | no cell added or moved; base layers, pins and outline kept | on release 1.2: `frozen` passed with 0 changes to base layers, pins and outline; 0 cells added, removed, resized or moved; 58 nets changed; not run on release 1.2.1 | `make eco-metal-signoff`, 071, on run 069's ECO of 068's database |
+| Metal-only ECO, `frozen` | no cell added or moved; base layers, pins and outline kept | `frozen` passed with 0 changes to base layers, pins and outline; 0 cells added, removed, resized or moved; 53 nets changed; SIGNOFF PASS | `make eco-metal-signoff`, 089, on run 087's ECO of 082's database |
 | Outline and keep-out | 1.5:1, fixed at RTL freeze | 3,048 x 2,032 um, keep-out 609.6 x 508 um, empty; lanes inside their regions; lane channels 133 rows, tier gap 44.8 um | `scripts/check_floorplan.tcl` and the floorplan stage, 080 |
 | SRAM clock lead | about 0.5 ns | 0.505 to 0.735 ns | 080, `cts_sram_clocks.rpt` |
 | SRAM clock pins of a port | within 20 ps of each other | 18 ports at three corners, the two pins 0.000 ns apart at most | `scripts/check_sram_clocks.sh`, 080 |
@@ -176,11 +180,12 @@ APB reset, mended in RTL with its bench case, laid out and signed off; the
 slope pipeline's regions north of the keep-out, with the power density
 beside the keep-out and at the die's densest place stated from the routed
 layout's power (plan section 8.2, integration datasheet section 4); the
-kit's extra DRC rules on the new GDS; and the release sign-off with the
-lock compared (run 082). What release 1.2 closed
+kit's extra DRC rules on the new GDS; the release sign-off with the lock
+compared (run 082); and the metal-only ECO rehearsal on release 1.2.1's
+database, signed off (run 089). What release 1.2 closed
 (`runs/release_1.2.rst`) was measured again on release 1.2.1's layout, as
-the table shows, except the metal-only ECO rehearsal and the flow's own
-timing models without derates (run 056, release 1.1).
+the table shows, except the flow's own timing models without derates (run
+056, release 1.1).
 
 Open:
 
@@ -208,12 +213,6 @@ Open:
   deck ran in tiles with a 60 um halo, not on the whole die: a rule that
   reaches further than the halo could miss a marker near a cut. On the
   layers that the block draws the deck reaches 20 um at most.
-- The metal-only ECO stage has not run on release 1.2.1's layout. Its
-  rehearsal ran on release 1.2's (runs 069 and 071), whose sign-off failed
-  `power` and `ir` (the locked workload names a run that the rehearsal's
-  plusarg renames) and `record` (no row for the rehearsal), and passed the
-  other 28 checks. Its round found nothing to mend, so the stage's use of
-  spare delay cells, buffers, layer jumps and spare diodes has not run.
 
 Left to the chip, as `doc/integration.rst` section 8 says: metal fill and
 the density rules (the block has filler cells only), and DRC and LVS inside
@@ -229,7 +228,10 @@ Known weaknesses that no check fails:
   the plan. The far registers sit in the slope divider's and carry
   registers' rows north of the keep-out (run 080).
 - In the ECO stage's routing, a spare pin under another net's Metal2 can
-  release held nets, which the next pass then routes too (6 in run 069).
+  release held nets, which the next pass then routes too (3 in run 087).
+- The ECO rehearsal's round has found nothing to mend on either release,
+  so the stage's use of spare delay cells, buffers, layer jumps and spare
+  diodes has not run.
 - Of 36,700 compare points of the RTL-to-netlist check, 43 rest on 20,000
   random cycles rather than a proof (sign-off's own note).
 - Three mutants survive in the draw, which the bars allow
@@ -248,8 +250,11 @@ Known weaknesses that no check fails:
 - The start in the very cycle that a record is taken is reached by a sweep
   of offsets, which hit it in two steps with the bench's seed.
 - A checker of 64 bits maps to 130 cells, against about 60 estimated.
-- The ECO's own fanout report counts antenna diodes as loads, which
-  sign-off does not, so it lists buffers that sign-off passes.
+- The timer's fanout reports, in the flow's ECO rounds and the metal-only
+  stage's electrical search, count antenna diodes as loads, which sign-off
+  does not, so they list buffers that sign-off passes. The metal-only
+  stage counts a changed net's loads again without diodes before it stops
+  on one.
 - The current-density figures rest on `signoff`'s current files, with each
   via array's current shared evenly over its cuts.
 - The power window keeps every lane accumulating in 55 to 57% of its cycles
