@@ -112,17 +112,17 @@ The rehearsal (`eco/rehearsal/`) sets `METAL_REV` to 0xFF and guards each
 edge store's functional memory enable while its memory test enable is high
 and in the cycle after, with a refusal flag read as a failed memory test.
 `make eco-metal ECO_START=<release build>/flow/final.odb` runs it on
-release 1.2.1's final database, from this commit or any after `a09d855`.
-On run 082's database it took 17 minutes (run 087): it mapped the two
-guards' 18 cells onto spares of three groups, among them a spare gate 484
-um from its load, spare flops as registers with and without reset, a
-multiplexer on each edge SRAM's `A_MEN`, and a net of 474 um onto a spare
-input; it routed 50 nets around the held wiring of all others, and its
-round found nothing to mend. Its sign-off (run 089) ended in **SIGNOFF
-PASS** with 31 checks: `frozen` with no change to the base layers, pins or
-outline and no cell added, removed, resized or moved, `equiv` and `rtl`
-against the changed RTL, `bench` and `gatesim` reading `METAL_REV` as 0xFF,
-`slack`, `electrical`, `power`, `ir`, `antenna`, `drc`, `lvs` and `record`
+release 1.2.1's final database, from commit `a09d855` on. On run 082's
+database it took 17 minutes (run 087): it mapped the two guards' 18 cells
+onto spares of three groups, among them a spare gate 484 um from its load,
+spare flops as registers with and without reset, a multiplexer on each
+edge SRAM's `A_MEN`, and a net of 474 um onto a spare input; it routed 50
+nets around the held wiring of all others, and its round found nothing to
+mend. Its sign-off (run 089) ended in **SIGNOFF PASS** with 31 checks:
+`frozen` with no change to the base layers, pins or outline and no cell
+added, removed, resized or moved, `equiv` and `rtl` against the changed
+RTL, `bench` and `gatesim` reading `METAL_REV` as 0xFF, `slack`,
+`electrical`, `power`, `ir`, `antenna`, `drc`, `lvs` and `record`
 (`runs/021_eco_rehearsal.rst`, `runs/089_signoff.txt`). The stage's first
 run on that database (runs 085 and 086) had put a refusal flag's reset on
 a buffer net already at the fanout limit of 8, which its round did not
