@@ -11,9 +11,11 @@ plan.
 
 The figures below come from the layout of release 1.2.1. Run 082, ``make
 signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit
-``61b788a``, built it and signed it off (SIGNOFF PASS with nothing open and
-the locked limits compared). Its final DEF is byte for byte that of run
-080, built from ``cda6349``, whose figures the tables give.
+``61b788a``, built it, and its ``signoff`` run passed every check with the
+locked limits compared (SIGNOFF PASS). The block is not signed off, because
+the keep-out is not at its hottest place (section 4). Its final DEF is byte
+for byte that of run 080, built from ``cda6349``, whose figures the tables
+give.
 Tables that name a run of release 1.1 keep its figures: the clock arrivals
 of section 5 and the flow's timing models without derates in section 9
 (runs 051 and 056), which were not measured again.

@@ -262,3 +262,8 @@ check passed. Its final DEF has MD5 ``e96fb97862be5deeca7ee51ef950fff7``,
 that of run 080, and its figures line equals run 080's in every figure:
 setup +0.180 ns, hold +0.080 ns, wire 4,182,433 um, power 158.11 mW,
 cell area 1,435,766 um2, 3,378 excepted endpoints.
+
+SIGNOFF PASS covers the checks that ``signoff`` makes. The keep-out target
+stays missed after runs 075 to 077 (densest window 192 um north of the
+keep-out, run 083), so release 1.2.1 is not signed off, and the miss stands
+in ``signoff/pending`` as ``keepout_hotspot``.

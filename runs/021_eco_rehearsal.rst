@@ -4,7 +4,7 @@ Runs 085 to 089: the metal-only ECO rehearsal on release 1.2.1's database
 
 The rehearsal (``eco/rehearsal/``) had run only on release 1.2's database
 (runs 069 and 071, ``019_release12_signoff.rst``). These runs take it to
-release 1.2.1's final database, the one that run 082 built and signed off
+release 1.2.1's final database, the one that run 082 built (SIGNOFF PASS)
 (``/var/cache`` build of run 082, final DEF MD5
 ``e96fb97862be5deeca7ee51ef950fff7``), from the project's checkout, on the
 15-core machine.

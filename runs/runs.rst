@@ -256,7 +256,8 @@ Run       Note
           figures are commit ``61b788a``.
 082       ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout;
           SIGNOFF PASS, every own check passed, final DEF equal to run
-          080's. The release run of release 1.2.1.
+          080's. The release run of release 1.2.1, which is not signed
+          off: its keep-out target is missed (``signoff/pending``).
 083       ``make report-power-density``, ``scripts/report_links.tcl`` and
           ``make test-power`` on run 080's layout.
 084       ``make extra-drc-tables`` and ``make extra-drc-maximal`` on run

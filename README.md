@@ -19,6 +19,12 @@ power, against the keep-out for the chip's temperature monitor.
 
 ![Routed layout of release 1.2.1](doc/layout.png)
 
+Release 1.2.1 is not signed off, because its keep-out target is missed: the
+densest 300 x 300 um window of the die, 107.2 mW/mm2, lies 192 um north of
+the keep-out (open, below, and `signoff/pending`). Its release run, run
+082, ended in SIGNOFF PASS, so every check that the `signoff` command makes
+passed.
+
 Release 1.2.1 is the layout that one `make signoff
 SIGNOFF_FLAGS=--release` built from a clean checkout of commit `61b788a`
 with an empty `build/`, with no stage taken from an earlier build (run
@@ -29,7 +35,7 @@ beside its flow stages from 07:23 to 08:33, and a CI run of commit
 `022b8df` from 08:33 through the first 2.5 minutes of its sign-off step,
 when it was stopped (08:55:47); nothing else ran beside the sign-off step
 or the own checks, which ended at 09:31:34. The sign-off step ended in
-**SIGNOFF PASS** with 31 checks passed and nothing open
+**SIGNOFF PASS** with 31 checks passed
 (`runs/082_signoff.txt`), and the derated timing models' check and every
 own check passed. Its final DEF is byte for byte that of run 080, built
 from `cda6349`, whose sign-off passed every check but `record`
@@ -37,9 +43,9 @@ from `cda6349`, whose sign-off passed every check but `record`
 the figures that run 081 recorded from run 080's build. Run 082's sign-off
 figures equal run 080's. Every figure below comes from that layout, by the
 run named in its row. The commits after `61b788a` change run records and
-documents, regenerate the datasheet's pin and spare tables and the layout
-picture from run 080's build, and change what the layout does not depend
-on: the metal-only ECO stage's fanout handling, the bench's way of taking
+documents, add the list of misses (`signoff/pending`), regenerate the
+datasheet's pin and spare tables and the layout picture from run 080's
+build, and change what the layout does not depend on: the metal-only ECO stage's fanout handling, the bench's way of taking
 an expected metal revision from a define, and the ECO rehearsal's recorded
 figures (runs 085 to 089).
 
@@ -176,13 +182,14 @@ sign-off and own checks gave the same figures (`runs/082_signoff.txt`).
 ## Closed and open
 
 Closed for release 1.2.1: the APB side's view of the core reset through an
-APB reset, mended in RTL with its bench case, laid out and signed off; the
+APB reset, mended in RTL with its bench case and laid out; the
 slope pipeline's regions north of the keep-out, with the power density
 beside the keep-out and at the die's densest place stated from the routed
 layout's power (plan section 8.2, integration datasheet section 4); the
-kit's extra DRC rules on the new GDS; the release sign-off with the lock
-compared (run 082); and the metal-only ECO rehearsal on release 1.2.1's
-database, signed off (run 089). What release 1.2 closed
+kit's extra DRC rules on the new GDS; the release run with the lock
+compared, whose `signoff` run passed (run 082); and the metal-only ECO
+rehearsal on release 1.2.1's database, whose `signoff` run passed (run
+089). What release 1.2 closed
 (`runs/release_1.2.rst`) was measured again on release 1.2.1's layout, as
 the table shows, except the flow's own timing models without derates (run
 056, release 1.1).
@@ -204,7 +211,9 @@ Open:
   keep-out, a second box east of the keep-out missed setup by 8.42 ns at
   placement, and the divider and carry in the lowest rows, release 1.2.1's
   floorplan, brought it to 192 um. The rows within 62.8 um of the keep-out
-  hold the core ring and no cells.
+  hold the core ring and no cells. The miss stands in `signoff/pending`
+  under `keepout_hotspot`, and it keeps release 1.2.1 from being signed
+  off.
 - The kit's extra DRC rules mark 2,062 places inside the SRAMs on release
   1.2.1's GDS (run 084), which the block cannot change: the 2,048 offgrid
   pins are the kit's layout, and the 14 `M2.c1` markers (19 on release
@@ -279,8 +288,11 @@ The project needs Yosys (with `read_slang`), OpenROAD, OpenSTA, Verilator,
 Icarus Verilog 13, KLayout with its Python module, Python 3.11, GNU make,
 jq, the IHP SG13G2 PDK in `$PDK_ROOT`, OpenROAD-flow-scripts' IHP platform
 in `$FLOW_HOME`, and the installed `signoff` command, which is the
-project's sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as
-signed off.
+project's sign-off. The design is signed off when one `make signoff` run
+from a clean checkout gives SIGNOFF PASS at every level and the project's
+own checks pass, with no target of the specification missed. Until then
+each miss stands in `signoff/pending` with its figure, under a key without
+a colon where one of the project's own scripts measures it.
 
 | Command | What it does |
 |---|---|
@@ -336,6 +348,6 @@ written to `build/flow/views/` and described in `doc/integration.rst`.
 | `tests/cases/` | generated test inputs and expected beats, and hand-written inputs of the fail tests |
 | `constraints/`, `flow/` | SDC by mode and the flow's SDC; Tcl flow from synthesis to the views |
 | `scripts/` | own checks that `signoff` does not make, and report generators |
-| `signoff/` | sign-off configurations (the block, the memory test's power, the ECO rehearsal) and locked limits |
+| `signoff/` | sign-off configurations (the block, the memory test's power, the ECO rehearsal), locked limits and the pending list of misses |
 | `eco/` | change folders of the metal-only ECO stage: `eco/rehearsal/` holds the rehearsal's RTL patch, netlist change and description |
 | `runs/` | table of runs (`runs.rst`), a record of each run that decided something, the text and results of releases 1.0 to 1.2 (`release_1.0.rst`, `release_1.1.rst`, `release_1.2.rst`), and the history before release 1.0 (`history.rst`) |
