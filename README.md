@@ -296,7 +296,7 @@ a colon where one of the project's own scripts measures it.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: cases, the test power configuration, bench, mutants, coverage, reset and lane checks, placement, early sign-off, floorplan checks, and the fail tests of the floorplan and extra DRC checks |
+| `bash .ci/run` | the test command: cases, the test power configuration, bench, mutants, coverage, reset and lane checks, placement, early sign-off, floorplan checks, and the fail tests of the floorplan and extra DRC checks, with the layout steps beside the bench |
 | `make signoff` | synthesis to GDS and the views, the whole `signoff` run, the derated timing models and their check, and the own checks; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make final` | the flow alone, to the final database, GDS and views |
 | `signoff run signoff/monoceros_rast.toml --release -D flow=build/flow --out build/signoff/release` | the release sign-off of a built layout |
