@@ -45,9 +45,10 @@ figures equal run 080's. Every figure below comes from that layout, by the
 run named in its row. The commits after `61b788a` change run records and
 documents, add the list of misses (`signoff/pending`), regenerate the
 datasheet's pin and spare tables and the layout picture from run 080's
-build, and change what the layout does not depend on: the metal-only ECO stage's fanout handling, the bench's way of taking
-an expected metal revision from a define, and the ECO rehearsal's recorded
-figures (runs 085 to 089).
+build, and change what the layout does not depend on: the metal-only ECO
+stage's fanout handling, the bench's way of taking an expected metal
+revision from a define, the ECO rehearsal's recorded figures (runs 085 to
+089), and CI's layout steps, which run beside the bench.
 
 Release 1.2.1 differs from release 1.2 in two places.
 
